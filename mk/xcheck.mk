@@ -1,7 +1,8 @@
 # FOUR-STATE RESET CHECK
 
 XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XCHECK_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+XCHECK_GATE := tests/reset_xcheck/ICGx2_ASAP7_75t_L.sv
+XCHECK_MODELS ?= $(filter-out tb/models/$(notdir $(XCHECK_GATE)),$(sort $(wildcard tb/models/*.sv))) $(XCHECK_GATE)
 XCHECK_BENCH := tests/reset_xcheck/pims_reset_xcheck.sv
 XCHECK_OUT ?= build/xcheck
 
