@@ -101,8 +101,10 @@ package pims_ref_model_pkg;
   // A WR and the data it waits for
   class pims_write;
     int index;
+    longint sample;
     int half;
     int entry;
+    bit ring;                       // AB-mode WR, data to a ring slot
     bit staged;
     bit arrived;
     longint arrival;
@@ -163,6 +165,7 @@ package pims_ref_model_pkg;
     int ring;
     int taken;
     bit kernel_valid;
+    bit load_open;
     bit running;
     int pc;
     int loop_addr[$];
@@ -170,6 +173,7 @@ package pims_ref_model_pkg;
     int loop_count[$];
     int loop_counter[$];
     pims_write waits[$];
+    pims_write fills[$];            // AB-PIM WRs that an older staged read may still meet
     longint mode_edge[$];
     int mode_value[$];
 
@@ -177,6 +181,7 @@ package pims_ref_model_pkg;
     logic [63:0] kernel[256];
     bit kernel_known[256];
     pims_write history[int][$];
+    longint epoch;                  // edge of the last core reset, which clears the ring bits
 
     // EXPECTED STREAM
     pims_command pending[$];
@@ -225,6 +230,9 @@ package pims_ref_model_pkg;
     int peak_low;
     int peak_high;
     int edge_drops;
+    int stale_reads;
+    int overtaken;
+    int later_reads;
 
     function new(int index);
       p = index;
@@ -240,6 +248,7 @@ package pims_ref_model_pkg;
       fill = 0;
       ring = 0;
       kernel_valid = 0;
+      load_open = 0;
       running = 0;
       pc = 0;
       loop_addr.delete();
@@ -247,6 +256,7 @@ package pims_ref_model_pkg;
       loop_count.delete();
       loop_counter.delete();
       waits.delete();
+      fills.delete();
       mode_edge.delete();
       mode_value.delete();
       pending.delete();
@@ -289,6 +299,9 @@ package pims_ref_model_pkg;
       peak_low = 0;
       peak_high = 0;
       edge_drops = 0;
+      stale_reads = 0;
+      overtaken = 0;
+      later_reads = 0;
     endfunction
 
     function int mode_after(longint edge_index);
@@ -317,7 +330,8 @@ package pims_ref_model_pkg;
     int timing[TIMING_PARAMS];
     int credit_limit;
     logic [15:0] scalar[2][SCALARS];
-    logic [6:0] error[2];
+    logic [7:0] error[2];
+    logic [7:0] error_free[2];      // bits that may read either way
     logic [31:0] hold_low;
     longint now;
     longint accept_from;
@@ -352,13 +366,19 @@ package pims_ref_model_pkg;
           scalar[p][i] = '0;
         end
         error[p] = '0;
+        error_free[p] = '0;
         ch[p].reset();
+        ch[p].epoch = now;
       end
       hold_low = '0;
     endfunction
 
     function void set_error(int p, int index);
       error[p][index] = 1'b1;
+    endfunction
+
+    function void free_error(int p, int index);
+      if (!error[p][index]) error_free[p][index] = 1'b1;
     endfunction
 
     function int t(int index);
@@ -372,6 +392,7 @@ package pims_ref_model_pkg;
       c = ch[p];
       if (c.mode == MODE_ABPIM) begin
         set_error(p, ERR_KERNEL_WRITE);
+        c.load_open = 0;
         return;
       end
       if (word == 0) begin
@@ -380,6 +401,7 @@ package pims_ref_model_pkg;
         c.loop_count.delete();
         c.loop_counter.delete();
         c.kernel_valid = 0;
+        c.load_open = 1;
         c.running = 0;
       end
       c.kernel[word] = data;
@@ -408,11 +430,17 @@ package pims_ref_model_pkg;
 
     function void reg_write(logic [11:0] address, logic [31:0] data);
       if (address == REG_ERROR) begin
-        error[0] &= ~data[6:0];
-        error[1] &= ~data[14:8];
+        for (int p = 0; p < 2; p++) begin
+          error[p] &= ~data[8 * p +: 8];
+          error_free[p] &= ~data[8 * p +: 8];
+        end
       end else if (address == REG_KERNEL_DONE) begin
-        if (data[0]) ch[0].kernel_valid = 1;
-        if (data[1]) ch[1].kernel_valid = 1;
+        for (int p = 0; p < 2; p++) begin
+          if (data[p] && ch[p].load_open) begin
+            ch[p].kernel_valid = 1;
+            ch[p].load_open = 0;
+          end
+        end
       end else if (address == REG_CREDIT_LIMIT) begin
         credit_limit = int'(data[7:0]);
       end else if (address >= REG_TIMING_BASE && address < REG_TIMING_BASE + TIMING_PARAMS) begin
@@ -443,8 +471,8 @@ package pims_ref_model_pkg;
         value[15:8] = 8'(credit_now(0));
         value[23:16] = 8'(credit_now(1));
       end else if (address == REG_ERROR) begin
-        value[6:0] = error[0];
-        value[14:8] = error[1];
+        value[7:0] = error[0];
+        value[15:8] = error[1];
       end else if (address == REG_CREDIT_LIMIT) begin
         value[7:0] = 8'(credit_limit);
       end else if (address >= REG_TIMING_BASE && address < REG_TIMING_BASE + TIMING_PARAMS) begin
@@ -453,6 +481,11 @@ package pims_ref_model_pkg;
         value[15:0] = scalar[(address - REG_SCALAR_BASE) / 8][(address - REG_SCALAR_BASE) % 8];
       end
       return value;
+    endfunction
+
+    // Read bits that the model leaves open.
+    function logic [31:0] reg_free(logic [11:0] address);
+      return (address == REG_ERROR) ? {16'd0, error_free[1], error_free[0]} : '0;
     endfunction
 
     // The credit count seen four edges late, brought up to date with the
@@ -653,13 +686,16 @@ package pims_ref_model_pkg;
         if (op == OP_WR) begin
           w = new();
           w.index = command.index;
+          w.sample = sample;
           w.arrived = 0;
           if (c.mode == MODE_ABPIM) begin
             w.half = c.fill;
             w.entry = int'({bank[2:0], col});
+            w.ring = 0;
           end else begin
             w.half = c.ring % 2;
             w.entry = 240 + c.ring / 2;
+            w.ring = 1;
             c.ring = (c.ring + 1) % RING_SLOTS;
             command.opnd = OPND_WRITE;
             command.write = w;
@@ -670,6 +706,10 @@ package pims_ref_model_pkg;
           end else begin
             w.staged = 1;
             c.waits.push_back(w);
+          end
+          if (c.mode == MODE_ABPIM) begin
+            prune_fills(p);
+            c.fills.push_back(w);
           end
         end
       end else if (op == OP_ACT) begin
@@ -910,13 +950,46 @@ package pims_ref_model_pkg;
       end
     endfunction
 
+    // A WR in AB-PIM mode sampled before a staged read of its half leaves the
+    // queue at edge L overwrites what the read may still need. A WR that
+    // PAIRING left unstaged writes nothing, so it may set STAGING or not.
+    function void check_overtaken(int p, pims_item item, longint leave, bit exact);
+      pims_channel c;
+      c = ch[p];
+      foreach (c.fills[i]) begin
+        if (c.fills[i].index > item.index && c.fills[i].half == item.half) begin
+          if (c.fills[i].sample < leave && c.fills[i].staged) begin
+            set_error(p, ERR_STAGING);
+            c.overtaken++;
+          end else if (c.fills[i].sample < leave + (exact ? 0 : 4)) begin
+            free_error(p, ERR_STAGING);
+          end
+        end
+      end
+    endfunction
+
+    // A WR matters only while a command taken before it is still in flight.
+    function void prune_fills(int p);
+      pims_channel c;
+      int oldest;
+      c = ch[p];
+      oldest = c.taken;
+      foreach (c.pending[i]) begin
+        if (c.pending[i].op != OP_MRW && c.pending[i].index < oldest) oldest = c.pending[i].index;
+      end
+      foreach (c.stream[i]) begin
+        if (c.stream[i].kind != KIND_ENTRY && c.stream[i].index < oldest) oldest = c.stream[i].index;
+      end
+      while (c.fills.size() > 0 && c.fills[0].index <= oldest) begin
+        void'(c.fills.pop_front());
+      end
+    endfunction
+
     // OPERAND OF A STAGED READ
     function void check_staged(int p, pims_item item, longint n, logic [287:0] opnd);
       pims_channel c;
       int key;
-      bit known;
-      bit seen;
-      logic [255:0] expected;
+      pims_write last;
       c = ch[p];
       // every WR taken before it had its data by the issue edge
       foreach (c.waits[i]) begin
@@ -941,26 +1014,25 @@ package pims_ref_model_pkg;
           end
         end
       end
+
+      // the last data written to the entry before the read, later WRs included
       key = item.half * 256 + item.entry;
-      known = 0;
-      seen = 0;
-      expected = '0;
+      last = null;
       if (c.history.exists(key)) begin
         foreach (c.history[key][i]) begin
-          if (c.history[key][i].index < item.index) begin
-            known = 1;
-            expected = c.history[key][i].data;
-          end else if (c.history[key][i].arrival < n && opnd[255:0] === c.history[key][i].data) begin
-            seen = 1;
-          end
+          if (c.history[key][i].arrival <= n - BEAT_TO_TSV) last = c.history[key][i];
         end
       end
-      if (!known || opnd[255:0] === expected) begin
-        seen = 1;
+      if (last != null && last.index > item.index) c.later_reads++;
+      if (last != null && opnd[255:0] !== last.data) begin
+        fail($sformatf("PC%0d staged operand of command %0d at edge %0d, half %0d entry %0d: expected %h of WR %0d (beat at edge %0d), seen %h",
+                       p, item.index, n, item.half, item.entry, last.data, last.index, last.arrival, opnd[255:0]));
       end
-      if (!seen) begin
-        fail($sformatf("PC%0d staged operand of command %0d at edge %0d, half %0d entry %0d: expected %h, seen %h",
-                       p, item.index, n, item.half, item.entry, expected, opnd[255:0]));
+
+      // AB-mode data in a ring entry since the last core reset
+      if (last != null && last.ring && last.arrival >= c.epoch) begin
+        set_error(p, ERR_STAGING);
+        c.stale_reads++;
       end
     endfunction
 
@@ -986,6 +1058,7 @@ package pims_ref_model_pkg;
              n >= later(c.stream[0].sample + 7, c.last_tsv + 1)) begin
         item = c.stream.pop_front();
         item.slot.issue = later(item.sample + 7, c.last_tsv + 1) - 4;
+        if (item.opnd == OPND_STAGED) check_overtaken(p, item, item.slot.issue, 0);
         c.own_free_from = n + 3;
         if (c.stream.size() > 0) begin
           c.stream[0].slack = 1;
@@ -1039,6 +1112,7 @@ package pims_ref_model_pkg;
         end
         if (item.opnd == OPND_STAGED) begin
           check_staged(p, item, n, opnd);
+          check_overtaken(p, item, n - 4, 1);
         end
 
         // credits
@@ -1052,9 +1126,9 @@ package pims_ref_model_pkg;
             c.uncontended++;
             if (n - item.sample > c.latency_max) c.latency_max = int'(n - item.sample);
           end
-          c.issued_at[item.index] = n;
-          c.allowed_at[item.index] = bound;
         end
+        c.issued_at[item.index] = n;
+        c.allowed_at[item.index] = bound;
         c.last_tsv = n;
         case (item.kind)
           KIND_ACT: begin
@@ -1137,6 +1211,19 @@ package pims_ref_model_pkg;
       end
       if (busy) return 1;
       if (uncertain || n < c.own_free_from) return -1;
+      return 0;
+    endfunction
+
+    // Whether a staged read of the fill half, taken earlier, may still be queued.
+    function bit fill_read_waiting(int p);
+      pims_channel c;
+      c = ch[p];
+      foreach (c.pending[i]) begin
+        if (c.pending[i].op != OP_MRW && c.pending[i].opnd == OPND_STAGED && c.pending[i].half == c.fill) return 1;
+      end
+      foreach (c.stream[i]) begin
+        if (c.stream[i].opnd == OPND_STAGED && c.stream[i].half == c.fill) return 1;
+      end
       return 0;
     endfunction
 

@@ -322,6 +322,7 @@ module pims_tb;
 
   // The host spaces its column commands by the rules in force, so none waits for them.
   bit pace_host = 1;
+  bit keep_reads = 1;
   longint sent_col [2] = '{-1000, -1000};
   longint sent_rd [2] = '{-1000, -1000};
   longint sent_wr [2] = '{-1000, -1000};
@@ -329,6 +330,10 @@ module pims_tb;
   logic [255:0] write_data [2];
 
   task automatic cmd(int p, logic [2:0] op, int bank = 0, int row = 0, int col = 0);
+    // after a swap the first AB-PIM WR waits until older staged reads have left
+    if (pace_host && keep_reads && op == OP_WR && model.ch[p].mode == MODE_ABPIM) begin
+      while (model.fill_read_waiting(p)) @(negedge clk);
+    end
     if (pace_host && (op == OP_RD || op == OP_WR)) begin
       while (cyc < sent_col[p] + model.timing[T_CCD] ||
              op == OP_WR && cyc < sent_rd[p] + model.timing[T_RTW] ||
@@ -491,8 +496,8 @@ module pims_tb;
           end
           if (!good) fail($sformatf("PEAK read %h, expected PC0 %0d to %0d and PC1 %0d to %0d", value,
                                     model.ch[0].peak_low, model.ch[0].peak_high, model.ch[1].peak_low, model.ch[1].peak_high));
-        end else if (value !== expected) begin
-          fail($sformatf("register %h read %h, expected %h", address, value, expected));
+        end else if ((value & ~model.reg_free(address)) !== (expected & ~model.reg_free(address))) begin
+          fail($sformatf("register %h read %h, expected %h (bits %h free)", address, value, expected, model.reg_free(address)));
         end
       end
       read_value[served] = value;
@@ -834,7 +839,18 @@ module pims_tb;
     reg_write(REG_ERROR, 32'h0000_0808);
     reg_check(REG_ERROR);
 
-    // the memory is kept but the loop table is empty
+    // KERNEL_DONE alone finds no open load and is ignored
+    reg_write(REG_KERNEL_DONE, 32'h3);
+    reg_check(REG_STATUS);
+    fork
+      kernel_flow(0, 6);
+      kernel_flow(1, 6);
+    join
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'h0000_0808);
+
+    // word 0 opens a load over the kept memory, with the loop table empty
+    for (int p = 0; p < 2; p++) kernel_word(p, 0, model.ch[p].kernel[0]);
     reg_write(REG_KERNEL_DONE, 32'h3);
     reg_check(REG_STATUS);
     fork
@@ -874,7 +890,7 @@ module pims_tb;
       switch_flow(1);
     join
     check_clean();
-    reg_write(REG_ERROR, 32'h7f7f);
+    reg_write(REG_ERROR, 32'hffff);
     fork
       model_cases_flow(0);
       model_cases_flow(1);
@@ -1099,10 +1115,12 @@ module pims_tb;
       load_kernel(0, held);
       load_kernel(1, held);
     end
+    keep_reads = 0;
     fork
       held_read_flow(0);
       held_read_flow(1);
     join
+    keep_reads = 1;
     check_clean();
     load_kernel(0, words);
     load_kernel(1, words);
@@ -1500,8 +1518,13 @@ module pims_tb;
     join
     for (int i = 0; i < TIMING_PARAMS; i++) reg_write(REG_TIMING_BASE + 12'(i), 32'(reset_timing[i]));
 
-    // kernel memory kept, loop table and staging halves back to reset
+    // kernel memory kept, loop table and staging halves back to reset; the
+    // reset closed the load, so KERNEL_DONE needs word 0 again
     reg_write(REG_KERNEL_DONE, 32'h3);
+    reg_check(REG_STATUS);
+    for (int p = 0; p < 2; p++) kernel_word(p, 0, model.ch[p].kernel[0]);
+    reg_write(REG_KERNEL_DONE, 32'h3);
+    reg_check(REG_STATUS);
     fork
       begin
         mrw(0, MODE_ABPIM, 1);
@@ -1969,6 +1992,10 @@ module pims_tb;
     start();
     run_test();
     idle(40);
+    for (int p = 0; p < 2; p++) begin
+      note($sformatf("PC%0d staged reads of later WR data %0d, WRs over a waiting read %0d, ring reads with AB-mode data %0d",
+                     p, model.ch[p].later_reads, model.ch[p].overtaken, model.ch[p].stale_reads));
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   end
