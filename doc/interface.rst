@@ -461,10 +461,17 @@ that uses that register gives either value (order free).
 pseudo-channel is not in AB-PIM mode. A kernel write that arrives while the
 mode is AB-PIM is dropped and sets KERNEL_WRITE. A write takes effect at the
 next restart: with the sequencer running in AB or SB mode, whether the running
-kernel sees a newly written word before the next restart is free. The
-kernel-valid bit is set by a KERNEL_DONE write and cleared by ``rst_n`` and by
-a write to word 0. Reset leaves the memory contents as they were but clears
-the loop table, so a kernel must be loaded again after ``rst_n``.
+kernel sees a newly written word before the next restart is free.
+
+**Kernel-valid bit.** A write to word 0 clears the kernel-valid bit and opens
+a load. A KERNEL_DONE write sets kernel-valid and closes the load only while
+a load is open, and is ignored otherwise. ``rst_n`` clears kernel-valid and
+closes the load, and so does a kernel write that is dropped with
+KERNEL_WRITE. A half-written kernel therefore never runs: entry to AB-PIM
+before its KERNEL_DONE sets NO_KERNEL and its column commands issue NOP
+micro-ops. Writes to other words of a valid kernel keep it valid. Reset
+leaves the memory contents as they were but clears the loop table, so a
+kernel must be loaded again after ``rst_n``, starting at word 0.
 
 Operand staging
 ---------------
@@ -499,8 +506,24 @@ still expects its write data, and for one cycle when write data will be
 written to its half in the next cycle. WRs taken after it never hold it, so a
 stream of later writes cannot starve it. It thus sees every write to its entry
 from the commands taken before it. A write from a command taken after it can land
-before it issues; whether the read sees that data is free, and a host that
-relies on the old data must not write that entry until the micro-op has left.
+before it issues, and the read then sees that data. The host contract rules
+this out after a swap, and the block reports a break of it (below).
+
+**Overwritten operands.** The block sets the error bit STAGING when a staged
+operand can have been overwritten before its read, in two cases:
+
+- A WR sampled at edge E in AB-PIM mode writes a half from which a micro-op
+  taken before it still reads a staged operand, that is, one that leaves the
+  queue after edge E. This can only happen after a swap. The write is
+  performed as usual. The check is made per half, not per entry.
+- A micro-op reads a staged operand from an entry that AB-mode write data was
+  written to after the last AB-PIM write data for that entry. The block keeps
+  a bit for each of the 32 ring entries: AB-mode data written to the entry
+  sets it, AB-PIM data written to it clears it, and ``rst_n`` clears all.
+  The micro-op issues with the entry's contents, the AB-mode data.
+
+A host that uses entries 240 to 255 of a half after AB-mode writes must
+write them again in AB-PIM mode before a micro-op reads them.
 
 Operand code
 ------------
@@ -543,10 +566,15 @@ timing, and the queue never overflows:
   (14) after its WR. Each AB WR waits at the head of the queue for about as
   many cycles as its data is late, and the commands behind it collect in the
   queue.
-- After a swap, the first WR comes at least 8 cycles after the last micro-op
-  taken before the swap that reads a staged operand. Writes take the staging
-  half first, so a stream of beats into the half that such a micro-op reads
-  would hold it for as long as the stream lasts.
+- After a swap, the first WR in AB-PIM mode comes only once every micro-op
+  taken before the swap that reads a staged operand has left the queue. Such
+  a micro-op leaves 3 cycles after it is sampled when nothing holds it, so a
+  gap of 8 cycles is enough for a stream without holds, and each cycle that
+  it waits for earlier write data or a bus timer adds one. A WR that comes
+  earlier would overwrite the operand that the held micro-op still reads,
+  and sets STAGING. Writes also take the staging half first, so a stream of
+  beats into that half would hold such a micro-op for as long as the stream
+  lasts.
 - A PRE comes at least tRAS + 3 x tFAW cycles after an AB activate, and an AB
   activate at least 4 x tFAW cycles after the previous one, since the last
   of the four TSV activates leaves 3 x tFAW after the first.
@@ -612,12 +640,13 @@ as zero and ignore writes. Bits not listed read as zero.
    * - 0x002
      - ERROR
      - RW1C
-     - sticky error bits, PC0 in [6:0] and PC1 in [14:8] (below); writing 1
+     - sticky error bits, PC0 in [7:0] and PC1 in [15:8] (below); writing 1
        clears a bit
    * - 0x003
      - KERNEL_DONE
      - WO
-     - writing 1 to bit P sets PCP's kernel-valid bit; reads as zero
+     - writing 1 to bit P sets PCP's kernel-valid bit while a load is open
+       (see `Microkernel`_); reads as zero
    * - 0x004
      - CREDIT_LIMIT
      - RW
@@ -670,6 +699,10 @@ Error bits, at bit 8P + index:
    * - 6
      - PAIRING
      - a WR is taken while 16 WRs already wait for data
+   * - 7
+     - STAGING
+     - a staged operand can have been overwritten before its read (see
+       `Operand staging`_)
 
 A kernel word is written in two accesses: the low half is held in a register
 of the port, and the write of the high half writes the 64-bit word of the
@@ -702,7 +735,7 @@ The first channel command taken is the one sampled at the third edge at which
 ``rst_n`` is high.
 
 A request that is performed again after a core reset acts on the reset state.
-A repeated KERNEL_DONE sets kernel-valid over an empty loop table, and a
+A repeated KERNEL_DONE is ignored, since the reset closed the load, and a
 repeated high-half kernel write uses the low-half holding register, which
 ``rst_n`` clears. A host that resets the core while a register access is in
 flight must therefore load its kernel again.
@@ -732,8 +765,15 @@ Collisions
        half before the swap.
    * - Staged read against a write to the same half
      - The write goes first. The read waits for earlier WRs' data and for the
-       cycle of the write. Writes of later commands: order free (see
-       `Operand staging`_).
+       cycle of the write. Data of a later WR that lands first is read, and
+       STAGING is set at that WR (see `Operand staging`_).
+   * - AB-mode write against a staged operand in entries 240 to 255
+     - The AB-mode data replaces the operand. A micro-op that reads the entry
+       before it is written again in AB-PIM mode gets the AB-mode data and
+       sets STAGING.
+   * - KERNEL_DONE against a core reset
+     - A KERNEL_DONE performed after the reset is ignored, and the kernel
+       stays invalid until it is loaded again from word 0.
    * - Mode change against queued commands
      - Queued commands leave as they were decoded, in order, and ``own`` stays
        high until the last has left.

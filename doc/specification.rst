@@ -172,6 +172,12 @@ steps issue NOP micro-ops. The loop-table rules (word 0 starts a load, a
 non-JUMP word removes an entry, a ninth live JUMP sets LOOP_FULL) are in the
 interface specification, section Microkernel.
 
+A kernel becomes valid only through a whole load. A write to word 0 clears
+kernel-valid and opens the load, and KERNEL_DONE sets kernel-valid only while
+the load is open. A core reset or a dropped kernel write closes it, so a
+KERNEL_DONE that the register port performs again after a core reset cannot
+mark an empty loop table valid.
+
 The kernel SRAM is single-port. Fetch runs only in AB-PIM mode and kernel
 writes are dropped in AB-PIM mode, so the two never meet on the port.
 
@@ -206,6 +212,15 @@ Write data can't wait, so reads give way. A staged read waits while its half
 still expects write data from an earlier command, and for one cycle when the
 front end's registered "half written next cycle" bit names its half. Both
 bits are inputs of the issue decision.
+
+Two cases can still replace a staged operand before its read, and both are
+reported with the sticky bit STAGING. After a swap, the new fill half is the
+one that older queued micro-ops read, so a WR that comes too soon can land
+first. A count of queued staged reads per half, checked when an AB-PIM WR is
+decoded, finds it, and the host contract rules it out. AB-mode writes use
+entries 240 to 255 of both halves, so one bit per ring entry records AB-mode
+data, and a staged read of such an entry sets STAGING until the entry is
+written again in AB-PIM mode.
 
 Throughput and queue depth
 --------------------------

@@ -87,7 +87,7 @@ module pims #(
   logic [1:0]  kernel_running;
   logic [1:0][7:0] credit_count;
   logic [1:0][4:0] peak_occupancy;
-  logic [1:0][6:0] error_set;
+  logic [1:0][pims_pkg::ERRORS-1:0] error_set;
 
   // RESETS
   pims_reset_sync u_rst_sync (

@@ -32,7 +32,7 @@ module pims_config
   input  logic [1:0]      kernel_running,
   input  logic [1:0][7:0] credit_count,
   input  logic [1:0][4:0] peak_occupancy,
-  input  logic [1:0][6:0] error_set
+  input  logic [1:0][ERRORS-1:0] error_set
 );
 
   localparam logic [7:0] CREDIT_LIMIT_RESET = 8'd64;
@@ -49,8 +49,8 @@ module pims_config
   logic            kernel_channel;
   logic            kernel_high;
   logic [31:0]     kernel_low;          // low half of the next kernel word
-  logic [1:0][6:0] errors;
-  logic [1:0][6:0] error_clear;
+  logic [1:0][ERRORS-1:0] errors;
+  logic [1:0][ERRORS-1:0] error_clear;
   logic [31:0]     status_word;
   logic [31:0]     error_word;
   logic [31:0]     peak_word;
@@ -71,7 +71,7 @@ module pims_config
 
   // READ
   assign status_word = {8'd0, credit_count[1], credit_count[0], kernel_running, kernel_valid, mode[1], mode[0]};
-  assign error_word = {17'd0, errors[1], 1'b0, errors[0]};
+  assign error_word = {16'd0, errors[1], errors[0]};
   assign peak_word = {19'd0, peak_occupancy[1], 3'd0, peak_occupancy[0]};
 
   always_comb begin
@@ -150,7 +150,7 @@ module pims_config
   end
 
   // PULSES AND STICKY ERRORS
-  assign error_clear = error_write ? {request_wdata[14:8], request_wdata[6:0]} : '0;
+  assign error_clear = error_write ? request_wdata[15:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,6 +19,7 @@ module pims_frontend
   input  logic         pm_credit,
 
   input  logic         kernel_valid,
+  input  logic [1:0]   staged_pending,    // a queued micro-op still reads a staged operand from the half
 
   // GATE TERMS
   output logic         input_active,      // a command or credit input register is set
@@ -51,11 +52,13 @@ module pims_frontend
   output logic [7:0]   write_addr,
   output logic [255:0] write_data,
   output logic [RING_SLOTS-1:0] ring_ready,
+  output logic [RING_SLOTS-1:0] ring_stale, // the ring entry holds AB-mode data
 
   // ERRORS
   output logic         error_mode_entry,
   output logic         error_no_kernel,
-  output logic         error_pairing
+  output logic         error_pairing,
+  output logic         error_staging
 );
 
   localparam logic [1:0] SOURCE_RING = 2'd3;
@@ -271,6 +274,20 @@ module pims_frontend
   always_ff @(posedge gclk) begin
     if (pair_push) begin
       pair_list[pair_tail] <= pair_new;
+    end
+  end
+
+  // OVERWRITTEN OPERANDS
+  // After a swap the fill half is the one that older micro-ops still read,
+  // so an AB-PIM WR into it can land before such a read. Write data can't
+  // wait, so the block only reports it.
+  assign error_staging = is_write & (mode == MODE_ABPIM) & staged_pending[fill_half];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ring_stale <= '0;
+    end else if (pair_pop && pair_first[7:4] == 4'b1111) begin
+      ring_stale[{pair_first[3:0], pair_first[8]}] <= pair_first[9];
     end
   end
 

@@ -46,7 +46,7 @@ module pims_pc
   output logic         kernel_running,
   output logic [7:0]   credit_count,
   output logic [4:0]   peak_occupancy,
-  output logic [6:0]   error_set          // registered one-cycle pulses, index as ERR_*
+  output logic [ERRORS-1:0] error_set     // registered one-cycle pulses, index as ERR_*
 );
 
   localparam int ENTRY_BITS = 55;         // {cmd, payload, col, source, scalar, half, addr}
@@ -80,6 +80,7 @@ module pims_pc
   logic [7:0]   write_addr;
   logic [255:0] write_data;
   logic [31:0]  ring_ready;
+  logic [31:0]  ring_stale;
 
   // sequencer and queue
   logic [31:0]  uop_instr;
@@ -140,7 +141,13 @@ module pims_pc
   logic         input_enable;
   logic         wdata_enable;
   logic [4:0]   head_slot;
-  logic [6:0]   error_event;
+  logic [ERRORS-1:0] error_event;
+  logic         staging_write_error;
+  logic         stale_read;
+  logic         push_staged;
+  logic         pop_staged;
+  logic [1:0][4:0] staged_count;          // queued micro-ops that read a staged operand, per half
+  logic [1:0]   staged_pending;
 
   // CLOCK GATES
   // Every enable is formed from registers, except the two input gates, which
@@ -198,6 +205,7 @@ module pims_pc
     .cc_wdata         (cc_wdata),
     .pm_credit        (pm_credit),
     .kernel_valid     (kernel_valid),
+    .staged_pending   (staged_pending),
     .input_active     (input_active),
     .wdata_take       (wdata_take),
     .busy             (frontend_busy),
@@ -222,9 +230,11 @@ module pims_pc
     .write_addr       (write_addr),
     .write_data       (write_data),
     .ring_ready       (ring_ready),
+    .ring_stale       (ring_stale),
     .error_mode_entry (error_event[ERR_MODE_ENTRY]),
     .error_no_kernel  (error_event[ERR_NO_KERNEL]),
-    .error_pairing    (error_event[ERR_PAIRING])
+    .error_pairing    (error_event[ERR_PAIRING]),
+    .error_staging    (staging_write_error)
   );
 
   // SEQUENCER
@@ -321,6 +331,30 @@ module pims_pc
   );
 
   assign error_event[ERR_PROTOCOL] = discard;
+
+  // STAGED READS IN THE QUEUE
+  assign push_staged = decoded_valid & ~overflow & (push_entry[13:12] == SRC_STAGED);
+  assign pop_staged = pop & (head_entry[13:12] == SRC_STAGED);
+
+  for (genvar h = 0; h < 2; h++) begin : u_staged
+    always_ff @(posedge root_clk) begin
+      if (!rst_n) begin
+        staged_count[h] <= '0;
+      end else begin
+        staged_count[h] <= staged_count[h]
+                         + {4'd0, push_staged & (decoded_half == 1'(h))}
+                         - {4'd0, pop_staged & (head_entry[8] == 1'(h))};
+      end
+    end
+
+    assign staged_pending[h] = staged_count[h] != 5'd0;
+  end
+
+  assign stale_read = staging_read
+                    & (head_entry[13:12] == SRC_STAGED)
+                    & (head_entry[7:4] == 4'b1111)
+                    & ring_stale[head_slot];
+  assign error_event[ERR_STAGING] = staging_write_error | stale_read;
 
   // ERROR REGISTER
   // The pulses cross the die to the configuration block, so they leave from a

@@ -86,5 +86,7 @@ package pims_pkg;
   localparam int ERR_MODE_ENTRY   = 4;
   localparam int ERR_PROTOCOL     = 5;
   localparam int ERR_PAIRING      = 6;
+  localparam int ERR_STAGING      = 7;
+  localparam int ERRORS           = 8;
 
 endpackage

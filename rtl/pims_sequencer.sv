@@ -65,6 +65,7 @@ module pims_sequencer
   logic         load;
   logic         load_jump;
   logic         load_first;
+  logic         load_open;                // word 0 written, KERNEL_DONE not yet
   logic [LOOP_ENTRIES-1:0] load_hit;
   logic [LOOP_ENTRIES-1:0] load_free;
   logic [LOOP_ENTRIES-1:0] load_slot;
@@ -204,13 +205,21 @@ module pims_sequencer
   end
 
   // KERNEL VALID
+  // KERNEL_DONE counts only for a load that began at word 0 since the last
+  // reset, so a done that the register port repeats after a core reset, or
+  // one that follows a dropped write, leaves the kernel invalid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kernel_valid <= 1'b0;
-    end else if (kernel_done) begin
-      kernel_valid <= 1'b1;
+      load_open <= 1'b0;
     end else if (load && load_first) begin
       kernel_valid <= 1'b0;
+      load_open <= 1'b1;
+    end else if (error_kernel_write) begin
+      load_open <= 1'b0;
+    end else if (kernel_done && load_open) begin
+      kernel_valid <= 1'b1;
+      load_open <= 1'b0;
     end
   end
 
