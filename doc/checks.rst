@@ -67,10 +67,15 @@ Checks
      - netlist, ``build/flow/scan_chains.txt``
      - scan inputs of two neighbours in chain 5 exchanged
    * - ``xcheck``
-     - no control output unknown after reset (Icarus)
+     - every TSV output, ``mc_ack``, ``mc_rdata`` and the ERROR and STATUS
+       reads known from reset on, through AB-PIM entry without and with a
+       kernel and AB traffic after a cold reset, with ``own`` and each TSV
+       command checked (Icarus, with a clock gate model that passes no edge
+       on an unknown enable)
      - none unknown
      - RTL
-     - ``mc_ack`` without its reset
+     - ``mc_ack`` without its reset; the root gate and the kernel gate
+       without their reset term
 
 Gate-level simulation
 ---------------------
