@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set out_dir $::env(HANDOFF_DIR)
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/$::env(FINAL_DB).odb
 
 # The M7 supply straps are the block's VDD and VSS pins. The chip's feed points
 # on them go into a note beside the LEF.

@@ -5,74 +5,164 @@ set ::clock_tree_built 1
 read_constraints
 set_flow_exceptions
 set_wire_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL* ICG* DHL* DLL*}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
-# INCREMENTAL ROUTING
+# EXTRACTED PARASITICS
+# The stages before routing repair on estimated wires. Extracted, long nets of
+# many loads came out slower, so slew at the fast corner's limits and hold
+# there are repaired again on the routed wires. The parasitics come from
+# flow/extract.tcl.
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# STATE BEFORE REPAIR
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
 remove_fillers
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 
-# SPLIT OF NET2890
-# place2890 drives 96 loads, and its far ones exceeded the FF slew limit by up
-# to 6.3 ps once extracted. The far half by distance from the driver moves to a
-# new buffer at their centre.
-set net [$block findNet net2890]
-set driver [$block findInst place2890]
-set driver_x [lindex [$driver getLocation] 0]
-set driver_y [lindex [$driver getLocation] 1]
-set loads {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
+# SPLIT OF SLOW NETS
+# repair_design judges new wires by estimate and left the far loads of long
+# nets over the fast corner's slew limit. The far half of each such net's
+# loads, by distance from the driver, moves to a new buffer at their centre.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slow_nets [dict create]
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  dict set slow_nets [get_full_name $net] 1
+}
+puts "eco: [dict size $slow_nets] nets over the slew limit"
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco: $name has no driving cell and is left as it is"
     continue
   }
-  set location [[$iterm getInst] getLocation]
-  set distance [expr {abs([lindex $location 0] - $driver_x) + abs([lindex $location 1] - $driver_y)}]
-  lappend loads [list $distance [$iterm getInst] [[$iterm getMTerm] getName]]
+  set driver_x [lindex [[$driver getInst] getLocation] 0]
+  set driver_y [lindex [[$driver getInst] getLocation] 1]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - $driver_x) + abs([lindex $location 1] - $driver_y)}]
+    lappend loads [list $distance [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $location]
+  }
+  set loads [lsort -integer -decreasing -index 0 $loads]
+  set far_loads [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  if {[llength $far_loads] == 0} {
+    puts "eco: $name has one load and is left as it is"
+    continue
+  }
+  set far_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $far_loads {
+    lappend far_pins [lindex $load 1]
+    incr sum_x [lindex $load 2 0]
+    incr sum_y [lindex $load 2 1]
+  }
+  set centre_x [expr {double($sum_x) / [llength $far_pins] / $dbu}]
+  set centre_y [expr {double($sum_y) / [llength $far_pins] / $dbu}]
+  puts "eco: [llength $far_pins] of [llength $loads] loads of $name to a buffer at ($centre_x, $centre_y)"
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins [get_pins $far_pins] \
+    -location [list $centre_x $centre_y] -buffer_name eco_slew_buffer -net_name ${name}_far
+  incr split
 }
-set loads [lsort -integer -decreasing -index 0 $loads]
-set far_loads [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-set far_pins {}
-set sum_x 0
-set sum_y 0
-foreach load $far_loads {
-  set inst [lindex $load 1]
-  lappend far_pins [$inst getName]/[lindex $load 2]
-  incr sum_x [lindex [$inst getLocation] 0]
-  incr sum_y [lindex [$inst getLocation] 1]
-}
-set dbu [$block getDbUnitsPerMicron]
-set centre_x [expr {double($sum_x) / [llength $far_pins] / $dbu}]
-set centre_y [expr {double($sum_y) / [llength $far_pins] / $dbu}]
-puts "eco: [llength $far_pins] of [llength $loads] loads of net2890 to a buffer at ($centre_x, $centre_y)"
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net net2890 -load_pins [get_pins $far_pins] \
-  -location [list $centre_x $centre_y] -buffer_name eco_slew_buffer -net_name net2890_far
+puts "eco: $split nets split"
 
-# insert_buffer appends a number to both names, so the buffer is found from a moved load.
-set far_net [[[lindex $far_loads 0 1] findITerm [lindex $far_loads 0 2]] getNet]
-set new_inst [[$far_net getFirstOutput] getInst]
-puts "eco: [$new_inst getName] drives [$far_net getName]"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
-# LEGALIZATION OF THE NEW BUFFER
-# Every other cell is locked, so only the buffer moves.
+# LEGALIZATION OF NEW AND RESIZED CELLS
+# Every other cell is locked, so only those move.
+set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ne $new_inst && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: [llength $changed_insts] new or resized cells"
+foreach inst $changed_insts {
+  puts "eco:   [$inst getName] [[$inst getMaster] getName]"
+}
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [$new_inst getName] at [$new_inst getLocation]"
 
 # ROUTING OF THE CHANGED NETS
-foreach changed [list $net $far_net] {
-  if {[$changed getWire] ne "NULL"} {
-    odb::dbWire_destroy [$changed getWire]
+# A net is rerouted when its pins changed or one of its cells was placed again.
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
@@ -122,3 +212,16 @@ write_checkpoint 7_eco
 write_def $flow_dir/7_eco.def
 write_verilog $flow_dir/7_eco.v
 report_design_area
+
+# CHECK ON THE NEW WIRES
+# The database is written, so the extraction can drop the patches here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_m7.rules
+write_spef $flow_dir/7_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/7_eco.spef
+}
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -4,10 +4,10 @@
 
 CHECKS_OUT ?= build/checks
 CHECKS_THREADS ?= 4
-CHECKS_ODB ?= build/flow/6_final.odb
-CHECKS_NETLIST ?= build/flow/6_final.v
+CHECKS_ODB ?= build/flow/7_eco.odb
+CHECKS_NETLIST ?= build/flow/7_eco.v
 CHECKS_SPEF ?= build/handoff/pims_TT.spef
-CHECKS_GDS ?= build/flow/6_final.gds
+CHECKS_GDS ?= build/flow/7_eco.gds
 CHECKS_FLOORPLAN_ODB ?= build/flow/2_floorplan.odb
 CHECKS_CTS_ODB ?= build/flow/4_cts.odb
 CHECKS_CTS_SPEF ?=

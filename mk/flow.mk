@@ -157,16 +157,16 @@ $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # Timing and clock figures of the final database, from its extracted parasitics
-$(FLOW_DIR)/6_final.report: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/clock_report.tcl constraints/pims_func.sdc
+$(FLOW_DIR)/7_eco.report: $(FLOW_DIR)/7_eco.odb flow/final_report.tcl flow/clock_report.tcl constraints/pims_func.sdc
 	$(FLOW_LOG) for corner in SS TT FF; do \
-	  CORNER=$$corner $(OPENROAD) flow/final_report.tcl > $(FLOW_DIR)/logs/6_final_$$corner.log 2>&1 || exit 1; \
-	  CORNER=$$corner STAGE=6_final SPEF=$(FLOW_DIR)/6_final_$$corner.spef $(OPENROAD) flow/clock_report.tcl \
-	    > $(FLOW_DIR)/logs/6_final.clock_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner FINAL_DB=7_eco $(OPENROAD) flow/final_report.tcl > $(FLOW_DIR)/logs/7_eco_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner STAGE=7_eco SPEF=$(FLOW_DIR)/7_eco_$$corner.spef $(OPENROAD) flow/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/7_eco.clock_$$corner.log 2>&1 || exit 1; \
 	done
-	{ for corner in SS TT FF; do sed -n '/^final /,$$p' $(FLOW_DIR)/logs/6_final_$$corner.log; done; \
-	  cat $(FLOW_DIR)/6_final.clock_{SS,TT,FF}.txt; } > $@
+	{ for corner in SS TT FF; do sed -n '/^final /,$$p' $(FLOW_DIR)/logs/7_eco_$$corner.log; done; \
+	  cat $(FLOW_DIR)/7_eco.clock_{SS,TT,FF}.txt; } > $@
 	cat $@
-final-report: $(FLOW_DIR)/6_final.report
+final-report: $(FLOW_DIR)/7_eco.report
 
 $(FLOW_DIR)/stamps/gds.inputs: $(FLOW_DIR)/6_final.odb FORCE
 	$(call FLOW_HASH,flow/stream.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/stamps/platform.inputs,)
@@ -176,15 +176,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.inputs
 gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 # ECO ON THE ROUTED DATABASE
-# The source is named by its absolute path, which no rule here builds, so the
-# ECO never restarts the stages behind 6_final.odb.
-ECO_SOURCE = $(abspath $(FLOW_DIR))/6_final.odb
+# Slew and hold repair on extracted wires. 7_eco is the final database: the
+# hand-off views, the project's checks and sign-off read it.
 .PHONY: eco
-$(FLOW_DIR)/7_eco.odb: $(ECO_SOURCE)
+$(FLOW_DIR)/stamps/eco.inputs: $(FLOW_DIR)/6_final.odb FORCE
+	$(call FLOW_HASH,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/pims_func.sdc $(FLOW_DIR)/6_final.odb,corners=$(FLOW_CORNERS) hold=$(HOLD_MARGIN) adjustment=$(GRT_ADJUSTMENT) iterations=$(DRT_END_ITERATION) top=$(MAX_ROUTING_LAYER))
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.inputs
+	$(FLOW_LOG) SOURCE_DB=6_final SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_extract.log
 	$(FLOW_LOG) $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v: $(FLOW_DIR)/7_eco.odb
 	@test -s $@
-$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.def
+$(FLOW_DIR)/stamps/eco_gds.inputs: $(FLOW_DIR)/7_eco.odb FORCE
+	$(call FLOW_HASH,flow/stream.py $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/stamps/platform.inputs,)
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/stamps/eco_gds.inputs
 	$(FLOW_LOG) $(PYTHON_EXE) flow/stream.py --def $(FLOW_DIR)/7_eco.def --platform $(FLOW_DIR)/platform \
 	  --top pims --out $@ 2>&1 | tee $(FLOW_DIR)/logs/7_gds.log
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
@@ -194,10 +198,10 @@ eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 # mode's constraints; the views' SDC is func without set_driving_cell.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS ?= SS TT FF
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(abspath $(HANDOFF_DIR))/pims_views.sdc
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(abspath $(HANDOFF_DIR))/pims_views.sdc FINAL_DB=7_eco
 
-$(HANDOFF_DIR)/stamps/handoff.inputs: $(FLOW_DIR)/6_final.odb FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/handoff.tcl flow/abstract.tcl flow/mode_sdc.tcl constraints/pims_func.sdc constraints/pims_shift.sdc $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/power_sources.toml,corners=$(HANDOFF_CORNERS))
+$(HANDOFF_DIR)/stamps/handoff.inputs: $(FLOW_DIR)/7_eco.odb FORCE
+	$(call FLOW_HASH,flow/setup.tcl flow/handoff.tcl flow/abstract.tcl flow/mode_sdc.tcl constraints/pims_func.sdc constraints/pims_shift.sdc $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/power_sources.toml,corners=$(HANDOFF_CORNERS))
 $(HANDOFF_DIR)/done: $(HANDOFF_DIR)/stamps/handoff.inputs
 	$(FLOW_LOG) mkdir -p $(HANDOFF_DIR)
 	sed -e '/^set_driving_cell /d' constraints/pims_func.sdc > $(HANDOFF_DIR)/pims_views.sdc
@@ -216,5 +220,5 @@ $(HANDOFF_DIR)/done: $(HANDOFF_DIR)/stamps/handoff.inputs
 handoff: $(HANDOFF_DIR)/done
 
 # Routed picture for the README
-picture: $(FLOW_DIR)/6_final.gds
-	$(PYTHON_EXE) flow/routed_picture.py --gds $(FLOW_DIR)/6_final.gds --out runs/pims_routed.png
+picture: $(FLOW_DIR)/7_eco.gds
+	$(PYTHON_EXE) flow/routed_picture.py --gds $(FLOW_DIR)/7_eco.gds --out runs/pims_routed.png
