@@ -36,6 +36,6 @@ sim: $(SIM_BIN)
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    status=pass; else status=FAIL; failed="$$failed $$run"; fi; \
-	  printf '%-14s %-5s %6.2f s  %s\n' $$run $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	  printf '%-18s %-5s %6.2f s  %s\n' $$run $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi

@@ -858,6 +858,9 @@ module pims_tb;
       kernel_flow(1, 16);
     join
     check_clean();
+
+    // half-written kernels and KERNEL_DONE without an open load
+    run_kernel_valid();
   endtask
 
   task automatic kernel_flow(int p, int count);
@@ -925,6 +928,9 @@ module pims_tb;
     reg_check(REG_STATUS);
     reg_write(REG_CREDIT_LIMIT, 32'd64);
     reg_check(REG_STATUS);
+
+    // WR, leaving write and late data back to back
+    run_exit_cases();
   endtask
 
   task automatic credit_flow(int p);
@@ -1133,6 +1139,9 @@ module pims_tb;
     join
     pace_host = 1;
     check_clean();
+
+    // WRs that overtake a queued staged read
+    run_overwrite_cases();
   endtask
 
   // A staged read held behind the activates while swaps and WRs into its
@@ -1271,6 +1280,9 @@ module pims_tb;
       long_flow(1);
     join
     check_clean();
+
+    // ring entries read as staged operands
+    run_ring_stale();
   endtask
 
   task automatic long_flow(int p);
@@ -1409,6 +1421,9 @@ module pims_tb;
   // 7. OVERFLOW
   task automatic run_overflow();
     logic [63:0] words [$];
+
+    // first, while PEAK holds only this case
+    run_row_cycle();
     credit_every = '{1, 1};
     main_kernel(words, 2, 3);
     load_kernel(0, words);
@@ -1845,6 +1860,21 @@ module pims_tb;
     for (int i = 0; i < 6; i++) rd(p, i, i);
     close_and_leave(p);
 
+    // STAGING: a swap and a WR into the half of a staged read held behind
+    // an activate; the bit stays set for the clears at the end
+    mrw(p, MODE_ABPIM, 1);
+    idle(2);
+    cmd(p, OP_ACT, 0, 15);
+    rd(p, 2, 2);
+    mrw(p, MODE_KEEP, 0, 1);
+    keep_reads = 0;
+    wr(p, 2, 3, 1);
+    keep_reads = 1;
+    idle(model.timing[T_RCD] + 3 * model.timing[T_FAW] + 8);
+    if (!model.error[p][ERR_STAGING]) fail($sformatf("bench: PC%0d WR over a held read did not set STAGING in the model", p));
+    reg_check(REG_ERROR);
+    close_and_leave(p);
+
     // a full loop table: every entry recorded, used, updated and removed,
     // then LOOP_FULL at the ninth JUMP
     words.delete();
@@ -1954,6 +1984,470 @@ module pims_tb;
     idle(8);
   endtask
 
+  // 13. DIRECTED CASES OF THE CHANGED RULES
+  // The next command task samples at the given edge.
+  task automatic until_edge(longint target);
+    if (cyc >= target) fail($sformatf("bench: edge %0d already passed at %0d", target, cyc));
+    while (cyc < target - 1) @(negedge clk);
+  endtask
+
+  // Reset timings and a clear error register, whatever ran before.
+  task automatic reset_timings();
+    for (int i = 0; i < TIMING_PARAMS; i++) reg_write(REG_TIMING_BASE + 12'(i), 32'(reset_timing[i]));
+    reg_write(REG_ERROR, 32'hffff);
+  endtask
+
+  // Every step MAC with the staged operand, or FILL without one.
+  task automatic loop_kernel(int p, int source);
+    kernel_word(p, 0, word(source == SRC_STAGED ? INSTR_MAC : INSTR_FILL, source));
+    kernel_word(p, 1, word(INSTR_JUMP, 0, 0, 0, 255));
+    reg_write(REG_KERNEL_DONE, 32'(1 << p));
+  endtask
+
+  task automatic expect_error(int p, int index, bit value, string what);
+    if (model.error[p][index] !== value) begin
+      fail($sformatf("bench: PC%0d %s, model error bit %0d is %0d, intended %0d", p, what, index, model.error[p][index], value));
+    end
+  endtask
+
+  // AB or AB-PIM with the banks open: a WR at edge 0, the leaving write at
+  // edge 1 and the WR's data at edge 4
+  task automatic exit_case(int p, int mode);
+    logic [255:0] data;
+    int index;
+    int held;
+    longint leave_edge;
+    longint fall_edge;
+    enter(p, mode, mode == MODE_ABPIM);
+    open_row(p, 60 + p);
+    data = random_data();
+    index = model.ch[p].taken;
+    wr(p, 6, 12 + p, 4, data);
+    leave_edge = cyc + 1;
+    mrw(p, MODE_SB);
+    while (tsv_own[p] !== 1'b0) begin
+      @(negedge clk);
+      if (cyc > leave_edge + 100) fail($sformatf("PC%0d own still high %0d cycles after the leaving write", p, cyc - leave_edge));
+    end
+    fall_edge = cyc;
+
+    // the WR has left with its data, and own fell within the drain time
+    if (!model.ch[p].issued_at.exists(index)) begin
+      fail($sformatf("PC%0d WR %0d not seen before own fell", p, index));
+    end
+    held = int'(model.ch[p].issued_at[index] - model.ch[p].allowed_at[index]);
+    if (fall_edge > leave_edge + 8 + held) begin
+      fail($sformatf("PC%0d own fell at edge %0d, leaving write at %0d, WR held %0d cycles", p, fall_edge, leave_edge, held));
+    end
+    note($sformatf("PC%0d exit from mode %0d: WR held %0d cycles, own fell %0d cycles after the leaving write", p,
+                   mode, held, fall_edge - leave_edge));
+    idle(4);
+    if (model.ch[p].waits.size() != 0) fail($sformatf("PC%0d write data still expected after the exit", p));
+
+    // the pairing is idle again: a beat in SB mode is ignored
+    beat_at[p][cyc + 2] = random_data();
+    idle(model.timing[T_RAS] + 4);
+    cmd(p, OP_PREA);
+    idle(model.timing[T_RP] + 2);
+
+    // AB-PIM: the beat went to the fill half; AB: the next WR gets its own data
+    if (mode == MODE_ABPIM) begin
+      enter(p, MODE_ABPIM, 1, 1);
+      open_row(p, 62 + p);
+      index = model.ch[p].taken;
+      rd(p, 6, 12 + p);
+      idle(12);
+      if (model.ch[p].history[(1 - model.ch[p].fill) * 256 + 6 * 32 + 12 + p][$].data !== data) begin
+        fail($sformatf("PC%0d bench: the staged entry does not hold the WR's data", p));
+      end
+      if (!model.ch[p].issued_at.exists(index)) fail($sformatf("PC%0d read-back not seen", p));
+    end else begin
+      enter(p, MODE_AB);
+      open_row(p, 62 + p);
+      wr(p, 3, 3, 5);
+      idle(16);
+    end
+    close_and_leave(p);
+  endtask
+
+  task automatic run_exit_cases();
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    credit_every = '{2, 2};
+    idle(40);
+    fork
+      exit_case(0, MODE_AB);
+      exit_case(1, MODE_ABPIM);
+    join
+    fork
+      exit_case(0, MODE_ABPIM);
+      exit_case(1, MODE_AB);
+    join
+    check_clean();
+  endtask
+
+  // A staged read M held behind the data of an earlier WR, a swap, and a WR
+  // B into M's entry whose data lands before M leaves.
+  task automatic overwrite_late_flow(int p, bit keep);
+    logic [255:0] old_data;
+    logic [255:0] new_data;
+    int read_index;
+    int later;
+    old_data = random_data();
+    new_data = random_data();
+    wr(p, 1, 3 + p, 2, old_data);
+    idle(8);
+    mrw(p, MODE_KEEP, 0, 1);
+    wr(p, 2, 9, LATE_MAX - 2);
+    read_index = model.ch[p].taken;
+    rd(p, 1, 3 + p);
+    mrw(p, MODE_KEEP, 0, 1);
+    later = model.ch[p].later_reads;
+    keep_reads = keep;
+    wr(p, 1, 3 + p, 1, new_data);
+    keep_reads = 1;
+    idle(30);
+    if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
+    if (model.ch[p].later_reads != later + (keep ? 0 : 1)) begin
+      fail($sformatf("bench: PC%0d held read %s the later WR's data", p, keep ? "saw" : "did not see"));
+    end
+    expect_error(p, ERR_STAGING, !keep, keep ? "WR after the read left" : "WR over a held read");
+  endtask
+
+  // M held behind the activates leaves at edge I = last activate + tRCD; a
+  // WR into M's half sampled at I - 1 sets STAGING, one at I does not.
+  task automatic overwrite_edge_flow(int p, int offset);
+    int read_index;
+    longint activate;
+    longint leave;
+    cmd(p, OP_PREA);
+    idle(model.timing[T_RP] + 4);
+    activate = cyc + 1;
+    cmd(p, OP_ACT, 0, 80 + offset);
+    read_index = model.ch[p].taken;
+    rd(p, 4, 5 + p);
+    mrw(p, MODE_KEEP, 0, 1);
+    while (model.ch[p].last_act[3] <= activate) @(negedge clk);
+    leave = model.ch[p].last_act[3] - 4 + model.timing[T_RCD];
+    until_edge(leave - 1 + offset);
+    keep_reads = 0;
+    wr(p, 4, 6 + p, 1);
+    keep_reads = 1;
+    idle(20);
+    if (!model.ch[p].issued_at.exists(read_index) || model.ch[p].issued_at[read_index] - 4 != leave) begin
+      fail($sformatf("bench: PC%0d read %0d did not leave at edge %0d", p, read_index, leave));
+    end
+    expect_error(p, ERR_STAGING, offset == 0, $sformatf("WR %0d edge(s) before the read leaves", 1 - offset));
+  endtask
+
+  task automatic run_overwrite_cases();
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    credit_every = '{2, 2};
+    idle(40);
+    fork
+      begin
+        mrw(0, MODE_ABPIM, 1);
+        idle(2);
+        open_row(0, 81);
+      end
+      begin
+        mrw(1, MODE_ABPIM, 1);
+        idle(2);
+        open_row(1, 82);
+      end
+    join
+    fork
+      overwrite_late_flow(0, 0);
+      overwrite_late_flow(1, 0);
+    join
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'h8080);
+    reg_check(REG_ERROR);
+    fork
+      overwrite_late_flow(0, 1);
+      overwrite_late_flow(1, 1);
+    join
+    reg_check(REG_ERROR);
+    for (int offset = 0; offset < 2; offset++) begin
+      fork
+        overwrite_edge_flow(0, offset);
+        overwrite_edge_flow(1, offset);
+      join
+      reg_check(REG_ERROR);
+      reg_write(REG_ERROR, 32'h8080);
+    end
+    fork
+      close_and_leave(0);
+      close_and_leave(1);
+    join
+    check_clean();
+  endtask
+
+  // The shortest row cycle of the host contract on PC0, and on PC1 a PRE
+  // that comes early, so that the column burst collects in the queue.
+  task automatic row_cycle_flow(int p, bit legal);
+    longint start;
+    longint burst;
+    int first;
+    int late;
+    int faw;
+    faw = model.timing[T_FAW];
+    mrw(p, MODE_ABPIM, 1);
+    idle(4);
+    start = cyc + 1;
+    cmd(p, OP_ACT, 0, 300 + p);
+    if (legal) begin
+      until_edge(start + model.timing[T_RAS] + 3 * faw);
+      cmd(p, OP_PRE);
+      until_edge(start + model.timing[T_RAS] + 3 * faw + model.timing[T_RP]);
+      cmd(p, OP_ACT, 0, 302);
+      burst = start + model.timing[T_RAS] + 3 * faw + model.timing[T_RP] + model.timing[T_RCD] + 3 * faw;
+    end else begin
+      until_edge(start + 51);
+      rd(p, 2, 2);
+      until_edge(start + 55);
+      cmd(p, OP_PRE);
+      until_edge(start + 67);
+      cmd(p, OP_ACT, 0, 303);
+      burst = start + 118;
+    end
+    until_edge(burst);
+    first = model.ch[p].taken;
+    for (int i = 0; i < 32; i++) rd(p, i % 16, i);
+    idle(40);
+    late = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (!model.ch[p].issued_at.exists(first + i)) fail($sformatf("PC%0d burst read %0d not seen", p, i));
+      if (model.ch[p].issued_at[first + i] - (burst + i + 7) > late) late = int'(model.ch[p].issued_at[first + i] - (burst + i + 7));
+    end
+    if (legal && late != 0) fail($sformatf("PC%0d a read of the contract's row cycle waited %0d cycles", p, late));
+    note($sformatf("PC%0d row cycle (early PRE %0d): longest read wait %0d cycles, OVERFLOW %0d", p,
+                   !legal, late, model.error[p][ERR_OVERFLOW]));
+    close_and_leave(p);
+  endtask
+
+  task automatic run_row_cycle();
+    logic [31:0] peak;
+    reg_write(REG_ERROR, 32'hffff);
+    for (int p = 0; p < 2; p++) begin
+      kernel_word(p, 0, word(INSTR_MAC, SRC_NONE));
+      kernel_word(p, 1, word(INSTR_JUMP, 0, 0, 0, 255));
+      reg_write(REG_KERNEL_DONE, 32'(1 << p));
+    end
+    reg_write(REG_TIMING_BASE + T_RCD, 12);
+    reg_write(REG_TIMING_BASE + T_RAS, 27);
+    reg_write(REG_TIMING_BASE + T_RP, 12);
+    reg_write(REG_TIMING_BASE + T_FAW, 13);
+    reg_write(REG_TIMING_BASE + T_RTP, 4);
+    credit_every = '{1, 1};
+    idle(60);
+    fork
+      row_cycle_flow(0, 1);
+      row_cycle_flow(1, 0);
+    join
+    reg_check(REG_PEAK);
+    reg_check(REG_ERROR);
+    reg_read(REG_PEAK, peak);
+    if (model.error[0][ERR_OVERFLOW]) fail("PC0 OVERFLOW in the contract's row cycle");
+    note($sformatf("row cycle PEAK: PC0 %0d (contract), PC1 %0d (early PRE, model %0d to %0d), OVERFLOW %0d %0d",
+                   peak[4:0], peak[12:8], model.ch[1].peak_low, model.ch[1].peak_high,
+                   model.error[0][ERR_OVERFLOW], model.error[1][ERR_OVERFLOW]));
+    reset_timings();
+    reg_write(REG_ERROR, 32'hffff);
+  endtask
+
+  // A half-written kernel, a KERNEL_DONE repeated after a core reset, and
+  // KERNEL_DONE without an open load
+  task automatic kernel_check(int count, bit valid);
+    reg_check(REG_STATUS);
+    fork
+      kernel_flow(0, count);
+      kernel_flow(1, count);
+    join
+    for (int p = 0; p < 2; p++) begin
+      if (model.ch[p].kernel_valid != valid) fail($sformatf("bench: PC%0d kernel valid %0d, intended %0d", p, model.ch[p].kernel_valid, valid));
+      expect_error(p, ERR_NO_KERNEL, !valid, "AB-PIM entry");
+    end
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+  endtask
+
+  task automatic run_kernel_valid();
+    logic [63:0] first [$];
+    logic [63:0] second [$];
+    reg_write(REG_ERROR, 32'hffff);
+    credit_every = '{2, 2};
+    for (int w = 0; w < 20; w++) begin
+      first.push_back(word(4'(3 + w % 6), (w % 3 == 1) ? SRC_SCALAR : SRC_NONE, w % 8));
+      second.push_back(word(4'(3 + (w + 2) % 6), (w % 4 == 2) ? SRC_SCALAR : SRC_NONE, (w + 3) % 8));
+    end
+    first[19] = word(INSTR_JUMP, 0, 0, 0, 255);
+    second[19] = word(INSTR_JUMP, 0, 0, 2, 255);
+    reg_write(REG_SCALAR_BASE + 1, 32'h0000_3c00);
+    reg_write(REG_SCALAR_BASE + 13, 32'h0000_c400);
+    load_kernel(0, first);
+    load_kernel(1, first);
+    kernel_check(8, 1);
+
+    // the second kernel opened at word 0 with ten of its twenty words
+    for (int p = 0; p < 2; p++) begin
+      for (int w = 0; w < 10; w++) kernel_word(p, w, second[w]);
+    end
+    kernel_check(8, 0);
+
+    // the rest, then KERNEL_DONE held at the port over a core reset
+    for (int p = 0; p < 2; p++) begin
+      for (int w = 10; w < 20; w++) kernel_word(p, w, second[w]);
+    end
+    fork
+      reg_write(REG_KERNEL_DONE, 32'h3);
+    join_none
+    wait (mc_req === 1'b1);
+    core_reset();
+    wait (served == posted);
+    idle(4);
+    kernel_check(8, 0);
+
+    // no load open
+    reg_write(REG_KERNEL_DONE, 32'h3);
+    kernel_check(4, 0);
+
+    // a write dropped in AB-PIM mode closes the load
+    for (int p = 0; p < 2; p++) kernel_word(p, 0, second[0]);
+    fork
+      mrw(0, MODE_ABPIM, 1);
+      mrw(1, MODE_ABPIM, 1);
+    join
+    idle(4);
+    for (int p = 0; p < 2; p++) kernel_word(p, 5, second[5]);
+    for (int p = 0; p < 2; p++) begin
+      expect_error(p, ERR_KERNEL_WRITE, 1, "kernel write in AB-PIM");
+      expect_error(p, ERR_NO_KERNEL, 1, "AB-PIM entry during a load");
+    end
+    fork
+      mrw(0, MODE_SB);
+      mrw(1, MODE_SB);
+    join
+    drain(0);
+    drain(1);
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    for (int p = 0; p < 2; p++) begin
+      for (int w = 1; w < 20; w++) kernel_word(p, w, second[w]);
+    end
+    reg_write(REG_KERNEL_DONE, 32'h3);
+    kernel_check(4, 0);
+
+    // a whole load from word 0, then a later word keeps it valid
+    load_kernel(0, second);
+    load_kernel(1, second);
+    kernel_word(0, 7, second[7]);
+    kernel_word(1, 12, second[12]);
+    kernel_check(24, 1);
+    check_clean();
+  endtask
+
+  // AB-PIM data in ring entries, AB-mode data over it, and staged reads of
+  // the entries with and without an AB-PIM write in between
+  task automatic ring_fill_flow(int p, output int half);
+    mrw(p, MODE_ABPIM, 1);
+    idle(2);
+    open_row(p, 120 + p);
+    half = model.ch[p].fill;
+    for (int e = 240; e < 256; e++) wr(p, 7, e - 224, 2);
+    for (int e = 100; e < 104; e++) wr(p, e / 32, e % 32, 2);
+    mrw(p, MODE_AB);
+    for (int i = 0; i < 32; i++) wr(p, i % 16, i, 1 + i % 5);
+    idle(20);
+    mrw(p, MODE_ABPIM, 1);
+    for (int e = 240; e < 248; e++) wr(p, 7 + 8 * (e % 2), e - 224, 2);
+    idle(20);
+    mrw(p, MODE_AB);
+    drain(p);
+  endtask
+
+  task automatic ring_read_flow(int p, int from, int to, bit swap);
+    if (swap) mrw(p, MODE_KEEP, 0, 1);
+    for (int e = from; e < to; e++) rd(p, e / 32, e % 32);
+    idle(20);
+  endtask
+
+  task automatic run_ring_stale();
+    int half [2];
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_NONE);
+    credit_every = '{1, 1};
+    idle(40);
+    fork
+      ring_fill_flow(0, half[0]);
+      ring_fill_flow(1, half[1]);
+    join
+
+    // the staged kernel, written in AB mode; entry swaps to the filled half
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    fork
+      begin
+        mrw(0, MODE_ABPIM, 1, 1);
+        ring_read_flow(0, 240, 248, 0);
+        ring_read_flow(0, 100, 104, 0);
+      end
+      begin
+        mrw(1, MODE_ABPIM, 1, 1);
+        ring_read_flow(1, 240, 248, 0);
+        ring_read_flow(1, 100, 104, 0);
+      end
+    join
+    for (int p = 0; p < 2; p++) begin
+      if (1 - model.ch[p].fill != half[p]) fail($sformatf("bench: PC%0d reads do not drain the filled half", p));
+      expect_error(p, ERR_STAGING, 0, "reads of entries written again in AB-PIM mode");
+    end
+    reg_check(REG_ERROR);
+
+    // entries last written in AB mode, in the filled half and then the other
+    fork
+      ring_read_flow(0, 248, 252, 0);
+      ring_read_flow(1, 248, 252, 0);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries");
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'h8080);
+    reg_check(REG_ERROR);
+    fork
+      ring_read_flow(0, 240, 244, 1);
+      ring_read_flow(1, 240, 244, 1);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries of the other half");
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'h8080);
+    fork
+      close_and_leave(0);
+      close_and_leave(1);
+    join
+
+    // a core reset clears the ring bits, not the entries
+    core_reset();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    fork
+      begin
+        mrw(0, MODE_ABPIM, 1);
+        idle(2);
+        open_row(0, 124);
+        ring_read_flow(0, 252, 256, 0);
+        close_and_leave(0);
+      end
+      begin
+        mrw(1, MODE_ABPIM, 1);
+        idle(2);
+        open_row(1, 125);
+        ring_read_flow(1, 252, 256, 0);
+        close_and_leave(1);
+      end
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "ring reads after a core reset");
+    check_clean();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1968,6 +2462,11 @@ module pims_tb;
       "regport": run_regport();
       "errors": run_errors();
       "random": run_random();
+      "ab_exit": run_exit_cases();
+      "staging_overwrite": run_overwrite_cases();
+      "row_cycle": run_row_cycle();
+      "kernel_valid": run_kernel_valid();
+      "ring_stale": run_ring_stale();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
