@@ -118,21 +118,29 @@ specification, section Host contract. In short, the host must:
 * keep the activate credit count at least 16 when an AB activate arrives,
 * send write data at least one cycle after its WR, with at most 16 WRs
   waiting for data,
+* send a PRE at least tRAS + 3 x tFAW after an AB activate, and the next AB
+  activate at least 4 x tFAW after the previous one,
+* after a swap, send the first AB-PIM WR only once every older micro-op that
+  reads a staged operand has left the queue,
+* write entries 240 to 255 again in AB-PIM mode after AB-mode writes before
+  a micro-op reads them,
+* load a kernel from word 0 and end with KERNEL_DONE, again after every core
+  reset,
 * wait after a configuration write that leaves AB or AB-PIM until
   ``tsv_pcP_own`` has fallen before it uses the standard path.
 
 The base die's TSV driver mux must select the block's command bus of a
 pseudo-channel exactly while ``tsv_pcP_own`` is high. A host that breaks the
-contract sees the sticky OVERFLOW or PROTOCOL bit in the ERROR register.
+contract sees the sticky OVERFLOW, PROTOCOL, STAGING or NO_KERNEL bit in the
+ERROR register.
 
 Status
 ------
 
-``make handoff`` has written every view above into ``build/handoff/`` from the
-routed database of the first whole sign-off run (``runs/signoff_first.rst``).
-The block was signed off after an ECO that split one net
-(``runs/signoff_eco.rst``), and the views must be written again from that
-ECO database before delivery. The Liberty views were written with
-``scan_en`` left free, so they also hold the shift-mode scan-enable paths. No
-view has been delivered, and the hand-off is complete when the base-die team
-accepts the views of a signed-off block.
+``make handoff`` writes every view above into ``build/handoff/`` from the
+final database, ``build/flow/7_eco.odb``, after the ECO stage. Each corner's
+Liberty view and SPEF come from a session of their own, from an SDC without
+``set_driving_cell`` and with ``scan_en`` held low, as in functional
+operation. The views of the current design and the run that made them are
+named in the README. No view has been delivered, and the hand-off is complete
+when the base-die team accepts the views of a signed-off block.
