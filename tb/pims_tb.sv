@@ -1443,6 +1443,10 @@ module pims_tb;
         idle(120);
         mrw(0, MODE_KEEP, 0, 1);
         for (int i = 0; i < 12; i++) rd(0, i % 8, i);
+
+        // dropped staged reads never wait in the queue, so a WR into their
+        // half after the swap sets no STAGING
+        wr(0, 3, 3, 2);
         close_and_leave(0);
       end
       begin
@@ -2114,6 +2118,20 @@ module pims_tb;
     expect_error(p, ERR_STAGING, !keep, keep ? "WR after the read left" : "WR over a held read");
   endtask
 
+  // An AB WR after the swap writes a ring slot, not M's half: no STAGING.
+  task automatic overwrite_ab_flow(int p);
+    int read_index;
+    wr(p, 2, 9, LATE_MAX - 2);
+    read_index = model.ch[p].taken;
+    rd(p, 1, 3 + p);
+    mrw(p, MODE_AB, 0, 1);
+    wr(p, 5, 5, 1);
+    idle(30);
+    if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
+    expect_error(p, ERR_STAGING, 0, "AB WR after the swap");
+    mrw(p, MODE_ABPIM);
+  endtask
+
   // M held behind the activates leaves at edge I = last activate + tRCD; a
   // WR into M's half sampled at I - 1 sets STAGING, one at I does not.
   task automatic overwrite_edge_flow(int p, int offset);
@@ -2167,6 +2185,11 @@ module pims_tb;
     fork
       overwrite_late_flow(0, 1);
       overwrite_late_flow(1, 1);
+    join
+    reg_check(REG_ERROR);
+    fork
+      overwrite_ab_flow(0);
+      overwrite_ab_flow(1);
     join
     reg_check(REG_ERROR);
     for (int offset = 0; offset < 2; offset++) begin
@@ -2362,6 +2385,9 @@ module pims_tb;
     idle(20);
     mrw(p, MODE_ABPIM, 1);
     for (int e = 240; e < 248; e++) wr(p, 7 + 8 * (e % 2), e - 224, 2);
+
+    // outside the ring, but with the low bits of 248 to 251
+    for (int e = 104; e < 108; e++) wr(p, e / 32, e % 32, 2);
     idle(20);
     mrw(p, MODE_AB);
     drain(p);
@@ -2371,6 +2397,22 @@ module pims_tb;
     if (swap) mrw(p, MODE_KEEP, 0, 1);
     for (int e = from; e < to; e++) rd(p, e / 32, e % 32);
     idle(20);
+  endtask
+
+  // The WR takes the first step, which has no operand, so that it reads no
+  // ring entry of the other half.
+  task automatic ring_rewrite_flow(int p);
+    mrw(p, MODE_AB);
+    idle(2);
+    kernel_word(p, 0, word(INSTR_FILL, SRC_NONE));
+    kernel_word(p, 1, word(INSTR_MAC, SRC_STAGED));
+    kernel_word(p, 2, word(INSTR_JUMP, 0, 0, 1, 255));
+    reg_write(REG_KERNEL_DONE, 32'(1 << p));
+    mrw(p, MODE_ABPIM, 1);
+    wr(p, 7, 28, LATE_MAX - 2);
+    mrw(p, MODE_KEEP, 0, 1);
+    rd(p, 7, 28);
+    idle(30);
   endtask
 
   task automatic run_ring_stale();
@@ -2390,12 +2432,12 @@ module pims_tb;
       begin
         mrw(0, MODE_ABPIM, 1, 1);
         ring_read_flow(0, 240, 248, 0);
-        ring_read_flow(0, 100, 104, 0);
+        ring_read_flow(0, 100, 108, 0);
       end
       begin
         mrw(1, MODE_ABPIM, 1, 1);
         ring_read_flow(1, 240, 248, 0);
-        ring_read_flow(1, 100, 104, 0);
+        ring_read_flow(1, 100, 108, 0);
       end
     join
     for (int p = 0; p < 2; p++) begin
@@ -2420,6 +2462,14 @@ module pims_tb;
     for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries of the other half");
     reg_check(REG_ERROR);
     reg_write(REG_ERROR, 32'h8080);
+
+    // a read held until late AB-PIM data rewrites its entry finds it clean
+    fork
+      ring_rewrite_flow(0);
+      ring_rewrite_flow(1);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "a read of an entry rewritten while it waited");
+    reg_check(REG_ERROR);
     fork
       close_and_leave(0);
       close_and_leave(1);
