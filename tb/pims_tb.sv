@@ -691,6 +691,7 @@ module pims_tb;
     note($sformatf("FIGURE uop_latency_cycles %0d", latency));
     note($sformatf("FIGURE peak_queue_occupancy %0d", (peak[4:0] > peak[12:8]) ? peak[4:0] : peak[12:8]));
     note($sformatf("ERROR register %h, OVERFLOW %0d %0d", model.reg_read(REG_ERROR), model.error[0][ERR_OVERFLOW], model.error[1][ERR_OVERFLOW]));
+    if (model.reg_read(REG_ERROR) != 0) fail("error bits set under the host contract");
     if (lowest < 1.0) fail($sformatf("sustained rate %0.3f micro-ops per cycle", lowest));
     if (latency > 7) fail($sformatf("uncontended latency %0d cycles", latency));
   endtask
@@ -1529,8 +1530,8 @@ module pims_tb;
     for (int i = 0; i < TIMING_PARAMS; i++) reg_check(REG_TIMING_BASE + 12'(i));
     for (int i = 0; i < 2 * SCALARS; i++) reg_check(REG_SCALAR_BASE + 12'(i));
 
-    // short timings right after reset: nothing may still count from it
-    for (int i = 0; i < TIMING_PARAMS; i++) reg_write(REG_TIMING_BASE + 12'(i), (i == T_RFC) ? 3 : 1);
+    // short timings right after reset, half of them 0: nothing may still count from it
+    for (int i = 0; i < TIMING_PARAMS; i++) reg_write(REG_TIMING_BASE + 12'(i), (i == T_RFC) ? 3 : i % 2);
     fork
       short_flow(0);
       short_flow(1);
