@@ -466,8 +466,8 @@ kernel sees a newly written word before the next restart is free.
 **Kernel-valid bit.** A write to word 0 clears the kernel-valid bit and opens
 a load. A KERNEL_DONE write sets kernel-valid and closes the load only while
 a load is open, and is ignored otherwise. ``rst_n`` clears kernel-valid and
-closes the load, and so does a kernel write that is dropped with
-KERNEL_WRITE. A half-written kernel therefore never runs: entry to AB-PIM
+closes the load. A kernel write that is dropped with KERNEL_WRITE closes the
+load and leaves kernel-valid as it is. A half-written kernel therefore never runs: entry to AB-PIM
 before its KERNEL_DONE sets NO_KERNEL and its column commands issue NOP
 micro-ops. Writes to other words of a valid kernel keep it valid. Reset
 leaves the memory contents as they were but clears the loop table, so a
@@ -515,7 +515,8 @@ operand can have been overwritten before its read, in two cases:
 - A WR sampled at edge E in AB-PIM mode writes a half from which a micro-op
   taken before it still reads a staged operand, that is, one that leaves the
   queue after edge E. This can only happen after a swap. The write is
-  performed as usual. The check is made per half, not per entry.
+  performed as usual. The check is made per half, not per entry, and also
+  for a WR refused with PAIRING, whose data is not written.
 - A micro-op reads a staged operand from an entry that AB-mode write data was
   written to after the last AB-PIM write data for that entry. The block keeps
   a bit for each of the 32 ring entries: AB-mode data written to the entry
