@@ -9,6 +9,10 @@ case were kept. The plan was then fixed as the table says, and the
 specification and the interface specification state the result. The status
 column is updated from the runs.
 
+A second reading of the plan, with the design already built, found R15 to
+R20. Each was first run as a directed test on the design as it stood, and the
+status column says whether the design already handled it or was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 27 20 10
@@ -161,3 +165,67 @@ column is updated from the runs.
        number.
      - none
      - nothing to run
+   * - R15
+     - All flops but the reset synchronizers reset synchronously, and most
+       control flops sit behind the root and kernel gates. Reset leaves the
+       mode SB with nothing pending, so if the gates stayed shut the queue
+       pointers, valids, scoreboards and loop table would keep power-up
+       values until the first entering MRW starts their clock.
+     - serious
+     - Both gate enables, and those of the input and register gates, include
+       the synchronized reset, so every gated flop sees reset edges. The
+       synchronizer holds reset for two edges after release.
+     - ``make xcheck``: four-state run that enters AB-PIM and AB after a
+       cold reset, and its selftest with the reset term removed from the
+       root gate
+     - already handled: passes on the design before and after the change (``make xcheck``); each broken copy fails
+   * - R16
+     - In AB mode a WR is followed by an MRW to SB, and its data arrives
+       after the mode has changed. If data were taken only in AB and AB-PIM
+       mode, the WR would wait at the head for ever, busy would stay high and
+       ``own`` would never fall.
+     - serious
+     - Write data is also taken in SB mode while WRs of AB or AB-PIM mode
+       still wait for it, and that wait counts as busy.
+     - bench run ``mode_switch`` (case ``ab_exit``)
+     - already handled: passes before and after the change
+   * - R17
+     - After a swap, a WR into the new fill half can land before an older,
+       held micro-op reads the same entry of that half, which then sends the
+       new data. Only two commands are queued, so nothing is reported.
+     - serious
+     - Host contract: after a swap, the first AB-PIM WR comes only once every
+       older staged micro-op has left the queue. A per-half count of queued
+       staged reads sets the new sticky bit STAGING when a WR breaks it.
+     - bench run ``staging_swap`` (case ``staging_overwrite``)
+     - fixed: failed before the change (no STAGING), passes after
+   * - R18
+     - The contract had no spacing for precharges. A PRE held for the last
+       activate group's tRAS delays the next activate, and its columns then
+       pile up in the queue (about 11 entries with typical timings).
+     - serious
+     - Host contract: a PRE comes at least tRAS + 3 x tFAW after an AB
+       activate, and the next AB activate at least 4 x tFAW after the
+       previous one.
+     - bench run ``overflow`` (case ``row_cycle``)
+     - already handled by the contract: the shortest legal row cycle peaks at 1 entry, the early PRE at 12 of 16 with no OVERFLOW
+   * - R19
+     - A partly loaded kernel could be marked valid: kernel-valid was cleared
+       only by ``rst_n``, and a KERNEL_DONE that the register port performs
+       again after a core reset set it over an empty loop table.
+     - serious
+     - A write to word 0 clears kernel-valid and opens a load, and
+       KERNEL_DONE sets kernel-valid only while a load is open. Reset and a
+       dropped kernel write close the load.
+     - bench run ``kernel_load`` (case ``kernel_valid``)
+     - fixed: the half-loaded kernel was already refused, the repeated KERNEL_DONE failed before the change and passes after
+   * - R20
+     - AB-mode writes use ring entries 240 to 255 of both staging halves,
+       which AB-PIM addressing also uses. Operands staged there before an AB
+       phase are silently replaced by row data.
+     - serious
+     - The interface specification names the entries. A bit per ring entry
+       records AB-mode data, and a staged read of such an entry before it is
+       written again in AB-PIM mode sets STAGING.
+     - bench run ``ab_write`` (case ``ring_stale``)
+     - fixed: failed before the change (no STAGING), passes after
