@@ -14,47 +14,48 @@ is one flat level, `pims`, on ASAP7 with metal M1 to M7 only, at 800 MHz, with
 
 ## Targets
 
-Sign-off figures from the whole run after the slew ECO, which gave SIGNOFF
-PASS (`runs/signoff_eco.rst`: flow commit 5c52379, RTL 8d05cfd, queue depth
-16). The project's checks ran on the routed GDS before the ECO
-(`runs/signoff_first.rst`, flow 0ba82a3), which differs by one buffer.
+Sign-off figures from the whole run on the ECO database of the rebuild after
+the staging and kernel-valid changes, which gave SIGNOFF PASS
+(`runs/rebuild_staging_rules.rst`: RTL f9e1f47, flow 8b026c6, queue depth
+16). The project's checks ran on the same database and its hand-off views.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | micro-ops per cycle, per pseudo-channel | at least 1.0 | 1.000 | bench `workload` |
 | command to micro-op latency | at most 8 cycles | 7 | bench `workload` |
-| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +58.8 ps worst slack (func), +982.6 ps (shift) | signoff slack |
-| hold, every corner and mode | no negative slack | +0.2 ps worst (FF), +4.5 ps at SS | signoff slack |
-| port registers near the mean clock arrival | 62.5 ps | 22.2 ps | signoff clocks |
-| clock slew at TT | 60 ps | 54.0 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | met after the ECO (11 pins at FF up to 326.3 ps before it) | signoff electrical |
+| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +112.9 ps worst slack (func), +944.1 ps (shift) | signoff slack |
+| hold, every corner and mode | no negative slack | +5.6 ps worst (FF), +12.1 ps at SS | signoff slack |
+| port registers near the mean clock arrival | 62.5 ps | 29.4 ps | signoff clocks |
+| clock slew | 60 ps | 39.0 ps | signoff clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | met | signoff electrical |
 | static IR drop per rail, TT, 2.5 mW per SRAM | 3% | 2.81% (estimate: typical-only SRAM model) | signoff ir |
 | M6 and M7 track share of the grid | report | 32.1% M6, 30.2% M7 | `make checks` |
-| SLVT share of cells | at most 25% | 2.92% | `make checks` |
-| standard-cell power, SB peak over full load | at most 15% | 5.64% | `make checks` (idle ratio) |
+| SLVT share of cells | at most 25% | 2.66% | `make checks` |
+| standard-cell power, SB peak over full load | at most 15% | 5.72% | `make checks` (idle ratio) |
 | outline | width twice the height | 267.84 x 136.08 um die | signoff placement |
-| starting utilization | 53% | 52.7% at floorplan, 54.7% final | `make checks`, signoff placement |
-| scan | 16 chains within 10% | 16 chains of 497 to 498 flops, flushed | `make checks` (scan shift) |
+| starting utilization | 53% | 53.0% at floorplan, 55.0% final | `make checks`, signoff placement |
+| scan | 16 chains within 10% | 16 chains of 503 to 504 flops, flushed | `make checks` (scan shift) |
 | GDS ceiling | nothing above M7 | no shape above M7 | `make checks` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | signoff drc, lvs, routing |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 28 of 30, 20 of 20 | signoff coverage, mutants |
-| cells | about 50,000 planned | 37,206 synthesized, 41,141 placed | signoff size, placement |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | signoff coverage, mutants |
+| cells | about 50,000 planned | 38,025 synthesized, 41,858 placed | signoff size, placement |
 
 ## Status
 
 Signed off: the whole sign-off run on the ECO database ends SIGNOFF PASS, and
-the project's checks pass (`runs/signoff_eco.rst`, `runs/signoff_first.rst`).
-The SRAM figures are estimates, because the kit gives the macro only a
-typical timing view and no layout (its cells are empty in the GDS).
+the project's checks pass on the same database. The SRAM figures are
+estimates, because the kit gives the macro only a typical timing view and no
+layout (its cells are empty in the GDS).
 
-RTL freeze is declared at commit 8d05cfd: from there an RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze was declared at commit 8d05cfd. The RTL changed once since, at
+f9e1f47, for three faults found by a second reading of the plan (R17, R19 and
+R20 in `doc/design_review.rst`), each shown first by a failing directed test.
 
 Open:
-- The project's checks and the hand-off views (`make handoff`) were made from
-  the database before the ECO, and must be made again from `7_eco.odb`.
-- `make signoff` from an empty build folder (about 90 minutes) has not been
-  run; the figures come from stage-by-stage runs of the same scripts.
+- The clk tree is the tree builder's, from the south-centre pin with
+  measured branch balancing, not a trunk drawn along the centre line.
+- Two mutants survive: the clock gate's test pin (power only) and the empty
+  queue's head-tag load, which no test has shown and no proof has cleared.
 - The hand-off views have not been accepted by the integration team.
 
 ## Building and testing
