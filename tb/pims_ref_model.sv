@@ -951,14 +951,14 @@ package pims_ref_model_pkg;
     endfunction
 
     // A WR in AB-PIM mode sampled before a staged read of its half leaves the
-    // queue at edge L overwrites what the read may still need. A WR that
-    // PAIRING left unstaged writes nothing, so it may set STAGING or not.
+    // queue at edge L overwrites what the read may still need. The rule holds
+    // for a WR that PAIRING left unstaged too, although it writes nothing.
     function void check_overtaken(int p, pims_item item, longint leave, bit exact);
       pims_channel c;
       c = ch[p];
       foreach (c.fills[i]) begin
         if (c.fills[i].index > item.index && c.fills[i].half == item.half) begin
-          if (c.fills[i].sample < leave && c.fills[i].staged) begin
+          if (c.fills[i].sample < leave) begin
             set_error(p, ERR_STAGING);
             c.overtaken++;
           end else if (c.fills[i].sample < leave + (exact ? 0 : 4)) begin

@@ -1749,6 +1749,9 @@ module pims_tb;
       reg_check(REG_ERROR);
     end
     check_clean();
+
+    // a WR refused with PAIRING over a held staged read of its half
+    run_refused_write_cases();
   endtask
 
   int loop_words [8] = '{6, 17, 40, 59, 72, 101, 130, 148};
@@ -2499,6 +2502,57 @@ module pims_tb;
     check_clean();
   endtask
 
+  // Sixteen WRs waiting for data, an optional staged read M of the drain
+  // half held behind them, a swap and a seventeenth WR into M's half, which
+  // PAIRING refuses. Only word 16 of the kernel reads a staged operand.
+  task automatic refused_write_flow(int p, bit older);
+    int read_index;
+    int refused_index;
+    mrw(p, MODE_ABPIM, 1);
+    idle(2);
+    open_row(p, 90 + p);
+    for (int i = 0; i < 16; i++) cmd(p, OP_WR, i, 0, (3 * i + p) % 32);
+    read_index = model.ch[p].taken;
+    if (older) rd(p, 5, 7 + p);
+    mrw(p, MODE_KEEP, 0, 1);
+    refused_index = model.ch[p].taken;
+    keep_reads = 0;
+    cmd(p, OP_WR, 5, 0, 7 + p);
+    keep_reads = 1;
+    if (model.ch[p].waits.size() != 16 || model.ch[p].fills[$].index != refused_index || model.ch[p].fills[$].staged) begin
+      fail($sformatf("bench: PC%0d WR %0d was not refused with sixteen WRs waiting", p, refused_index));
+    end
+    for (int i = 0; i < 16; i++) beat_at[p][cyc + 1 + i] = random_data();
+    last_beat[p] = cyc + 16;
+    idle(40);
+    if (older && !model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
+    if (!model.ch[p].issued_at.exists(refused_index)) fail($sformatf("PC%0d refused WR %0d not seen", p, refused_index));
+    expect_error(p, ERR_PAIRING, 1, "seventeenth WR");
+    expect_error(p, ERR_STAGING, older, older ? "refused WR over a held read" : "refused WR with no older read");
+    close_and_leave(p);
+  endtask
+
+  task automatic run_refused_write_cases();
+    logic [63:0] words [$];
+    reset_timings();
+    for (int w = 0; w < 16; w++) words.push_back(word(INSTR_FILL, SRC_NONE));
+    words.push_back(word(INSTR_MAC, SRC_STAGED));
+    words.push_back(word(INSTR_EXIT, SRC_NONE));
+    load_kernel(0, words);
+    load_kernel(1, words);
+    credit_every = '{1, 1};
+    idle(40);
+    for (int older = 1; older >= 0; older--) begin
+      fork
+        refused_write_flow(0, 1'(older));
+        refused_write_flow(1, 1'(older));
+      join
+      reg_check(REG_ERROR);
+      reg_write(REG_ERROR, 32'hffff);
+    end
+    check_clean();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -2518,6 +2572,7 @@ module pims_tb;
       "row_cycle": run_row_cycle();
       "kernel_valid": run_kernel_valid();
       "ring_stale": run_ring_stale();
+      "refused_write": run_refused_write_cases();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
