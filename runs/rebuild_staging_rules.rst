@@ -85,7 +85,17 @@ Sign-off and the project's checks
 
 The record check compares with ``runs/signoff.csv``, which still held the
 figures of the previous design. The whole run was repeated with ``--record``
-once the bench was final (see ``runs/signoff.csv`` and the README).
+once the bench was final (074eeb5), with the same figures::
+
+    SIGNOFF PASS pims: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A clean checkout of 8bf3355 with an empty build folder then rebuilt every
+stage (``make eco handoff``, then ``make signoff``). Synthesis and the 6_final
+and 7_eco DEFs came out byte for byte equal to the stage runs, and the run
+compared its figures with the recorded ones::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pims: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,10 @@ the staging and kernel-valid changes, which gave SIGNOFF PASS
 ## Status
 
 Signed off: the whole sign-off run on the ECO database ends SIGNOFF PASS, and
-the project's checks pass on the same database. The SRAM figures are
+the project's checks pass on the same database. A clean checkout of 8bf3355
+with an empty `build/` rebuilt every stage with `make eco handoff` and then
+`make signoff`, which gave SIGNOFF PASS with the record check against
+`runs/signoff.csv` (29 checks) and the same DEF as the stage runs. The SRAM figures are
 estimates, because the kit gives the macro only a typical timing view and no
 layout (its cells are empty in the GDS).
 
@@ -72,7 +75,8 @@ The test command, which CI runs, is:
 It runs `signoff run signoff/pims.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make ci-place`), the floorplan and scan
 check, `signoff run --early` on the placed database, and the four-state
-reset simulation.
+simulation of reset and the traffic after it. From a clean checkout with an
+empty `build/` it took 20 minutes at commit c6d2c5e.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
