@@ -97,6 +97,8 @@ compared its figures with the recorded ones::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS pims: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Its ``make checks`` passed with the figures listed above.
+
 .. list-table::
    :header-rows: 1
 

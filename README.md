@@ -46,7 +46,8 @@ Signed off: the whole sign-off run on the ECO database ends SIGNOFF PASS, and
 the project's checks pass on the same database. A clean checkout of 8bf3355
 with an empty `build/` rebuilt every stage with `make eco handoff` and then
 `make signoff`, which gave SIGNOFF PASS with the record check against
-`runs/signoff.csv` (29 checks) and the same DEF as the stage runs. The SRAM figures are
+`runs/signoff.csv` (29 checks) and the same DEF as the stage runs. Its
+`make checks` gave the same figures and passed. The SRAM figures are
 estimates, because the kit gives the macro only a typical timing view and no
 layout (its cells are empty in the GDS).
 
