@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/pims.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: ci ci-function ci-early sources
 
@@ -34,4 +35,4 @@ signoff: eco handoff
 	$(MAKE) checks
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pims
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/pims

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 76000
 
 [limits]
 ir_drop_pct = 3.0
@@ -59,9 +59,13 @@ modes = ["func"]
 input_ns = [0.0, 0.560]
 
 [[timing.port]]
-name = ["mc_*"]
+name = ["mc_req", "mc_we", "mc_addr*", "mc_wdata*"]
 modes = ["func"]
 input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["mc_ack", "mc_rdata*"]
+modes = ["func"]
 output_ns = [0.0, 2.25]
 
 # TARGETS
@@ -72,3 +76,7 @@ min = 1.0
 [[goal]]
 figure = "bench_uop_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 36450

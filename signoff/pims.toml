@@ -1,6 +1,6 @@
 include = ["signoff/pims.limits.toml", "signoff/pims.sources.toml"]
 design = "design.json"
-# 37,000 cells and 18 macros: every tool gets three times the stock time-out
+# 38,000 cells and 18 macros: every tool gets three times the stock time-out
 patience = 3
 
 [files]
@@ -52,9 +52,13 @@ modes = ["shift"]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
-name = ["mc_*"]
+name = ["mc_req", "mc_we", "mc_addr*", "mc_wdata*"]
 modes = ["shift"]
 input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["mc_ack", "mc_rdata*"]
+modes = ["shift"]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
