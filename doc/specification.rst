@@ -36,7 +36,14 @@ units, pipeline, clocks, floorplan, power and verification.
 
 The design is one flat level, top module ``pims``. The two pseudo-channels
 are two instances of ``pims_pc`` (``u_pc0``, ``u_pc1``), placed as mirrored
-halves of the die. We expect about 50,000 cells and 18 SRAM macros.
+halves of the die, with 18 SRAM macros.
+
+The planned size is about 38,000 synthesized cells. The first estimate was
+about 50,000 instances. The count was then taken from the design itself with
+its one sizing parameter at the end of its range (queue depth 16, 38,025
+cells from synthesis, 32,931 at depth 8). Synthesis settings alone move the
+count by about half, so the sign-off limit is a ceiling of 76,000, twice the
+planned size. Nothing was added or cut to reach a number.
 
 Units
 -----
@@ -405,14 +412,48 @@ The core area follows from the first synthesis:
 
   core area = (standard-cell area after scan + macro area) / 0.53
 
-The macro area is 18 x 16.72 x 42 = 12,640 um2. With the first estimate of
-7,300 um2 of cells, the core is 19,940 / 0.53 = 37,620 um2. With the width
-twice the height, H = sqrt(37,620 / 2) = 137 um and W = 274 um. That is
-about 508 rows of 0.27 um. The script recomputes the outline from each new
-synthesis and rounds it to whole rows and the placement grid.
+The macro area is 18 x 16.72 x 42 = 12,640 um2. The plan started from an
+estimate of 7,300 um2 of cells, which gave a core of 19,940 / 0.53 =
+37,620 um2, about 274 x 137 um. The floorplan script computes the outline
+from each synthesis instead, with the scan flops' growth counted before they
+are swapped in, and snaps the height to 2.16 um (eight rows, and a multiple
+of the M4 pitch) and the width to 0.864 um (two macro slots of the 0.432 um
+grid, so that the centre line stays on the grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - plan
+     - as built
+   * - standard cells after scan
+     - 7,300 um2 (estimate)
+     - 5,181.7 + 587.3 = 5,769.0 um2
+   * - macros
+     - 12,640 um2
+     - 12,640.3 um2
+   * - core area at 53%
+     - 37,620 um2
+     - 18,409.3 / 0.53 = 34,734.5 um2
+   * - core height, sqrt(area / 2)
+     - 137 um
+     - 131.79, snapped to 131.76 um (61 x 2.16)
+   * - core width
+     - 274 um
+     - 263.52 um (305 x 0.864)
+   * - die, with a 2.16 um margin
+     - not planned
+     - 267.84 x 136.08 um, 36,447.7 um2
+
+The cell area is the synthesized netlist of RTL f9e1f47 as the floorplan
+stage reads it (8,056 flops). The die is the outline that integration plans
+16 copies of, and the sign-off goal on ``die_area_um2`` (at most 36,450 um2)
+holds it, so a change that grows the design fails sign-off rather than
+moving the outline. The core holds 488 rows of 0.27 um.
 
 PC0 takes the west half and PC1 the east half, mirrored about the centre
-line. Each half is about 137 x 137 um and holds, from south to north:
+line. Each half is 131.76 x 131.76 um of core and holds, from south to north:
 
 1. The front-end band, with the command input registers under their south
    pins and the write-data registers.
@@ -458,7 +499,8 @@ Pins
      - 116
 
 Each pseudo-channel's pins lie over its own half. The 362 north pins of a half
-share 137 um, about 0.38 um each, or about eight tracks of M5 (48 nm pitch).
+share 131.76 um of core edge, about 0.36 um each, or about seven tracks of M5
+(48 nm pitch).
 The requirement's "about 800" TSV pins became 724 because the count follows
 the fields, and nothing is added to reach a number (finding R14).
 
@@ -479,10 +521,13 @@ The grid has these layers:
 
 The chip feeds the block at M7 points on a 40 um grid, alternating VDD and
 VSS in a checkerboard, with the grid centred on the die. The outline
-(274 x 137 um) is not a multiple of 40 um, so centring keeps the edge margins
-equal on both sides. The floorplan script writes the point list into the
-abstract LEF and into ``power.sources``. The staging rows sit under feed
-points where the floorplan allows.
+(267.84 x 136.08 um) is not a multiple of 40 um, so centring keeps the edge
+margins equal on both sides. That gives 6 columns and 4 rows, 12 VDD and
+12 VSS points. Each M7 strap pair is centred on a feed column, so a VDD point
+lies 0.32 um to one side of its grid line and a VSS point 0.32 um to the
+other. The grid script writes the point list into ``power.sources`` and the
+hand-off's feed-point list beside the abstract LEF. The staging rows sit
+under feed points where the floorplan allows.
 
 The static IR limit is 3% per rail at TT, which is 21 mV of the 0.70 V
 supply, with 2.5 mW added for each SRAM (45 mW for the 18). This 3% is the
@@ -605,9 +650,9 @@ Before the issue and scoreboard RTL, two Murphi models are checked by
   stated here, at 2 banks and a 2-entry queue.
 
 Both check ownership, data, order and deadlock. Each counterexample becomes a
-testbench case in ``tests/cases``. A model that runs past five minutes is cut
-down, and what it leaves out is stated here. The models have not been run
-yet.
+case in a testbench run, named in the model notes. A model that runs past five
+minutes is cut down. The model notes give the sizes, run times and results, and what each
+model leaves out.
 
 Sign-off is the installed command ``signoff`` with ``signoff/pims.toml``,
 which includes the locked ``signoff/pims.limits.toml``. CI runs the function

@@ -9,8 +9,9 @@ CHECKS_NETLIST ?= build/flow/7_eco.v
 CHECKS_SPEF ?= build/handoff/pims_TT.spef
 CHECKS_GDS ?= build/flow/7_eco.gds
 CHECKS_FLOORPLAN_ODB ?= build/flow/2_floorplan.odb
-CHECKS_CTS_ODB ?= build/flow/4_cts.odb
-CHECKS_CTS_SPEF ?=
+CHECKS_CTS_ODB ?= $(CHECKS_ODB)
+CHECKS_SPEF_DIR ?= build/handoff
+CHECKS_CORNERS ?= SS TT FF
 CHECKS_PRE_CTS_ODB ?= build/flow/3_5_place_dp.odb
 CHECKS_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_SDC ?= constraints/pims_func.sdc
@@ -92,9 +93,12 @@ utilization-selftest:
 	@echo "UTILIZATION SELFTEST PASS: the floorplan with a quarter of its cells removed was rejected"
 
 # CLOCK TREE
+# One corner a session, each with its own extracted parasitics.
 clock-tree:
-	$(CHECKS_RUN) ODB=$(CHECKS_CTS_ODB) SPEF=$(CHECKS_CTS_SPEF) SDC=$(CHECKS_SDC) PLATFORM_DIR=$(CHECKS_PLATFORM) \
-	  $(CHECKS_OPENROAD) scripts/clock_tree.tcl | grep -v 'STA-1212'
+	$(CHECKS_RUN) for corner in $(CHECKS_CORNERS); do \
+	  CORNER=$$corner ODB=$(CHECKS_CTS_ODB) SPEF=$(CHECKS_SPEF_DIR)/pims_$$corner.spef SDC=$(CHECKS_SDC) \
+	  PLATFORM_DIR=$(CHECKS_PLATFORM) $(CHECKS_OPENROAD) scripts/clock_tree.tcl | grep -v 'STA-1212' || exit 1; \
+	done
 
 # The placed database before the tree.
 clock-tree-selftest:

@@ -1,5 +1,6 @@
 # Run by openroad with ODB (the clock-tree database), SDC, PLATFORM_DIR and
-# optionally SPEF; clock latency and skew at the slow corner, reported only.
+# optionally SPEF and CORNER (SS, TT or FF; SS if unset); clock latency and
+# skew at that corner, reported only.
 foreach name {ODB SDC PLATFORM_DIR} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "CLOCK TREE FAIL: $name '[expr {[info exists ::env($name)] ? $::env($name) : {}}]' is missing"
@@ -13,12 +14,18 @@ if {$spef ne "" && ![file exists $spef]} {
 }
 
 # LIBRARIES
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+  puts "CLOCK TREE FAIL: unknown corner '$corner'"
+  exit 1
+}
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach tag {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $liberty_dir/asap7sc7p5t_${group}_${tag}VT_SS_nldm_*.lib.gz]
+    # The kit lists the FF SIMPLE RVT library under two names.
+    read_liberty [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib.gz]] 0]
   }
-  read_liberty [glob $liberty_dir/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_*.lib]
+  read_liberty [glob $liberty_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_*.lib]
 }
 read_liberty $liberty_dir/fakeram_256x64.lib
 
@@ -47,7 +54,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "parasitics: $parasitics, corner SS"
+puts "parasitics: $parasitics, corner $corner"
 
 # LATENCY AND SKEW
 report_clock_latency -digits 1
@@ -68,8 +75,9 @@ foreach clock {clk mc_clk} {
   }
   set low [tcl::mathfunc::min {*}$latencies]
   set high [tcl::mathfunc::max {*}$latencies]
-  puts [format "%s: %d register clock pins, insertion delay %.1f to %.1f ps" $clock [llength $latencies] $low $high]
-  puts [format "FIGURE clock_%s_insertion_max_ps %.1f" $clock $high]
-  puts [format "FIGURE clock_%s_skew_ps %.1f" $clock [expr {$high - $low}]]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$latencies]] / [llength $latencies]}]
+  puts [format "%s: %d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" $clock [llength $latencies] $low $high $mean]
+  puts [format "FIGURE clock_%s_%s_insertion_max_ps %.1f" $clock $corner $high]
+  puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $clock $corner [expr {$high - $low}]]
 }
 puts "CLOCK TREE PASS: reported, limits are sign-off's"
