@@ -181,3 +181,59 @@ Weaknesses
 - The clock-tree figures take the spread of register clock-pin arrivals as
   skew, over the whole domain, and do not follow the port budgets, which
   sign-off checks.
+
+Clock gate edges
+----------------
+
+``make clock-gates`` simulates the RTL with Icarus and counts the rising
+edges of the root clock (``root_clk``) and the kernel-RAM clock
+(``kernel_clk``) of ``u_pc0`` and ``u_pc1``. The bench,
+``tests/clock_gates/pims_clock_gates.sv``, drives only the ports (``clk``,
+``rst_n``, the ``cc_*`` commands of one pseudo-channel at a time, kernel
+writes on the ``mc_*`` register port, ``pm_credit`` and ``scan_en`` low) and
+reaches the gated clocks by hierarchical name. It uses the clock gate and
+SRAM models of ``tb/models``. Every event starts in SB mode with nothing
+pending, and edge 0 is the edge that samples the MRW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - event
+     - root clock
+     - kernel-RAM clock
+   * - 200 edges, starting 260 cycles after the last activity
+     - none
+     - none
+   * - MRW to AB, or to AB-PIM with restart
+     - every edge from edge 1
+     - every edge from edge 2
+   * - kernel write, high half of the word
+     - none
+     - exactly 2 consecutive edges, the word written at the second
+   * - kernel write, low half of the word
+     - none
+     - none
+
+We check the quiet case after reset, after the kernel load and after each
+return to SB, and each entry over 16 edges. The kernel word is read from the
+SRAM model after every edge. The bench prints one line per item, 16 in all,
+and ends with ``CLOCK GATES PASS`` or ``CLOCK GATES FAIL``. A gated clock
+that the bench names and the RTL lacks stops the compile, and an unknown
+gated clock after reset fails the run. The output is in
+``build/clock_gates``.
+
+``make clock-gates-selftest`` makes two broken copies of the RTL with sed
+under ``build/clock_gates/selftest``:
+
+- PC1's root gate with its test enable inverted. PC1's quiet item after
+  reset must fail with 200 root edges, and no PC0 item may fail.
+- Both kernel gates with the enable tied high. PC0's quiet item after reset
+  must fail with 200 kernel edges, and so must PC1's high-half kernel write.
+
+The check stands beside sign-off's mutant check. Survivor 10 of that check
+inverts the test enable at pin SE of ``u_pc1.u_root_gate.u_icg``, so PC1's
+root gate passes every edge in functional mode. This costs power only and
+changes no port. Sign-off's bench rules keep the testbench at the ports, so
+survivor 10 remains a survivor there. The first self-test copy is the same
+fault in the RTL, and this check rejects it.

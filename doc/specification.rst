@@ -367,6 +367,14 @@ yet passed (finding R2). A restart or swap written while the mode stays SB
 runs the gates for the same reason. Every enable includes reset, because a
 synchronous reset acts only on an edge that the gate passes.
 
+From SB mode with nothing pending, with edge 0 the edge that samples the MRW,
+an entry to AB or to AB-PIM with restart opens the root gate from edge 1 and
+the kernel gate from edge 2, and both then pass every edge. The high half of
+a kernel word opens only the kernel gate, for exactly two consecutive edges,
+and the word is written to the SRAM at the second. The low half opens neither
+gate. From 260 cycles after the last activity in SB mode, neither gate passes
+an edge. ``make clock-gates`` checks these edges.
+
 In SB mode only the command input registers, decode and snoop, the mode
 register and open-bank map, the credit counters and the register port see a
 running clock, and of those the input registers only in a cycle with a
