@@ -23,7 +23,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 CHECKS_CELLS = $(CHECKS_OUT)/cells.v
 CHECKS_RUN = set -o pipefail; mkdir -p $(CHECKS_OUT)/selftest;
-CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates
+CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates head-tag-proof
 CHECKS_SELFTESTS := $(addsuffix -selftest,$(CHECKS_LIST))
 
 .PHONY: checks checks-selftest checks-cells checks-placed $(CHECKS_LIST) $(CHECKS_SELFTESTS)
@@ -157,7 +157,7 @@ checks:
 	  log=$(CHECKS_OUT)/logs/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then status=PASS; else status=FAIL; failed="$$failed $$check"; fi; \
 	  figures="$$(grep -h '^FIGURE' $$log | cut -d' ' -f2- | paste -sd ',' - | sed 's/,/, /g')"; \
-	  printf '%-12s %-4s %s\n' $$check $$status "$$figures" | tee -a $(CHECKS_OUT)/summary.txt; \
+	  printf '%-15s %-4s %s\n' $$check $$status "$$figures" | tee -a $(CHECKS_OUT)/summary.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed" | tee -a $(CHECKS_OUT)/summary.txt; exit 1; fi
 

@@ -8,7 +8,7 @@ SIGNOFF_ARGS ?=
 .PHONY: ci ci-function ci-early sources
 
 # the README's test command
-ci: ci-function ci-place check-floorplan ci-early xcheck clock-gates
+ci: ci-function ci-place check-floorplan ci-early xcheck clock-gates head-tag-proof
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function
