@@ -11,8 +11,8 @@ file, tool or report section is a FAIL.
 
 Every input is a make variable (``CHECKS_ODB``, ``CHECKS_NETLIST``,
 ``CHECKS_SPEF``, ``CHECKS_GDS``, ``CHECKS_FLOORPLAN_ODB``, ``CHECKS_CTS_ODB``,
-``CHECKS_CHAINS``), and the defaults are ``build/flow/6_final.*``,
-``2_floorplan.odb`` and ``4_cts.odb``. Before the final views exist,
+``CHECKS_CHAINS``), and the defaults are the ECO stage's
+``build/flow/7_eco.*``, ``2_floorplan.odb`` and the hand-off's SPEF. Before the final views exist,
 ``make checks-placed`` writes the netlist and placement-estimated parasitics
 of the detailed placement to ``build/checks/placed/``, and the checks can be
 pointed there.
@@ -52,9 +52,10 @@ Checks
      - floorplan database
      - every fourth standard cell removed
    * - ``clock-tree``
-     - insertion delay and skew of ``clk`` and ``mc_clk`` at SS
+     - insertion delay and skew of ``clk`` and ``mc_clk``, and the SRAMs'
+       insertion delay, at SS, TT and FF, one corner a session
      - report only
-     - clock-tree database, SPEF if given
+     - final database, each corner's SPEF from the hand-off
      - the placed database before the tree
    * - ``gds-ceiling``
      - shapes on M8, M9, V7, V8 and V9

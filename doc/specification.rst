@@ -389,6 +389,75 @@ gives them one depth. No gate enable is tied to a constant: an ICG whose
 enable is held at 1 passes no edge in OpenSTA, which would leave its
 registers untimed in the flow. Port skew is checked after CTS.
 
+Clock tree
+----------
+
+The plan drew a ``clk`` trunk north along the centre line, with each half's
+root gate on it ahead of the widest fanout. The tree as built is the tree
+builder's (TritonCTS, ``flow/cts.tcl``), grown from the ``clk`` pin at the
+middle of the south edge, with its branches balanced again on timed
+latencies. The trunk was meant to give every port register the same gate
+depth and arrival (finding R11). The gate structure of `Clock gating`_ gives
+the same depth, and the balanced tree holds the port registers within
+30.6 ps of their mean at SS against the 62.5 ps limit, so the trunk was not
+built. A trunk would mean a new tree and a new hold closure, and it is left
+for a later release.
+
+The gates are placed by the global placer beside their fanout, not by the
+floorplan. Each half's root gate sits between its two staging rows, at
+(78.5, 68.0) um in PC0 and (183.1, 69.7) um in PC1, mirrored about the centre
+line at x = 133.9 um. The kernel gates sit beside the kernel SRAMs in the
+centre column. The tree is built in these steps:
+
+1. Every switching port gets a buffer of its own, and the 18 SRAM clock pins
+   are taken off the clock nets.
+2. The builder clusters the sinks 24 at a time within 40 um and drives them
+   with BUFx12, with the clock wire estimated on M5 rather than at the
+   platform's default of 51 ohm/um.
+3. The builder's delay chains are removed. Each branch, which is a clock gate
+   or the ungated registers of a clock, gets BUFx2 cells (about 17 ps each at
+   SS) ahead of its gate until its mean latency at SS reaches the latest
+   branch.
+4. Each SRAM gets a BUFx12 beside its clock pin, fed from its gate's tree
+   two levels above the leaves. It is then clocked about one buffer ahead of
+   the registers that write it, which covers much of its 50 ps hold
+   requirement.
+5. A leaf whose registers span more than 50 um is split in two, and every
+   leaf buffer moves to the middle of its registers, to hold the clock pin
+   slew under 60 ps at TT.
+
+Hold repair added 1,951 hold cells after the tree, 107 at global route and
+144 in the ECO, 2,202 in all. The latencies below come from the project's
+clock-tree check on the final database with each corner's extracted
+parasitics, one corner a session (clean rebuild of 09adced, RTL f9e1f47).
+Skew is the spread over every register clock pin of the clock, the SRAMs
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 22 14 26
+
+   * - corner
+     - ``clk``, all 8,002 pins (mean)
+     - ``clk``, the 18 SRAMs
+     - ``clk`` skew
+     - ``mc_clk``, 77 pins (skew)
+   * - SS
+     - 318.0 to 417.0 ps (374.9)
+     - 318.0 to 376.9 ps
+     - 99.0 ps
+     - 94.0 to 97.3 ps (3.4)
+   * - TT
+     - 233.0 to 306.6 ps (273.3)
+     - 233.0 to 276.7 ps
+     - 73.6 ps
+     - 67.1 to 70.1 ps (3.0)
+   * - FF
+     - 184.7 to 243.0 ps (216.3)
+     - 184.7 to 220.5 ps
+     - 58.4 ps
+     - 52.3 to 55.1 ps (2.8)
+
 Memories
 --------
 
@@ -409,9 +478,10 @@ Memories
 All 18 are the kit's ``fakeram_256x64`` (16.72 x 42 um, signal pins on M4
 along one long edge). The kit has only a typical view of it, so the macros get
 a 10% derate early and late, and every timing or power figure that goes
-through them is an estimate. CTS builds a separate tree for macro clock pins.
-After CTS we move the 18 clock pins onto the register tree, so that each SRAM
-and the registers around it share one insertion delay.
+through them is an estimate. The tree builder would give the macro clock pins
+a tree of their own, clocked well ahead of the registers, so the flow takes
+the 18 clock pins off before the tree is built and hangs each on a buffer of
+its own afterwards (`Clock tree`_).
 
 Floorplan
 ---------

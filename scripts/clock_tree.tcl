@@ -63,11 +63,19 @@ report_clock_skew -hold -digits 1
 
 foreach clock {clk mc_clk} {
   set latencies {}
+  set macro_latencies {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
       lappend latencies $arrival
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend macro_latencies $arrival
+      }
     }
+  }
+  if {[llength $macro_latencies] > 0} {
+    puts [format "%s: %d SRAM clock pins, insertion delay %.1f to %.1f ps" $clock [llength $macro_latencies] \
+      [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
   }
   if {[llength $latencies] == 0} {
     puts "CLOCK TREE FAIL: no register clock pin of $clock has an arrival"
