@@ -113,3 +113,17 @@ scheme = "reset"
 from = ["rst_n", "mc_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets into the two reset synchronizers"
+
+# HAND-OFF VIEWS
+# make views copies these from build/handoff into views/.
+[[rebuilt]]
+committed = "views/pims.lef"
+built = "build/handoff/pims.lef"
+
+[[rebuilt]]
+committed = "views/pims_*.lib"
+built = "build/handoff/pims_*.lib"
+
+[[rebuilt]]
+committed = "views/pims_feed_points.toml"
+built = "build/handoff/pims_feed_points.toml"
