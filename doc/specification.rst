@@ -398,9 +398,9 @@ builder's (TritonCTS, ``flow/cts.tcl``), grown from the ``clk`` pin at the
 middle of the south edge, with its branches balanced again on timed
 latencies. The trunk was meant to give every port register the same gate
 depth and arrival (finding R11). The gate structure of `Clock gating`_ gives
-the same depth, and the balanced tree holds the port registers within
-30.6 ps of their mean at SS against the 62.5 ps limit, so the trunk was not
-built. A trunk would mean a new tree and a new hold closure, and it is left
+the same depth, and the balanced tree holds the ``clk`` port registers
+within 29.4 ps of their mean at SS against the 62.5 ps limit (sign-off's
+clock check on the final database), so the trunk was not built. A trunk would mean a new tree and a new hold closure, and it is left
 for a later release.
 
 The gates are placed by the global placer beside their fanout, not by the
@@ -600,11 +600,16 @@ The grid has these layers:
 The chip feeds the block at M7 points on a 40 um grid, alternating VDD and
 VSS in a checkerboard, with the grid centred on the die. The outline
 (267.84 x 136.08 um) is not a multiple of 40 um, so centring keeps the edge
-margins equal on both sides. That gives 6 columns and 4 rows, 12 VDD and
-12 VSS points. Each M7 strap pair is centred on a feed column, so a VDD point
-lies 0.32 um to one side of its grid line and a VSS point 0.32 um to the
-other. The grid script writes the point list into ``power.sources`` and the
-hand-off's feed-point list beside the abstract LEF. The staging rows sit
+margins equal on both sides. The grid nodes lie at the die centre plus
+20 um and whole multiples of 40 um, which gives 6 columns and 4 rows, 12 VDD
+and 12 VSS points. Each column carries a VSS and a VDD strap on M7, 0.544 um
+wide and 0.64 um apart. As built, the pair's centre lies 0.272 um west of the
+grid line with VSS on the west, although the comment in ``flow/pdn.tcl``
+says VDD west and a centred pair. Each point is placed on the centre line of
+its own rail's strap, so a VDD point lies 0.048 um east of its node and a VSS
+point 0.592 um west, well inside a feed bump. The grid script writes the
+point list into ``power.sources`` and the hand-off's feed-point list beside
+the abstract LEF. The staging rows sit
 under feed points where the floorplan allows.
 
 The static IR limit is 3% per rail at TT, which is 21 mV of the 0.70 V
