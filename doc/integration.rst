@@ -2,109 +2,259 @@ Integration
 ===========
 
 Changsha-PIMS is placed 16 times on the base die, once per HBM channel. Each
-copy is a hard block of about 274 x 137 um on the seven-layer stack (M1 to
-M7), with the TSV side to the north and the channel controller to the south.
-These notes are for the base-die team. The behaviour at the ports is in the
-interface specification, and the plan of the block in the specification.
+copy is a hard block of 267.84 x 136.08 um (36,447.7 um2) on the seven-layer
+stack, M1 to M7, with the TSV side to the north and the channel controller to
+the south. The behaviour at the ports is in the interface specification, and
+the plan of the block in the specification.
+
+The figures in these notes come from the release run named in the README, a
+clean rebuild of the release commit (``runs/release_1_0.rst``). The views
+have not yet been accepted by the base-die integration team.
 
 Views
 -----
 
+``make handoff`` writes every view into ``build/handoff/`` from the final
+database, ``build/flow/7_eco.odb``, and then runs the receipt check below.
+The abstract LEF, the feed-point list and the three Liberty views are also
+committed in ``views/`` as generated files, and every whole sign-off run
+compares them with the views that it rebuilt.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 22 46 32
 
    * - view
      - contents
      - notes
-   * - GDS
+   * - GDS (``build/flow/7_eco.gds``)
      - the routed block, no shape above M7
      - the 18 ``fakeram_256x64`` cells are empty, as the kit has no layout
        for them
-   * - LEF
-     - abstract with outline, signal pins on their sides, the M7 VDD and VSS
-       straps as supply pins, obstructions on M1 to M7
-     - the 40 um feed points are listed beside it in
-       ``pims_feed_points.toml``, in the form of a sign-off ``[power]`` table
-   * - Liberty
-     - timing model of the routed block at the slow, typical and fast
-       corners
-     - paths through the SRAMs rest on their typical view with a 10%
-       derate, and are estimates
-   * - netlist
+   * - LEF (``views/pims.lef``)
+     - outline, 1,410 signal pins on their sides, the 131 M7 straps as the
+       supply pins ``VDD`` (65) and ``VSS`` (66), obstructions on M1 to M7
+     - the obstructions cover the die less a 2.16 um strip at the east edge,
+       which holds no shape
+   * - feed points (``views/pims_feed_points.toml``)
+     - 12 VDD and 12 VSS points on M7, x and y in um
+     - in the form of sign-off's ``power.sources`` keys
+   * - Liberty (``views/pims_SS.lib``, ``_TT``, ``_FF``)
+     - timing model of the routed block at each corner, functional mode,
+       ``scan_en`` low, ``VDD`` and ``VSS`` as pg_pins
+     - one corner a session, from an SDC without ``set_driving_cell``
+   * - netlist (``build/handoff/pims.v``)
      - final Verilog netlist, SRAMs as ``fakeram_256x64`` instances
      - scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
+   * - SPEF (``build/handoff/pims_SS.spef``, ``_TT``, ``_FF``)
+     - parasitics extracted from the routed layout for each corner
      -
-   * - SDC
-     - ``constraints/pims_func.sdc`` and ``constraints/pims_shift.sdc``
+   * - SDC (``build/handoff/pims_func.sdc``, ``pims_shift.sdc``)
+     - the constraints of each mode as timed on the final layout
      - clock names equal the port names in both modes
 
-``make handoff`` builds every view from the routed database of a clean
-checkout. The views are not committed.
+Receipt check
+~~~~~~~~~~~~~
 
-Pins
-----
+``make views-check`` (``scripts/check_views.py``) is what we expect a
+receiving team to run on the views before placing them. It checks the views,
+not the design:
+
+* the LEF, each Liberty view and the netlist agree on every port: name,
+  direction and bus width (46 ports, 1,410 bits);
+* the LEF size equals the die of the final database, and every signal pin
+  lies on its side;
+* every feed point lies on the 40 um grid and on an M7 pin shape of its own
+  net in the LEF;
+* at each corner, the Liberty model's setup and hold at 16 input ports of
+  every interface, and its clock-to-output delay at 9 TSV and register-port
+  outputs, agree with flat timing of the netlist with that corner's SPEF.
+
+The timing comparison times a wrapper around the Liberty cell and the flat
+netlist in ``sta`` under the same clocks, a ``BUFx2_ASAP7_75t_R`` driver and
+a 5 fF load. The tolerance is 15 ps on setup and hold and 3 ps on
+clock-to-output. The model's setup and hold values are computed with a sharp
+edge at the port, so with the driver removed in both sessions the two agree
+exactly. With the driver, flat timing sees its slew through the port wire,
+which costs 1 to 3 ps on most ports and 12.0 ps at SS on ``pm_credit[1]``
+(6.0 fF of wire, 40 ps of slew). The 15 ps covers that worst port, about 1.2%
+of the period. The model is therefore up to 12 ps optimistic on setup at such
+ports. Clock-to-output differs only by the interpolation of the load tables,
+0.3 to 1.3 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 14 28 28 30
+
+   * - corner
+     - setup, worst difference
+     - hold, worst difference
+     - clock-to-output, worst difference
+   * - SS
+     - 12.0 ps
+     - 9.6 ps
+     - 1.3 ps
+   * - TT
+     - 7.3 ps
+     - 6.0 ps
+     - 1.2 ps
+   * - FF
+     - 4.4 ps
+     - 3.6 ps
+     - 1.1 ps
+
+``make views-check-selftest`` damages one view at a time (a pin moved to the
+wrong side, the LEF size, a VDD strap under a feed point, a netlist port, a
+feed point moved 3 um, and in each Liberty view a port direction and one
+setup arc) and passes only when the check rejects every copy.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 10 24
 
    * - side
      - ports
-     - count
+     - layer
+     - pins
    * - north
      - ``tsv_pc0_*`` over the west half, ``tsv_pc1_*`` over the east half
-     - 724
+     - M5
+     - 724 (2 x 362)
    * - south
-     - ``cc_pc0_*`` west, ``cc_pc1_*`` east, ``clk`` and ``rst_n`` at the
-       middle
-     - 570
+     - ``cc_pc0_*`` west, ``cc_pc1_*`` east, ``rst_n`` and ``clk`` at the
+       middle (x = 133.4 and 134.4 um)
+     - M5
+     - 570 (2 x 284 + 2)
    * - west
-     - ``pm_credit``, the register port with ``mc_clk`` and ``mc_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - from the south: the register port (``mc_clk``, ``mc_rst_n``,
+       ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata``, ``mc_ack``,
+       ``mc_rdata``), ``pm_credit[1:0]``, then ``scan_en`` and the 16
+       ``scan_in`` and ``scan_out`` pairs
+     - M4
      - 116
+   * - east
+     - none
+     -
+     - 0
 
-The two halves are mirrored about the centre line, so the pin order of PC1
-is the mirror image of PC0's. The channel interface is valid-only and the
-block never stalls it.
+Each half's pins are grouped by the data flow. On the north edge of PC0,
+from the west: operand lanes 0 and 1 with their check bits over the outer
+staging pair, lanes 2 and 3 over the inner pair, and the command fields
+(valid, own, command, micro-op, bank mask, row, column, operand valid) over
+the centre column. The south edge has write-data bits 0 to 127 under the
+outer pair, 128 to 255 under the inner pair, and the command inputs under the
+centre column. PC1 mirrors the groups about the centre line, so its command
+fields lie next to the centre and its lanes 0 and 1 at the east edge. Inside
+each group the bits run from west to east in both halves and are not
+mirrored. For example, ``tsv_pc0_opnd[0]`` lies at x = 2.36 um and
+``tsv_pc1_opnd[0]`` at x = 212.32 um, each at the west end of its group.
 
-Clocks and resets
------------------
+Clocks and port budgets
+-----------------------
 
-* ``clk`` is 800 MHz (1.25 ns) and must arrive at the middle of the south
-  edge. The port budgets (500 ps on ``cc_*`` inputs, 560 ps on ``pm_credit``,
-  625 ps on ``tsv_*`` outputs) count from the mean arrival of ``clk`` at the
-  block's port registers. The Liberty model carries the block's insertion
-  delay.
-* ``mc_clk`` is 200 MHz (5 ns), asynchronous to ``clk``, with 2.25 ns both
-  ways on the register port.
-* In scan shift both clocks run at 10 ns, with ``scan_en`` high. In
-  functional operation ``scan_en`` must be low.
-* ``rst_n`` and ``mc_rst_n`` are active low. Assertion may be asynchronous,
-  release is synchronized inside the block, and each must be held low for at
-  least four cycles of its own clock. Either may be asserted alone. What each
-  does and the first cycle in which the ports accept a transfer are given in
-  the interface specification, section Resets.
-* Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-  with a 5 fF load. A stronger driver or a larger load needs a new timing
-  run.
+* ``clk`` is 800 MHz (1.25 ns) and enters at the middle of the south edge.
+* ``mc_clk`` is 200 MHz (5 ns) and asynchronous to ``clk``.
+* In scan shift both clocks run at 10 ns with ``scan_en`` high. In
+  functional operation ``scan_en`` must be low, as the Liberty views assume.
 
-Power feed
-----------
+The port budgets count from the mean clock arrival at the block's port
+registers, so the block's insertion delay is its own. Every input is timed
+with a ``BUFx2_ASAP7_75t_R`` driver and every output with a 5 fF load. A
+stronger driver or a larger load needs a new timing run.
 
-The block takes its supply only at M7 feed points on a 40 um grid, with VDD
-and VSS alternating in a checkerboard and the grid centred on the block. The
-points are listed in the LEF as VDD and VSS pin shapes on M7, and the die
-must bring each rail to every point of it. The block has no route or shape
-above M7.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
 
-The block's static IR drop is held to 3% per rail at TT (21 mV of 0.70 V),
-counted from these points, with 2.5 mW for each SRAM. The drop of the die's
-own grid down to the feed points adds to it and must come out of the die's
-share of the supply budget. The block's power at full load and its grid share
-of the M6 and M7 tracks are reported with the sign-off results.
+   * - ports
+     - budget
+     - port registers
+   * - ``cc_pcP_*`` inputs
+     - 500 ps input delay on ``clk``
+     - 1,294 ``clk`` port registers within 29.4 ps of their mean at SS
+   * - ``pm_credit`` inputs
+     - 560 ps input delay on ``clk``
+     -
+   * - ``tsv_pcP_*`` outputs
+     - 625 ps output delay on ``clk``
+     -
+   * - ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata`` inputs, ``mc_ack``
+       and ``mc_rdata`` outputs
+     - 2.25 ns each way on ``mc_clk``
+     - 72 ``mc_clk`` port registers within 2.1 ps of their mean at SS
+
+The Liberty views carry the insertion delay inside every setup, hold and
+clock-to-output value, and also as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pins. These equal the flat clock latency
+of the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - corner
+     - ``clk`` min, max (rise / fall)
+     - ``mc_clk`` min, max (rise / fall)
+   * - SS
+     - 243.9 / 266.3 ps, 350.4 / 387.5 ps
+     - 60.2 / 66.8 ps, 67.0 / 73.4 ps
+   * - TT
+     - 186.8 / 197.6 ps, 265.4 / 283.3 ps
+     - 46.0 / 48.6 ps, 51.3 / 53.9 ps
+   * - FF
+     - 152.7 / 158.1 ps, 215.2 / 225.5 ps
+     - 37.8 / 38.9 ps, 42.4 / 43.5 ps
+
+Resets
+------
+
+``rst_n`` and ``mc_rst_n`` are active low. Assertion may be asynchronous,
+release is synchronized inside the block, and each must be held low for at
+least four cycles of its own clock. Either may be asserted alone. What each
+does, and the first cycle in which the ports accept a transfer, are in the
+interface specification, section Resets.
+
+Power
+-----
+
+The block takes its supply only at M7 feed points on a 40 um grid centred on
+the die, VDD and VSS alternating in a checkerboard, 6 columns by 4 rows. The
+nodes lie at the die centre (133.92, 68.04) um plus 20 um and whole multiples
+of 40 um. Each column carries a VSS and a VDD strap 0.64 um apart, and each
+point lies on its own rail's strap, 0.048 um east (VDD) or 0.592 um west
+(VSS) of its node. The die must bring each rail to every point of it. The
+block has no route or shape above M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - from
+   * - power at full load (``workload``, TT), SRAMs at 2.5 mW each
+     - 60.58 mW
+     - sign-off power
+   * - standard-cell power at full load (``workload``, TT)
+     - 12.214 mW
+     - idle-ratio check
+   * - standard-cell power at single-bank peak traffic (``sb_peak``, TT)
+     - 0.699 mW (5.72% of full load)
+     - idle-ratio check
+   * - static IR drop, VDD and VSS (TT)
+     - 2.78% and 2.81% against 3%
+     - sign-off IR
+   * - grid share of the tracks
+     - M6 32.1%, M7 30.2%
+     - track-share check
+
+The 3% limit is the block's share of the supply budget, counted from its
+feed points. The drop of the die's own grid down to the points adds to it.
+In single-bank mode the SRAMs see no clock, and the standard-cell figure is
+the whole draw apart from their leakage.
 
 Host contract
 -------------
@@ -134,13 +284,18 @@ pseudo-channel exactly while ``tsv_pcP_own`` is high. A host that breaks the
 contract sees the sticky OVERFLOW, PROTOCOL, STAGING or NO_KERNEL bit in the
 ERROR register.
 
+Estimates
+---------
+
+The kit gives ``fakeram_256x64`` only a typical timing view and no layout.
+Every path through an SRAM is therefore timed on that view with a 10% derate
+at SS and FF, the SRAMs' power is the 2.5 mW each that the requirements
+assume, and their cells are empty in the GDS. The timing of SRAM paths in the
+Liberty views, the full-load power and the IR drop are estimates for that
+reason.
+
 Status
 ------
 
-``make handoff`` writes every view above into ``build/handoff/`` from the
-final database, ``build/flow/7_eco.odb``, after the ECO stage. Each corner's
-Liberty view and SPEF come from a session of their own, from an SDC without
-``set_driving_cell`` and with ``scan_en`` held low, as in functional
-operation. The views of the current design and the run that made them are
-named in the README. No view has been delivered, and the hand-off is complete
-when the base-die team accepts the views of a signed-off block.
+The views have not yet been accepted by the base-die integration team. The
+hand-off is complete when that team accepts them.

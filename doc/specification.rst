@@ -734,8 +734,8 @@ Before the issue and scoreboard RTL, two Murphi models are checked by
 
 Both check ownership, data, order and deadlock. Each counterexample becomes a
 case in a testbench run, named in the model notes. A model that runs past five
-minutes is cut down. The model notes give the sizes, run times and results, and what each
-model leaves out.
+minutes is cut down. The model notes give the sizes, run times and results,
+and what each model leaves out.
 
 Sign-off is the installed command ``signoff`` with ``signoff/pims.toml``,
 which includes the locked ``signoff/pims.limits.toml``. CI runs the function
@@ -744,70 +744,15 @@ placed database. ``make signoff`` rebuilds from a clean checkout to GDS and
 runs the whole command. The project's own scripts cover the rest: idle ratio,
 SLVT share, grid track share, utilization, clock skew and insertion delay, the
 scan flush through every chain, a four-state reset simulation in Icarus in
-which no control output is unknown after reset, and the M7 ceiling of the
-GDS. A target that is missed stands in ``signoff/pending`` with its figure.
+which no control output is unknown after reset, the clock-gate edges, the
+head-tag proof, the M7 ceiling of the GDS and the receipt check of the
+hand-off views. A target that is missed stands in ``signoff/pending`` with
+its figure.
 
 Results
 -------
 
-The figures come from the first whole sign-off run and the project's checks
-on the routed GDS (``runs/signoff_first.rst``, flow 0ba82a3, RTL 8d05cfd).
-Figures that go through the SRAMs are estimates, for the reason given in
-`Memories`_.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 30 20
-
-   * - target
-     - limit
-     - measured by
-     - result
-   * - core clock at SS
-     - 1.25 ns
-     - signoff timing, both modes
-     - +58.8 ps setup at SS, +0.2 ps hold at FF (func)
-   * - command to micro-op
-     - 8 cycles
-     - ``FIGURE uop_latency_cycles``
-     - 7 cycles
-   * - micro-ops per cycle per PC
-     - 1.0
-     - ``FIGURE uops_per_cycle``
-     - 1.000
-   * - peak queue occupancy
-     - below 16, no OVERFLOW
-     - ``workload``
-     - 3 of 16, no OVERFLOW
-   * - static IR per rail
-     - 3% at TT
-     - signoff ir
-     - 2.81% (worst rail)
-   * - M6 and M7 grid share
-     - reported
-     - track-share script
-     - M6 32.1%, M7 30.2%
-   * - port skew
-     - 62 ps of the mean
-     - signoff clocks
-     - 22.2 ps
-   * - SLVT share
-     - 25% of cells
-     - own script
-     - 2.92%
-   * - idle ratio
-     - 15%
-     - idle-ratio script
-     - 5.64%
-   * - starting utilization
-     - 53%
-     - signoff placement
-     - 52.7% at floorplan, 54.7% final
-   * - cell area after scan
-     - 7,300 um2 estimated
-     - synthesis
-     - 6,215 um2 placed (final, with buffers and hold cells)
-   * - shapes above M7
-     - none
-     - own script on the GDS
-     - none
+The results of record are in the README's targets table, from the release
+run (``runs/release_1_0.rst``), which rebuilt every stage from a clean
+checkout and gave SIGNOFF PASS. Figures that go through the SRAMs are
+estimates, for the reason given in `Memories`_.
