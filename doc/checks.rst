@@ -77,6 +77,22 @@ Checks
      - RTL
      - ``mc_ack`` without its reset; the root gate and the kernel gate
        without their reset term
+   * - ``clock-gates``
+     - rising edges of each pseudo-channel's root and kernel-RAM clocks in
+       SB mode, on entry and on a kernel write (Icarus)
+     - the edges in `Clock gate edges`_
+     - RTL
+     - PC1's root gate with its test enable inverted; kernel gates tied open
+   * - ``head-tag-proof``
+     - the queue that loads its head tag only at a pop against the real
+       queue, and the rules that the proof assumes, on ``pims_pc`` (sby)
+     - proved
+     - RTL
+     - a queue that keeps its head tag at a pop; a front end whose tag
+       follows the pairing head
+
+The receipt check of the hand-off views (``make views-check``) runs with
+``make handoff`` and is described in the integration notes.
 
 Gate-level simulation
 ---------------------
@@ -124,57 +140,54 @@ chain with an odd number of flops returns the pattern inverted. The lockup
 latch in chain 0 adds neither an edge nor an inversion. An unknown value at
 ``scan_out`` fails the chain.
 
-Results before the final views
-------------------------------
+Results
+-------
 
-The flow was still being rebuilt, so each check ran on the latest database
-that suits it. None of these is the figure of record.
+``make checks`` on the release build (``runs/release_1_0.rst``), on the ECO
+database, its netlist and the hand-off's SPEF:
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - input
      - figure
      - verdict
    * - ``idle-ratio``
-     - netlist of ``3_5_place_dp.odb``, estimated parasitics
-     - 8.90% (0.275 mW against 3.092 mW)
+     - 5.72% (0.699 mW in ``sb_peak`` against 12.214 mW in ``workload``)
      - pass
    * - ``slvt-share``
-     - ``3_5_place_dp.odb``
-     - 2.52% (814 of 32,337 cells)
+     - 2.66%
      - pass
    * - ``track-share``
-     - ``3_5_place_dp.odb``
-     - M6 32.6%, M7 32.1%, no sign-off drop yet
+     - M6 32.1%, M7 30.2%, beside sign-off's 2.81% drop
      - reported
    * - ``utilization``
-     - ``2_floorplan.odb`` (37,206 cells)
-     - 52.74%
+     - 53.02% at the floorplan
      - pass
    * - ``clock-tree``
-     - ``4_cts.odb``, estimated parasitics
-     - ``clk`` 353 to 515 ps, ``mc_clk`` 108 to 112 ps
+     - ``clk`` insertion up to 417.0, 306.6 and 243.0 ps at SS, TT and FF,
+       spread 99.0, 73.6 and 58.4 ps; ``mc_clk`` up to 97.3 ps at SS, spread
+       3.4 ps
      - reported
    * - ``gds-ceiling``
-     - the kit's RVT cell GDS, as no block GDS exists yet
-     - 0 shapes
+     - 0 shapes above M7
      - pass
    * - ``scan-shift``
-     - netlist of ``3_3_place_gp.odb`` and its chain list
-     - 16 chains of 497 to 498 flops, no error
+     - 16 chains, none failing
      - pass
-
-Every self-test rejected its damaged input. With the clock gates held open,
-the idle ratio rose to 71.8%.
+   * - ``xcheck``
+     - 1,542 cycles, no unknown sample, no mismatch
+     - pass
+   * - ``clock-gates``
+     - 16 items on both pseudo-channels
+     - pass
+   * - ``head-tag-proof``
+     - both k-induction proofs and both covers
+     - pass
 
 Weaknesses
 ----------
 
-- The idle ratio on the placed database rests on estimated parasitics and an
-  unbuffered clock. The figure of record needs the final netlist and its
-  extracted SPEF.
 - The sequential models are written by hand from the Liberty functions and
   are not checked against the kit's own tables.
 - The scan shift checks the shift path alone. Capture and the timing of the
