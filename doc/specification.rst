@@ -647,7 +647,8 @@ is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
      - output 625 ps
      - 1,250 - 625 - 40 = 585 ps from the clock to the pin
    * - register port
-     - ``mc_*``
+     - ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata`` in, ``mc_ack``,
+       ``mc_rdata`` out
      - 2.25 ns in and out
      - 5,000 - 2,250 - 150 = 2,600 ps
 
