@@ -10,14 +10,24 @@ microkernel, with a 256-bit FP16 operand and 32 SEC-DED check bits. The block
 is one flat level, `pims`, on ASAP7 with metal M1 to M7 only, at 800 MHz, with
 18 `fakeram_256x64` macros.
 
-![routed layout](runs/pims_routed.png)
+![floorplan](runs/pims_floorplan.png)
 
-## Targets
+The picture shows the final layout without its wiring: the 18 SRAMs, the
+standard-cell density, the pins on their sides and the M7 feed points. The
+routed layout is in `runs/pims_routed.png`.
 
-Sign-off figures from the whole run on the ECO database of the rebuild after
-the staging and kernel-valid changes, which gave SIGNOFF PASS
-(`runs/rebuild_staging_rules.rst`: RTL f9e1f47, flow 8b026c6, queue depth
-16). The project's checks ran on the same database and its hand-off views.
+## Sign-off figures
+
+A clean checkout of 09adced with an empty `build/` rebuilt every stage with
+`make signoff` and gave SIGNOFF PASS under the corrected limits
+(`runs/signoff_corrected_limits.rst`). The same build, brought to 29cf129
+(new hand-off scripts and checks, no layout change), then ran `make signoff`
+again, which rebuilt the hand-off views, passed their receipt check and gave
+SIGNOFF PASS with the record and rebuilt-view checks (30 checks), and
+`make checks` passed. The figures below come from that build (RTL f9e1f47,
+queue depth 16). Release 1.0 waits for its own clean rebuild. Figures
+through the SRAMs are estimates, because the kit gives the macro only a
+typical timing view and no layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,49 +35,68 @@ the staging and kernel-valid changes, which gave SIGNOFF PASS
 | command to micro-op latency | at most 8 cycles | 7 | bench `workload` |
 | core clock, SS 0.63 V 100 C, setup | 1.25 ns | +112.9 ps worst slack (func), +944.1 ps (shift) | signoff slack |
 | hold, every corner and mode | no negative slack | +5.6 ps worst (FF), +12.1 ps at SS | signoff slack |
-| port registers near the mean clock arrival | 62.5 ps | 29.4 ps | signoff clocks |
+| port registers near the mean clock arrival | 62.5 ps | 29.4 ps (`clk`), 2.1 ps (`mc_clk`) | signoff clocks |
 | clock slew | 60 ps | 39.0 ps | signoff clocks |
 | slew, capacitance, fanout | Liberty and SDC limits | met | signoff electrical |
-| static IR drop per rail, TT, 2.5 mW per SRAM | 3% | 2.81% (estimate: typical-only SRAM model) | signoff ir |
+| static IR drop per rail, TT, 2.5 mW per SRAM | 3% | 2.78% VDD, 2.81% VSS (estimate) | signoff ir |
 | M6 and M7 track share of the grid | report | 32.1% M6, 30.2% M7 | `make checks` |
 | SLVT share of cells | at most 25% | 2.66% | `make checks` |
 | standard-cell power, SB peak over full load | at most 15% | 5.72% | `make checks` (idle ratio) |
-| outline | width twice the height | 267.84 x 136.08 um die | signoff placement |
+| outline | width twice the height, at most 36,450 um2 | 267.84 x 136.08 um die, 36,448 um2 | signoff placement, goals |
 | starting utilization | 53% | 53.0% at floorplan, 55.0% final | `make checks`, signoff placement |
 | scan | 16 chains within 10% | 16 chains of 503 to 504 flops, flushed | `make checks` (scan shift) |
 | GDS ceiling | nothing above M7 | no shape above M7 | `make checks` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | signoff drc, lvs, routing |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | signoff coverage, mutants |
-| cells | about 50,000 planned | 38,025 synthesized, 41,858 placed | signoff size, placement |
+| cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 41,858 placed | signoff size, placement |
+| hand-off views | received without asking back | receipt check passes at SS, TT and FF | `make views-check` |
+
+The planned size is about 38,000 synthesized cells. The first estimate was
+about 50,000 instances; the count was then taken from the design itself with
+its sizing parameter at the end of its range (queue depth 16). Synthesis
+settings alone move the count by about half, so the ceiling is twice the
+planned size. Nothing was added or cut to reach a number.
 
 ## Status
 
-Signed off: the whole sign-off run on the ECO database ends SIGNOFF PASS, and
-the project's checks pass on the same database. A clean checkout of 8bf3355
-with an empty `build/` rebuilt every stage with `make eco handoff` and then
-`make signoff`, which gave SIGNOFF PASS with the record check against
-`runs/signoff.csv` (29 checks) and the same DEF as the stage runs. Its
-`make checks` gave the same figures and passed. The SRAM figures are
-estimates, because the kit gives the macro only a typical timing view and no
-layout (its cells are empty in the GDS).
+Signed off: the whole sign-off run ends SIGNOFF PASS with nothing in
+`signoff/pending` or `tb/pending`, and the project's checks pass on the same
+build.
 
-RTL freeze was declared at commit 8d05cfd. The RTL changed once since, at
-f9e1f47, for three faults found by a second reading of the plan (R17, R19 and
-R20 in `doc/design_review.rst`), each shown first by a failing directed test.
+Closed since the previous sign-off:
+- The outline is held by a sign-off goal on the die area, and the register-port
+  budgets name the data ports only.
+- Of the two mutants that survive sign-off's mutant check, the empty queue's
+  head-tag load is proved equivalent to the design (`make head-tag-proof`,
+  k-induction in sby), and the clock gate's test-pin fault is caught by the
+  clock-gate edge check (`make clock-gates`).
+- The abstract LEF, the feed points and the three Liberty views are committed
+  in `views/`, and a receipt check of the views runs with `make handoff`.
 
 Open:
-- The clk tree is the tree builder's, from the south-centre pin with
-  measured branch balancing, not a trunk drawn along the centre line.
-- Two mutants survive: the clock gate's test pin (power only) and the empty
-  queue's head-tag load, which no test has shown and no proof has cleared.
-- The hand-off views have not been accepted by the integration team.
+- The clk tree is the tree builder's, from the south-centre pin with branches
+  balanced on timed latencies, not the trunk along the centre line that the
+  plan drew. On the final database its insertion delay at SS is 318.0 to
+  417.0 ps and its spread over every register clock pin 99.0 ps (clock-tree
+  check); it needed 2,202 hold cells, 1,951 of them after the tree.
+- Sign-off's mutant check still counts both mutants as survivors: its bench
+  stays at the ports, where the clock-gate fault changes nothing, and its own
+  equivalence analysis does not settle the head-tag mutant.
+- The grid script's comment says VDD west of each feed column with the strap
+  pair centred; as built, VSS is west and the pair sits 0.272 um west of the
+  column. Every point still lies on its own rail's strap.
+- The Liberty views are up to 12 ps optimistic on setup at a port with a
+  long input wire (`pm_credit[1]` at SS), because the model takes a sharp
+  edge at the port.
+- The SRAM figures are estimates (typical-only view, empty layout).
+- The hand-off views have not yet been accepted by the integration team.
 
 ## Building and testing
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`
-also needs Debian's `rumur`, which it installs.
+`read_slang`, OpenROAD and OpenSTA, SymbiYosys with Yices, Verilator 5,
+Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `make model` also needs Debian's `rumur`, which it installs.
 
 The test command, which CI runs, is:
 
@@ -75,16 +104,20 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/pims.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make ci-place`), the floorplan and scan
-check, `signoff run --early` on the placed database, and the four-state
-simulation of reset and the traffic after it. From a clean checkout with an
-empty `build/` it took 20 minutes at commit c6d2c5e.
+check, `signoff run --early` on the placed database, the four-state
+simulation of reset and the traffic after it, the clock-gate edge check and
+the head-tag proof. From a clean checkout with an empty `build/` it took
+19 minutes at commit 03dddce.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
-`make place`, `make gds` and `make handoff` (the flow), `make checks` (the
-project's own checks on the final views) and `make signoff` (everything from
-the sources to GDS, then the sign-off command and the checks). Build output
-goes to `build/`.
+`make place`, `make gds` and `make eco` (the flow), `make handoff` (the views
+and their receipt check), `make views` (copies the views into `views/`),
+`make checks` (the project's own checks on the final views, with
+`make checks-selftest` and `make views-check-selftest` for their self-tests),
+`make floorplan-picture` and `make signoff` (everything from the sources to
+GDS, then the sign-off command and the checks). Build output goes to
+`build/`.
 
 ## Layout of the repository
 
@@ -96,9 +129,8 @@ goes to `build/`.
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and records |
-| `tests/` | the project's own check inputs |
-
-The figures in this file come from the runs named in the table; the bench
-figures also hold at the current commit.
+| `views/` | committed hand-off views (abstract LEF, feed points, Liberty), generated by `make views` |
+| `doc/` | specification, interface, review table, integration notes, project checks |
+| `runs/` | run table, records and pictures |
+| `tests/` | the project's own checks: four-state reset, clock-gate edges, head-tag proof |
+| `scripts/` | the project's check scripts |
