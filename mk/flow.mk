@@ -221,7 +221,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_DIR)/stamps/handoff.inputs
 	ls -l $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory views-check
 	touch $@
-handoff: $(HANDOFF_DIR)/done
+handoff: $(FLOW_DIR)/7_eco.gds $(HANDOFF_DIR)/done
 
 # Committed copies of the views that integration places
 VIEW_FILES = pims.lef pims_feed_points.toml $(foreach corner,$(HANDOFF_CORNERS),pims_$(corner).lib)
