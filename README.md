@@ -16,18 +16,19 @@ The picture shows the final layout without its wiring: the 18 SRAMs, the
 standard-cell density, the pins on their sides and the M7 feed points. The
 routed layout is in `runs/pims_routed.png`.
 
-## Sign-off figures
+## Release 1.0
 
-A clean checkout of 09adced with an empty `build/` rebuilt every stage with
-`make signoff` and gave SIGNOFF PASS under the corrected limits
-(`runs/signoff_corrected_limits.rst`). The same build, brought to 29cf129
-(new hand-off scripts and checks, no layout change), then ran `make signoff`
-again, which rebuilt the hand-off views, passed their receipt check and gave
-SIGNOFF PASS with the record and rebuilt-view checks (30 checks), and
-`make checks` passed. The figures below come from that build (RTL f9e1f47,
-queue depth 16). Release 1.0 waits for its own clean rebuild. Figures
-through the SRAMs are estimates, because the kit gives the macro only a
-typical timing view and no layout.
+Release 1.0 is the design at commit 29cf129 (RTL f9e1f47, queue depth 16).
+A clean checkout of 29cf129 with an empty `build/` rebuilt every stage with
+`make signoff` (synthesis to GDS, the ECO, the hand-off views and their
+receipt check), which gave SIGNOFF PASS with the record and rebuilt-view
+checks (30 checks) and passed `make checks`. Then
+`signoff run signoff/pims.toml --release` on the same build gave
+SIGNOFF PASS (`runs/release_1_0.rst`). Later commits change only documents,
+run records and one make dependency (`make handoff` also brings the GDS up
+to date), which changes no built file. The figures below come from that run. Figures through the
+SRAMs are estimates, because the kit gives the macro only a typical timing
+view and no layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,11 +60,11 @@ planned size. Nothing was added or cut to reach a number.
 
 ## Status
 
-Signed off: the whole sign-off run ends SIGNOFF PASS with nothing in
-`signoff/pending` or `tb/pending`, and the project's checks pass on the same
-build.
+Signed off: the release run ends SIGNOFF PASS, also with `--release`, with
+nothing in `signoff/pending` or `tb/pending`, and the project's checks pass
+on the same build.
 
-Closed since the previous sign-off:
+Closed in this release:
 - The outline is held by a sign-off goal on the die area, and the register-port
   budgets name the data ports only.
 - Of the two mutants that survive sign-off's mutant check, the empty queue's
@@ -78,7 +79,10 @@ Open:
   balanced on timed latencies, not the trunk along the centre line that the
   plan drew. On the final database its insertion delay at SS is 318.0 to
   417.0 ps and its spread over every register clock pin 99.0 ps (clock-tree
-  check); it needed 2,202 hold cells, 1,951 of them after the tree.
+  check with extracted parasitics; on the clock-tree database with estimated
+  wires the earlier check read 475.6 ps and 92.2 ps). It needed 2,202 hold
+  cells, 1,951 of them right after the tree. It stays as built for this
+  release.
 - Sign-off's mutant check still counts both mutants as survivors: its bench
   stays at the ports, where the clock-gate fault changes nothing, and its own
   equivalence analysis does not settle the head-tag mutant.
