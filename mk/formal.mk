@@ -33,7 +33,7 @@ head-tag-proof:
 # The proof must fail with a counterexample on a queue that keeps its head
 # tag at a pop, which the bench kills, and on a front end whose tag follows
 # the head of the pairing list. The bounded runs go on past the first failed
-# helper to show that the queue's wait output and the tag rule fail as well.
+# invariant to show that the queue's wait output and the tag rule fail as well.
 HEAD_TAG_BROKEN_TASKS := miter environment miter_bmc environment_bmc
 
 head-tag-proof-selftest:
