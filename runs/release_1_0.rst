@@ -6,9 +6,9 @@ signed off from a clean checkout. A clone of commit 29cf129 with an empty
 ``build/`` (a link to an empty folder under ``/var/cache``) ran
 ``make signoff`` at 8 threads, and then
 ``signoff run signoff/pims.toml --release`` on the same build. The commits
-after 29cf129 change only documents, run records and one make dependency
-(``make handoff`` also brings the ECO's GDS up to date), which changes no
-built file. A second build ran the
+after 29cf129 change only documents, run records, a comment and one make
+dependency (``make handoff`` also brings the ECO's GDS up to date), none of
+which changes a built file. A second build ran the
 whole sign-off at the same time, so the stage times below are longer than on
 an idle machine.
 

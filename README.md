@@ -25,8 +25,8 @@ receipt check), which gave SIGNOFF PASS with the record and rebuilt-view
 checks (30 checks) and passed `make checks`. Then
 `signoff run signoff/pims.toml --release` on the same build gave
 SIGNOFF PASS (`runs/release_1_0.rst`). Later commits change only documents,
-run records and one make dependency (`make handoff` also brings the GDS up
-to date), which changes no built file. The figures below come from that run. Figures through the
+run records, a comment and one make dependency (`make handoff` also brings
+the GDS up to date), none of which changes a built file. The figures below come from that run. Figures through the
 SRAMs are estimates, because the kit gives the macro only a typical timing
 view and no layout.
 
