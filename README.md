@@ -26,9 +26,9 @@ checks (30 checks) and passed `make checks`. Then
 `signoff run signoff/pims.toml --release` on the same build gave
 SIGNOFF PASS (`runs/release_1_0.rst`). Later commits change only documents,
 run records, a comment and one make dependency (`make handoff` also brings
-the GDS up to date), none of which changes a built file. The figures below come from that run. Figures through the
-SRAMs are estimates, because the kit gives the macro only a typical timing
-view and no layout.
+the GDS up to date), none of which changes a built file. The figures below
+come from that run. Figures through the SRAMs are estimates, because the kit
+gives the macro only a typical timing view and no layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ view and no layout.
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | signoff drc, lvs, routing |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | signoff coverage, mutants |
 | cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 41,858 placed | signoff size, placement |
-| hand-off views | received without asking back | receipt check passes at SS, TT and FF | `make views-check` |
+| hand-off views | ports, outline, feed points and timing agree | pass at SS, TT and FF; Liberty within 12.0 ps of flat timing | `make views-check` |
 
 The planned size is about 38,000 synthesized cells. The first estimate was
 about 50,000 instances; the count was then taken from the design itself with
