@@ -111,7 +111,7 @@ the flow through global placement (`make ci-place`), the floorplan and scan
 check, `signoff run --early` on the placed database, the four-state
 simulation of reset and the traffic after it, the clock-gate edge check and
 the head-tag proof. From a clean checkout with an empty `build/` it took
-19 minutes at commit 03dddce.
+16 minutes at commit 04541f1.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
