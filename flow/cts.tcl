@@ -27,8 +27,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $rams] SRAM clock pins set aside"
 
+# CLOCK GATES
+# Gates take the SLVT flavour of the same size, like the tree's buffers. Each
+# gate moves to the middle of the registers that it clocks, so that its tree
+# starts where its loads are. Legalization puts it on a row.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  puts [format "cts: %s at (%.1f, %.1f) um, %d loads" [$inst getName] \
+    [expr {$x / double($dbu_per_um)}] [expr {$y / double($dbu_per_um)}] [llength $xs]]
+  $inst setLocation $x $y
+}
+
 # TREE
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+# SLVT buffers: about a fifth less delay a stage than LVT at SS.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
@@ -60,178 +83,124 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $chains delay buffers of the tree builder removed"
 
-# Nets of a gate's tree by depth below the gate's output, as lists of
-# {net depth} for the nets that drive register clock pins or buffers.
-proc tree_nets {root_name} {
+# SRAM CLOCKS
+# An SRAM needs 50 ps of hold on its inputs at every corner, and its writers
+# sit at the leaves of other gates' trees. Each gate's SRAMs are therefore
+# clocked two stages below the gate: one buffer at the middle of the gate's
+# SRAMs, fed from the gate's output, and one beside each clock pin. The SRAMs
+# then lead their writers by about the gate tree's lower levels.
+set ram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+proc place_buffer {name master x y} {
   set block [ord::get_db_block]
-  set found {}
-  set queue [list [list [$block findNet $root_name] 0]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net depth
-    set queue [lrange $queue 1 end]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue [list $output [expr {$depth + 1}]]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
-      }
-    }
-    lappend found [list $net $depth $sinks]
-  }
-  return $found
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
-# two levels above the leaves. The pin (25 fF) then loads no register branch,
-# and the SRAM is clocked about one buffer ahead of the registers that write
-# it, which covers much of its 50 ps hold requirement.
-set ram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ram_index 0
+proc ram_pin_centre {inst} {
+  set box [[$inst findITerm clk] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ram_groups {}
 foreach ram $rams {
   lassign $ram inst root_name
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nets [tree_nets $root_name]
-  set leaf_depth 0
-  foreach entry $nets {
-    lassign $entry net depth sinks
-    if {$sinks > 0} {
-      set leaf_depth [expr {max($leaf_depth, $depth)}]
+  dict lappend ram_groups $root_name $inst
+}
+set ram_index 0
+dict for {root_name insts} $ram_groups {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "cts: SRAM clock net $root_name is gone after the tree"
+  }
+  set feed $root
+  if {[llength $insts] > 1} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+      lassign [ram_pin_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
     }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set group [place_buffer clkbuf_ram_root_$ram_index $ram_buffer $x $y]
+    [$group findITerm A] connect $root
+    set feed [[$group findITerm Y] getNet]
+    puts [format "cts: %d SRAMs of %s under clkbuf_ram_root_%d at (%.1f, %.1f) um" [llength $insts] \
+      $root_name $ram_index [expr {$x / double($dbu_per_um)}] [expr {$y / double($dbu_per_um)}]]
   }
-  set level [expr {max(0, $leaf_depth - 2)}]
-  set best ""
-  foreach entry $nets {
-    lassign $entry net depth sinks
-    if {$depth != $level} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
+  foreach inst $insts {
+    lassign [ram_pin_centre $inst] pin_x pin_y
+    # Beside the pin, outside the macro's halo; legalization moves it onto a row.
+    set macro_box [$inst getBBox]
+    set outside [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? \
+      [$macro_box xMin] - 4000 : [$macro_box xMax] + 3000}]
+    set buffer [place_buffer clkbuf_ram_$ram_index $ram_buffer $outside $pin_y]
+    [$buffer findITerm A] connect $feed
+    [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
+    incr ram_index
   }
-  if {$best eq ""} {
-    error "cts: no net at depth $level under $root_name for [$inst getName]"
-  }
-  set name clkbuf_ram_$ram_index
-  incr ram_index
-  set buffer [odb::dbInst_create $block $ram_buffer $name]
-  set ram_net [odb::dbNet_create $block ${name}_net]
-  $ram_net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 1]
-  [$buffer findITerm Y] connect $ram_net
-  $pin connect $ram_net
-  # Beside the pin, outside the macro's halo; legalization moves it onto a row.
-  set macro_box [$inst getBBox]
-  set outside [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? \
-    [$macro_box xMin] - 4000 : [$macro_box xMax] + 3000}]
-  $buffer setLocation $outside $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s by %s (depth %d of %d), %.1f um from the driver" [$inst getName] \
-    [[lindex $best 1] getName] $name $level $leaf_depth [expr {[lindex $best 0] / 1000.0}]]
 }
 
-# BRANCH BALANCE
-# Each register belongs to the clock gate above it, or to its clock port when
-# ungated. A branch whose mean latency at SS is short of the latest one gets
-# buffers ahead of its gate (or of the root of the ungated tree), one at a time.
-proc register_domain {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
+# ROOT BUFFERS AT THE CLOCK PINS
+# The builder puts a clock's root buffers at the middle of their sinks, so the
+# port's driver saw the whole wire from the pin (56 ps at SS for clk). A
+# single root buffer moves beside its pin; where the port feeds more than one,
+# a new buffer beside the pin drives them all.
+foreach port_name {clk mc_clk} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set box [$bterm getBBox]
+  set x [expr {max(([$box xMin] + [$box xMax]) / 2, 2 * $dbu_per_um)}]
+  set y [expr {max(([$box yMin] + [$box yMax]) / 2, 2 * $dbu_per_um)}]
+  if {[llength $loads] == 1} {
+    set root [[lindex $loads 0] getInst]
+    $root setLocation $x $y
+    puts "cts: [$root getName] moved beside the $port_name pin"
+    continue
   }
-  return ""
+  set root [place_buffer clkbuf_port_$port_name [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $x $y]
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  # A root buffer of the builder that only passes the clock on to the next
+  # level is taken out, so the pin buffer drives that level (one stage less).
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    # The ungated registers' root stays: their balance buffers go ahead of it.
+    if {[string match clkbuf_regs_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set buffers_only 1
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    if {!$buffers_only} continue
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $root_net
+    }
+    puts "cts: [$inst getName] taken out, its loads moved to clkbuf_port_$port_name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "cts: clkbuf_port_$port_name beside the $port_name pin drives [llength [$root_net getITerms]] pins"
 }
-
-proc branch_latencies {corner} {
-  set means {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set domain [register_domain [sta::sta_to_db_pin $pin]]
-      if {$domain eq ""} continue
-      dict lappend means $domain [dict get $corners $corner]
-    }
-  }
-  return [dict map {domain values} $means {
-    expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}
-  }]
-}
-
-proc branch_entry {domain} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $domain]
-  if {$inst ne "NULL"} {
-    return [$inst findITerm CLK]
-  }
-  set root [$block findInst clkbuf_regs_0_$domain]
-  if {$root ne "NULL"} {
-    return [$root findITerm A]
-  }
-  return ""
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set balance_step 0
-# The target is the latest branch as built; it is not chased when a raised
-# branch overshoots it.
-set latencies [branch_latencies [lindex $corners 0]]
-set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-for {set round 0} {$round < 40} {incr round} {
-  if {$round > 0} {
-    set latencies [branch_latencies [lindex $corners 0]]
-  }
-  set added 0
-  dict for {domain latency} $latencies {
-    if {$latency > $latest - $::env(BRANCH_TOLERANCE)} continue
-    # Ungated registers of mc_clk have their own clock and are left alone.
-    if {$domain eq "mc_clk"} continue
-    set entry [branch_entry $domain]
-    if {$entry eq ""} continue
-    # A BUFx2 with one gate as its load adds about 17 ps at SS.
-    set count [expr {max(1, int(($latest - $latency) / 17.0))}]
-    puts [format "cts: round %d, %s at %.1f ps against %.1f, %d buffers" $round $domain $latency $latest $count]
-    for {set index 0} {$index < $count} {incr index} {
-      set net [$entry getNet]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-        -load_pins [list [[$entry getInst] getName]/[[$entry getMTerm] getName]] \
-        -buffer_name clkbalance_$balance_step -net_name clkbalance_net_$balance_step
-      incr balance_step
-    }
-    incr added
-  }
-  if {$added == 0} break
-  estimate_parasitics -placement
-}
-dict for {domain latency} [branch_latencies [lindex $corners 0]] {
-  puts [format "cts: branch %-36s %.1f ps" $domain $latency]
-}
-puts "cts: $balance_step balance buffers"
 
 # LEAF PLACEMENT
 # Some leaves of the builder sit tens of microns from their registers or
@@ -276,7 +245,7 @@ proc load_box {iterms} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set span_limit [expr {$::env(LEAF_SPAN) * $dbu_per_um}]
 set split 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -333,8 +302,108 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved leaf buffers moved to their registers"
 
+source [file dirname [info script]]/scan_restitch.tcl
+
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# BRANCH BALANCE
+# Branches are balanced on the legal placement, since moving the leaves and
+# gates shifts their latencies by up to 20 ps. Each register belongs to the clock gate above it, or to its clock port when
+# ungated. A branch whose mean latency at SS is short of its target gets
+# buffers ahead of its gate (or of the root of the ungated tree).
+proc register_domain {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_latencies {corner} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set domain [register_domain [sta::sta_to_db_pin $pin]]
+      if {$domain eq ""} continue
+      dict lappend means $domain [dict get $corners $corner]
+    }
+  }
+  return [dict map {domain values} $means {
+    expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+proc branch_entry {domain} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $domain]
+  if {$inst ne "NULL"} {
+    return [$inst findITerm CLK]
+  }
+  set root [$block findInst clkbuf_regs_0_$domain]
+  if {$root ne "NULL"} {
+    return [$root findITerm A]
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_step 0
+# The target is the latest branch as built.
+set latencies [branch_latencies [lindex $corners 0]]
+set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+for {set round 0} {$round < 40} {incr round} {
+  if {$round > 0} {
+    set latencies [branch_latencies [lindex $corners 0]]
+  }
+  set added 0
+  dict for {domain latency} $latencies {
+    set target $latest
+    # A branch less than half a first buffer short stays as it is.
+    if {$latency > $target - $::env(BRANCH_TOLERANCE)} continue
+    # Ungated registers of mc_clk have their own clock and are left alone.
+    if {$domain eq "mc_clk"} continue
+    set entry [branch_entry $domain]
+    if {$entry eq ""} continue
+    # The first BUFx2 ahead of a gate adds about 40 ps at SS with the wire to
+    # the gate, each further one about 19. The count aims short of the target,
+    # so that a branch is never pushed past it.
+    set count [expr {max(1, int(($target - $latency - 21.0) / 19.0))}]
+    puts [format "cts: round %d, %s at %.1f ps against %.1f, %d buffers" $round $domain $latency $target $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$entry getNet]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -load_pins [list [[$entry getInst] getName]/[[$entry getMTerm] getName]] \
+        -buffer_name clkbalance_$balance_step -net_name clkbalance_net_$balance_step
+      incr balance_step
+    }
+    incr added
+  }
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+dict for {domain latency} [branch_latencies [lindex $corners 0]] {
+  puts [format "cts: branch %-36s %.1f ps" $domain $latency]
+}
+puts "cts: $balance_step balance buffers"
+
 detailed_placement
 
 write_checkpoint 4_1_tree

@@ -19,8 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # FEED POINTS
 # The chip feeds the block on a 40 um grid centred on the die, VDD and VSS
-# alternating in a checkerboard. Each M7 strap pair is centred on a feed column,
-# VDD to the west of it and VSS to the east.
+# alternating in a checkerboard. pdngen lays each M7 pair with VSS to the west
+# and VDD to the east, the pair 0.272 um west of its feed column, and every
+# feed point below moves onto the centre of its own rail's strap.
 set feed_pitch 40.0
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]

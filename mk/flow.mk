@@ -113,7 +113,7 @@ check-floorplan-selftest: $(FLOW_DIR)/3_3_place_gp.odb
 FLOW_CORNERS ?= SS FF
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
-BRANCH_TOLERANCE ?= 10
+BRANCH_TOLERANCE ?= 20
 LEAF_SPAN ?= 50
 GRT_ADJUSTMENT ?= 0.25
 DRT_END_ITERATION ?= 64
@@ -126,7 +126,7 @@ CLOCK_REPORT = for corner in SS TT FF; do \
 .PHONY: cts grt route final final-report gds handoff picture
 
 $(FLOW_DIR)/stamps/cts.inputs: $(FLOW_DIR)/3_5_place_dp.odb FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN))
+	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN))
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.inputs
 	$(FLOW_LOG) $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 	$(call CLOCK_REPORT,4_cts,)

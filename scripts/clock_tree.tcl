@@ -61,21 +61,19 @@ report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# Registers and SRAMs are reported apart: the SRAMs are clocked ahead of
+# their writers on purpose.
 foreach clock {clk mc_clk} {
   set latencies {}
   set macro_latencies {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macro_latencies $arrival
+    } else {
       lappend latencies $arrival
-      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend macro_latencies $arrival
-      }
     }
-  }
-  if {[llength $macro_latencies] > 0} {
-    puts [format "%s: %d SRAM clock pins, insertion delay %.1f to %.1f ps" $clock [llength $macro_latencies] \
-      [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
   }
   if {[llength $latencies] == 0} {
     puts "CLOCK TREE FAIL: no register clock pin of $clock has an arrival"
@@ -87,5 +85,13 @@ foreach clock {clk mc_clk} {
   puts [format "%s: %d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" $clock [llength $latencies] $low $high $mean]
   puts [format "FIGURE clock_%s_%s_insertion_max_ps %.1f" $clock $corner $high]
   puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $clock $corner [expr {$high - $low}]]
+  if {[llength $macro_latencies] > 0} {
+    set macro_low [tcl::mathfunc::min {*}$macro_latencies]
+    set macro_high [tcl::mathfunc::max {*}$macro_latencies]
+    set macro_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$macro_latencies]] / [llength $macro_latencies]}]
+    puts [format "%s: %d SRAM clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" $clock [llength $macro_latencies] \
+      $macro_low $macro_high $macro_mean]
+    puts [format "FIGURE clock_%s_%s_sram_lead_ps %.1f" $clock $corner [expr {$mean - $macro_mean}]]
+  }
 }
 puts "CLOCK TREE PASS: reported, limits are sign-off's"
