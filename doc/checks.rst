@@ -65,7 +65,7 @@ Checks
    * - ``scan-shift``
      - a pattern shifted through all 16 chains of the netlist
      - every bit
-     - netlist, ``build/flow/scan_chains.txt``
+     - netlist, ``build/flow/4_cts.scan_chains.txt`` (the chains as restitched after the tree)
      - scan inputs of two neighbours in chain 5 exchanged
    * - ``xcheck``
      - every TSV output, ``mc_ack``, ``mc_rdata`` and the ERROR and STATUS

@@ -14,6 +14,24 @@ set dbu_per_um [$block getDbUnitsPerMicron]
 # wire of the core is a port's load or driver.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# An input whose first buffer came from repair at placement had it up to 33 um
+# from the pin (pm_credit[1]), and the port then drove that wire itself, which
+# a timing view with a sharp edge at the pin cannot show. Each input's first
+# buffer moves beside its pin; legalization puts it on a row.
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr moved_port_buffers
+}
+puts "cts: $moved_port_buffers input buffers moved beside their pins"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. They are taken off before the tree and hung on
