@@ -229,3 +229,60 @@ status column says whether the design already handled it or was changed.
        written again in AB-PIM mode sets STAGING.
      - bench run ``ab_write`` (case ``ring_stale``)
      - fixed: failed before the change (no STAGING), passes after
+
+Clock tree of release 1.1
+-------------------------
+
+The clock-tree plan of release 1.1 (specification, section Clock tree) was
+read against the requirements alone, before it was built, by working these
+cases through it with stage delays from the kit's Liberty tables: hold at FF
+on a scan hop between two leaves, the port-register spread against 62.5 ps,
+an SRAM write at FF and its setup at SS, each gate's first edge after an
+entering MRW, clock slew at the far corner at TT, and the M6 and M7 share.
+The spread, the write setup, the gate edges, the slew and the layer share
+passed on paper. Three findings were kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - The plan said that balance buffers stop short of the target. With a
+       first buffer of about 40 ps, a branch 21 to 39 ps short would then
+       stay that short, and at FF a write-data branch left 39 ps early gives
+       its SRAM only 21 ps of lead, failing hold on up to 1,184 SRAM inputs.
+     - serious
+     - A branch more than 20 ps short takes at least one buffer, so it ends
+       within about 20 ps either side of the target. The specification now
+       states the rule as the script applies it.
+     - branch report of the tree stage; hold cells by class in the run record
+     - STATUS_C1
+   * - C2
+     - The tree walk still makes some hops whose clock paths part above the
+       leaf's parent (between cousin leaves, across a gate or the two halves,
+       into a chain's kept last register). At FF such a hop can miss hold by
+       up to about 23 ps on paper.
+     - minor
+     - None in the order: those hops are few (about one per buffer above the
+       leaves) and take a hold cell each. The plan now counts them.
+     - scan-hop hold endpoints of the tree stage before repair, and hold
+       cells by class
+     - STATUS_C2
+   * - C3
+     - The kernel SRAM hangs one stage below a kernel tree of two levels, so
+       it leads its writers by one buffer (16 to 26 ps at FF on paper), not
+       the three levels claimed. A write from a register-gate leaf could miss
+       hold by about 7 ps at FF.
+     - minor
+     - None in the tree: the specification now states the kernel SRAM's lead
+       as built, and hold repair covers any miss on its inputs. A cloned gate
+       for the kernel SRAM ahead of the kernel padding would give about 50 ps.
+     - hold endpoints on the kernel SRAM inputs before repair, and hold cells
+       by class
+     - STATUS_C3

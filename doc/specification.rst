@@ -392,71 +392,166 @@ registers untimed in the flow. Port skew is checked after CTS.
 Clock tree
 ----------
 
-The plan drew a ``clk`` trunk north along the centre line, with each half's
-root gate on it ahead of the widest fanout. The tree as built is the tree
-builder's (TritonCTS, ``flow/cts.tcl``), grown from the ``clk`` pin at the
-middle of the south edge, with its branches balanced again on timed
-latencies. The trunk was meant to give every port register the same gate
-depth and arrival (finding R11). The gate structure of `Clock gating`_ gives
-the same depth, and the balanced tree holds the ``clk`` port registers
-within 29.4 ps of their mean at SS against the 62.5 ps limit (sign-off's
-clock check on the final database), so the trunk was not built. A trunk would mean a new tree and a new hold closure, and it is left
-for a later release.
+Release 1.0 used the tree builder's tree as it came, balanced afterwards by
+BUFx2 padding ahead of every gate up to the latest branch. It needed 2,202
+hold cells. Split by cause on its own databases (``runs/release_1_1.rst``),
+1,119 of them served scan hops between registers of different leaves, 652
+port paths and 409 SRAM write inputs. In every class most of the clock side
+of the need was derate below the common point, 5% early on launch and 5% late
+on capture over roughly 300 ps of separate clock path. The tree below is
+planned to remove that cause rather than to pay for it in delay cells.
 
-The gates are placed by the global placer beside their fanout, not by the
-floorplan. Each half's root gate sits between its two staging rows, at
-(78.5, 68.0) um in PC0 and (183.1, 69.7) um in PC1, mirrored about the centre
-line at x = 133.9 um. The kernel gates sit beside the kernel SRAMs in the
-centre column. The tree is built in these steps:
+Stage delays
+~~~~~~~~~~~~
 
-1. Every switching port gets a buffer of its own, and the 18 SRAM clock pins
-   are taken off the clock nets.
-2. The builder clusters the sinks 24 at a time within 40 um and drives them
-   with BUFx12, with the clock wire estimated on M5 rather than at the
-   platform's default of 51 ohm/um.
-3. The builder's delay chains are removed. Each branch, which is a clock gate
-   or the ungated registers of a clock, gets BUFx2 cells (about 17 ps each at
-   SS) ahead of its gate until its mean latency at SS reaches the latest
-   branch.
-4. Each SRAM gets a BUFx12 beside its clock pin, fed from its gate's tree
-   two levels above the leaves. It is then clocked about one buffer ahead of
-   the registers that write it, which covers much of its 50 ps hold
-   requirement.
-5. A leaf whose registers span more than 50 um is split in two, and every
-   leaf buffer moves to the middle of its registers, to hold the clock pin
-   slew under 60 ps at TT.
-
-Hold repair added 1,951 hold cells after the tree, 107 at global route and
-144 in the ECO, 2,202 in all. The latencies below come from the project's
-clock-tree check on the final database with each corner's extracted
-parasitics, one corner a session (clean rebuild of 09adced, RTL f9e1f47).
-Skew is the spread over every register clock pin of the clock, the SRAMs
-included.
+Every clock cell is SLVT: BUFx12 through the tree, BUFx16f at the pin, and
+the SLVT ICGx2 in every gate, which take about a fifth less delay at SS than
+the LVT cells of 1.0. The clock wire is estimated on M5 (19 ohm/um). At SS
+the latest register of a root gate is reached through these stages
+(placement estimate of ``flow/cts.tcl``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 22 14 26
+   :widths: 50 14 36
 
-   * - corner
-     - ``clk``, all 8,002 pins (mean)
-     - ``clk``, the 18 SRAMs
-     - ``clk`` skew
-     - ``mc_clk``, 77 pins (skew)
-   * - SS
-     - 318.0 to 417.0 ps (374.9)
-     - 318.0 to 376.9 ps
-     - 99.0 ps
-     - 94.0 to 97.3 ps (3.4)
-   * - TT
-     - 233.0 to 306.6 ps (273.3)
-     - 233.0 to 276.7 ps
-     - 73.6 ps
-     - 67.1 to 70.1 ps (3.0)
-   * - FF
-     - 184.7 to 243.0 ps (216.3)
-     - 184.7 to 220.5 ps
-     - 58.4 ps
-     - 52.3 to 55.1 ps (2.8)
+   * - stage
+     - SS delay
+     - load
+   * - ``clk`` port, driven by the budget's BUFx2
+     - 8 ps
+     - one BUFx16f input
+   * - BUFx16f beside the pin
+     - 21 ps
+     - trunk to the two level-1 buffers
+   * - level-1 buffer, one per half
+     - 49 ps
+     - the gates of its half, 33 fF
+   * - balance buffer (BUFx2), where needed
+     - 20 to 40 ps
+     - one gate input
+   * - clock gate (ICGx2)
+     - 24 ps
+     - the gate's first buffer
+   * - gate tree, 5 levels of BUFx12
+     - 29 to 38 ps each, 162 ps
+     - 24 registers a leaf
+   * - total, latest register
+     - about 310 ps
+     -
+
+Trunk
+~~~~~
+
+The ``clk`` pin sits at the middle of the south edge. A BUFx16f placed beside
+it drives the trunk, which runs north near the centre line to one level-1
+buffer for each half; those drive the gates of their half and the root of the
+ungated registers. The builder places the level-1 buffers at the middle of
+the gates they drive. The builder's own root buffer, which only passed the
+clock from the pin to the level-1 buffers, is taken out, so the port drives
+one input beside the pin and not the whole wire (56 ps of 1.0's insertion at
+SS). ``mc_clk`` keeps its own tree, with its root buffer moved beside its pin
+on the west edge.
+
+Clock nets route on M4 to M7 with the builder's default rule. M6 and M7 carry
+the grid straps (about 31% of their tracks) and the north-edge TSV buses, so
+the trunk is kept short: the clock takes about 400 um of M6 and 80 um of M7
+in 1.0, under 0.2% of either layer's track length, and the same is expected
+here. The routed figure is in the run record.
+
+Gate placement
+~~~~~~~~~~~~~~
+
+Before the tree is built, ``flow/cts.tcl`` finds each gate's registers by
+query (the loads of its output net) and moves the gate to their centroid,
+where its tree starts; legalization then puts it on a row. The gates land as
+follows (release 1.1 placement, um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - gate
+     - registers
+     - place
+   * - PIM root gate, PC0 and PC1
+     - 3,083 each
+     - (84.4, 76.8) and (176.7, 94.6), the middle of each half
+   * - kernel gate
+     - 312 each
+     - (132.7, 49.0) and (142.5, 76.2), beside the kernel SRAMs
+   * - input gate
+     - 28 each
+     - (118.1, 3.1) and (149.4, 9.7), under the command pins
+   * - write-data input gate
+     - 256 each
+     - (54.8, 3.5) and (211.1, 6.3), under the write-data pins
+   * - capture gate
+     - 45
+     - (21.5, 16.0), beside the register port
+   * - register gate
+     - 473
+     - (95.5, 79.0)
+
+Balance
+~~~~~~~
+
+The branches are the ten gates and the ungated registers. They are balanced
+on the legal placement, after the leaves have been split and moved, because
+those moves shift a branch by up to 20 ps. The target is the latest branch as
+built, and it is not raised when a branch overshoots it. A branch within
+20 ps of the target, half of a first buffer, is left alone. A branch short by
+more than that gets at least one BUFx2 ahead of its gate, and as many more
+as fit below the target at about 40 ps for the first with its wire and 19 ps
+for each further one, so a branch ends at most 20 ps short of the target and
+at most about 20 ps past it (finding C1). Each balance buffer sits beside its
+gate. The large root-gate branches are the latest ones, so they take at most
+one buffer, and the padding goes to the small branches, whose trees are two
+or three levels deep.
+
+SRAMs
+~~~~~
+
+An SRAM needs 50 ps of hold on every input at every corner, since its only
+view is typical, and its writers sit at the leaves of other gates' trees. The
+SRAMs are therefore taken off the tree before it is built and hung two stages
+below their gate: one BUFx12 at the middle of each root gate's eight staging
+SRAMs, fed from the gate's output, and one BUFx12 beside each SRAM clock pin.
+They then lead their writers by the root tree's lower levels, about 60 ps at
+SS and 35 ps at FF as the clock-tree check reads them, against the 60 ps that
+the hold time and uncertainty take, less the writer's clock-to-output and
+wire. The kernel SRAM has only the buffer beside its pin, one stage below a
+kernel tree of two levels, so its lead is about one buffer (finding C3). The
+lead costs an SRAM write path the same amount of setup, which it has, and
+gives the read path as much.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched by location before the tree exists. After the tree,
+``flow/scan_restitch.tcl`` takes the ``clk`` registers in the order of a
+walk through the built tree, each leaf's registers together in a
+nearest-neighbour order and the branches of a buffer nearest first, and cuts
+that order into the chains' existing lengths. Chain 0 keeps its ``mc_clk``
+registers and lockup latch at its head, and every chain keeps its last
+register, whose output reaches ``scan_out`` through buffers that it shares
+with functional loads. A hop then crosses leaves once per leaf, mostly between
+sibling leaves, which share their path down to the last buffer above them.
+Where the walk leaves a buffer's last leaf for the next buffer, a gate, the
+other half or a chain's kept last register, the two clock paths part higher
+up, and those few hops take hold cells (finding C2). The chains keep 503 and 504 flops, and the chain list of
+the tree stage (``4_cts.scan_chains.txt``) replaces the placement one for
+the scan flush.
+
+Expected insertion
+~~~~~~~~~~~~~~~~~~
+
+With the stage delays above, the branches come within 20 ps of each other at
+SS, about 280 to 300 ps by mean, and a gate tree spreads its own leaves by
+about 40 ps. The plan expects ``clk`` registers at 275 to 316 ps at SS on
+the tree stage's estimate (about 290 to 332 ps as the clock-tree check
+reads them, late-derated on extracted wires), a spread of about 40 ps, the
+SRAMs 60 to 90 ps ahead of the registers, and hold repair near 700 cells
+after the tree, almost all of them on port paths and SRAM inputs.
 
 Memories
 --------

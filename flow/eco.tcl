@@ -159,6 +159,7 @@ foreach inst $changed_insts {
     }
   }
 }
+
 puts "eco: [dict size $changed_nets] nets to route again"
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
@@ -166,8 +167,63 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/7_eco.drc.rpt -output_maze $flow_dir/7_eco.maze.log \
-  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+
+# DETAILED ROUTE
+# On a routed block the router can find a pin of a net to route with every
+# access point covered by the kept wires of other nets, and it stops
+# (DRT-1231, an SE pin whose scan enable net took a hold buffer). The wires of
+# every signal net of the cells around such a pin (5 um each way, the row and
+# the rows next to it) are then taken off and the route is run again. In the
+# third round every signal wire but the clock's is taken off.
+proc destroy_signal_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+for {set round 0} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $flow_dir/7_eco.drc.rpt -output_maze $flow_dir/7_eco.maze.log \
+      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[llength $pins] == 0 || $round == 3} {
+    error "eco: detailed route failed: $message"
+  }
+  set nets {}
+  if {$round < 2} {
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        if {[$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} continue
+        foreach iterm [$other getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+  } else {
+    set nets [$block getNets]
+  }
+  puts "eco: round $round, [expr {[llength $pins] / 2}] pins without access, [destroy_signal_wires [lsort -unique $nets]] wires taken off"
+}
 set markers 0
 if {[file exists $flow_dir/7_eco.drc.rpt]} {
   set handle [open $flow_dir/7_eco.drc.rpt]
