@@ -52,8 +52,9 @@ Checks
      - floorplan database
      - every fourth standard cell removed
    * - ``clock-tree``
-     - insertion delay and skew of ``clk`` and ``mc_clk``, and the SRAMs'
-       insertion delay, at SS, TT and FF, one corner a session
+     - insertion delay and spread of the ``clk`` and ``mc_clk`` registers,
+       and apart from them the SRAMs' insertion delay and their lead on the
+       registers' mean, at SS, TT and FF, one corner a session
      - report only
      - final database, each corner's SPEF from the hand-off
      - the placed database before the tree
@@ -143,7 +144,7 @@ latch in chain 0 adds neither an edge nor an inversion. An unknown value at
 Results
 -------
 
-``make checks`` on the release build (``runs/release_1_0.rst``), on the ECO
+``make checks`` on the release build (``runs/release_1_1.rst``), on the ECO
 database, its netlist and the hand-off's SPEF:
 
 .. list-table::
@@ -153,10 +154,10 @@ database, its netlist and the hand-off's SPEF:
      - figure
      - verdict
    * - ``idle-ratio``
-     - 5.72% (0.699 mW in ``sb_peak`` against 12.214 mW in ``workload``)
+     - 6.14% (0.777 mW in ``sb_peak`` against 12.659 mW in ``workload``)
      - pass
    * - ``slvt-share``
-     - 2.66%
+     - 3.94%
      - pass
    * - ``track-share``
      - M6 32.1%, M7 30.2%, beside sign-off's 2.81% drop
@@ -165,9 +166,9 @@ database, its netlist and the hand-off's SPEF:
      - 53.02% at the floorplan
      - pass
    * - ``clock-tree``
-     - ``clk`` insertion up to 417.0, 306.6 and 243.0 ps at SS, TT and FF,
-       spread 99.0, 73.6 and 58.4 ps; ``mc_clk`` up to 97.3 ps at SS, spread
-       3.4 ps
+     - ``clk`` registers up to 331.2, 258.6 and 218.7 ps at SS, TT and FF,
+       spread 54.8, 46.8 and 47.6 ps; SRAMs 65.2, 50.7 and 42.6 ps ahead of
+       the registers' mean; ``mc_clk`` up to 74.6 ps at SS, spread 8.5 ps
      - reported
    * - ``gds-ceiling``
      - 0 shapes above M7
@@ -194,7 +195,8 @@ Weaknesses
   shift are left to sign-off.
 - The clock-tree figures take the spread of register clock-pin arrivals as
   skew, over the whole domain, and do not follow the port budgets, which
-  sign-off checks.
+  sign-off checks. They read the late-derated arrival, so they stand about
+  5% above the midway latency that the flow's own clock report gives.
 
 Clock gate edges
 ----------------

@@ -262,7 +262,9 @@ passed on paper. Three findings were kept.
        within about 20 ps either side of the target. The specification now
        states the rule as the script applies it.
      - branch report of the tree stage; hold cells by class in the run record
-     - STATUS_C1
+     - fixed in the text, the rule was already so: the tree stage's balance
+       report puts every branch at 280 to 300 ps at SS, and 60 SRAM inputs
+       took hold cells against 409 in 1.0 (release build)
    * - C2
      - The tree walk still makes some hops whose clock paths part above the
        leaf's parent (between cousin leaves, across a gate or the two halves,
@@ -273,7 +275,8 @@ passed on paper. Three findings were kept.
        leaves) and take a hold cell each. The plan now counts them.
      - scan-hop hold endpoints of the tree stage before repair, and hold
        cells by class
-     - STATUS_C2
+     - as predicted: 424 of 8,039 hops cross leaves, 34 of them below the
+       margin before repair (908 in 1.0), 60 hold cells (release build)
    * - C3
      - The kernel SRAM hangs one stage below a kernel tree of two levels, so
        it leads its writers by one buffer (16 to 26 ps at FF on paper), not
@@ -285,4 +288,6 @@ passed on paper. Three findings were kept.
        for the kernel SRAM ahead of the kernel padding would give about 50 ps.
      - hold endpoints on the kernel SRAM inputs before repair, and hold cells
        by class
-     - STATUS_C3
+     - as predicted: 22 kernel-SRAM inputs, written from the register gate's
+       ``kernel_data`` registers, were below the margin before repair and
+       took one hold cell each (release build)

@@ -8,8 +8,36 @@ the south. The behaviour at the ports is in the interface specification, and
 the plan of the block in the specification.
 
 The figures in these notes come from the release run named in the README, a
-clean rebuild of the release commit (``runs/release_1_0.rst``). The views
+clean rebuild of the release commit (``runs/release_1_1.rst``). The views
 have not yet been accepted by the base-die integration team.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes only the clock tree, its hold repair and the scan order
+inside the block. The RTL, outline, pins, feed points and LEF are unchanged
+(the LEF and feed-point files are byte-identical to 1.0's). For integration
+the changes are these:
+
+* The ``clk`` insertion delay that the Liberty views carry fell by about
+  70 ps at SS: ``max_clock_tree_path`` is 301.1 / 320.5 ps (rise / fall)
+  against 350.4 / 387.5 ps, and ``min_clock_tree_path`` 191.3 / 199.4 ps
+  against 243.9 / 266.3 ps. A top that balances its own tree to the block
+  must use the new views.
+* Every setup, hold and clock-to-output value of the ``clk`` ports moved with
+  it. Hold at the ports is the same contract (0 ps minimum delay from the
+  mean arrival).
+* The scan chains keep their ports, lengths (503 and 504 flops) and the
+  lockup latch of chain 0, but the order of the flops inside each chain is
+  new. A test program that names flops by chain position needs the new chain
+  list (``build/flow/4_cts.scan_chains.txt``).
+* ``pm_credit[1]``'s first buffer moved closer to its pin, and the Liberty
+  setup there is 9.8 ps optimistic at SS (12.0 ps in 1.0).
+* Power: the block's standard cells draw 12.659 mW at full load (TT), up from
+  12.214 mW, and 0.777 mW at single-bank peak, up from 0.699 mW, because the
+  SLVT clock cells take more internal power. The whole block reads 60.82 mW
+  at sign-off's workload, against 60.58 mW. The IR drop is 2.79% and 2.82%
+  (2.78% and 2.81%).
 
 Views
 -----
@@ -76,11 +104,12 @@ a 5 fF load. The tolerance is 15 ps on setup and hold and 3 ps on
 clock-to-output. The model's setup and hold values are computed with a sharp
 edge at the port, so with the driver removed in both sessions the two agree
 exactly. With the driver, flat timing sees its slew through the port wire,
-which costs 1 to 3 ps on most ports and 12.0 ps at SS on ``pm_credit[1]``
-(6.0 fF of wire, 40 ps of slew). The 15 ps covers that worst port, about 1.2%
-of the period. The model is therefore up to 12 ps optimistic on setup at such
-ports. Clock-to-output differs only by the interpolation of the load tables,
-0.3 to 1.3 ps.
+which costs 1 to 3 ps on most ports and 9.8 ps at SS on ``pm_credit[1]``,
+whose first buffer stands 18 um from the pin, the nearest free row past the
+SRAM edge (12.0 ps in 1.0, at 33 um). The 15 ps covers that worst port, about
+1.2% of the period. The model is therefore up to 10 ps optimistic on setup at
+such ports. Clock-to-output differs only by the interpolation of the load
+tables, 1.6 to 1.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +120,17 @@ ports. Clock-to-output differs only by the interpolation of the load tables,
      - hold, worst difference
      - clock-to-output, worst difference
    * - SS
-     - 12.0 ps
-     - 9.6 ps
-     - 1.3 ps
-   * - TT
+     - 9.8 ps
      - 7.3 ps
-     - 6.0 ps
-     - 1.2 ps
+     - 1.8 ps
+   * - TT
+     - 5.9 ps
+     - 4.9 ps
+     - 1.7 ps
    * - FF
-     - 4.4 ps
-     - 3.6 ps
-     - 1.1 ps
+     - 3.4 ps
+     - 2.6 ps
+     - 1.6 ps
 
 ``make views-check-selftest`` damages one view at a time (a pin moved to the
 wrong side, the LEF size, a VDD strap under a feed point, a netlist port, a
@@ -174,7 +203,7 @@ stronger driver or a larger load needs a new timing run.
      - port registers
    * - ``cc_pcP_*`` inputs
      - 500 ps input delay on ``clk``
-     - 1,294 ``clk`` port registers within 29.4 ps of their mean at SS
+     - 1,295 ``clk`` port registers within 20.4 ps of their mean at SS
    * - ``pm_credit`` inputs
      - 560 ps input delay on ``clk``
      -
@@ -184,7 +213,7 @@ stronger driver or a larger load needs a new timing run.
    * - ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata`` inputs, ``mc_ack``
        and ``mc_rdata`` outputs
      - 2.25 ns each way on ``mc_clk``
-     - 72 ``mc_clk`` port registers within 2.1 ps of their mean at SS
+     - 72 ``mc_clk`` port registers within 4.3 ps of their mean at SS
 
 The Liberty views carry the insertion delay inside every setup, hold and
 clock-to-output value, and also as ``min_clock_tree_path`` and
@@ -199,14 +228,14 @@ of the final database:
      - ``clk`` min, max (rise / fall)
      - ``mc_clk`` min, max (rise / fall)
    * - SS
-     - 243.9 / 266.3 ps, 350.4 / 387.5 ps
-     - 60.2 / 66.8 ps, 67.0 / 73.4 ps
+     - 191.3 / 199.4 ps, 301.1 / 320.5 ps
+     - 51.6 / 56.4 ps, 62.3 / 67.7 ps
    * - TT
-     - 186.8 / 197.6 ps, 265.4 / 283.3 ps
-     - 46.0 / 48.6 ps, 51.3 / 53.9 ps
+     - 147.5 / 153.6 ps, 236.8 / 249.1 ps
+     - 40.6 / 42.6 ps, 50.1 / 53.0 ps
    * - FF
-     - 152.7 / 158.1 ps, 215.2 / 225.5 ps
-     - 37.8 / 38.9 ps, 42.4 / 43.5 ps
+     - 121.4 / 125.6 ps, 201.5 / 210.6 ps
+     - 35.0 / 35.6 ps, 44.1 / 45.7 ps
 
 Resets
 ------
@@ -236,16 +265,16 @@ block has no route or shape above M7.
      - value
      - from
    * - power at full load (``workload``, TT), SRAMs at 2.5 mW each
-     - 60.58 mW
+     - 60.82 mW
      - sign-off power
    * - standard-cell power at full load (``workload``, TT)
-     - 12.214 mW
+     - 12.659 mW
      - idle-ratio check
    * - standard-cell power at single-bank peak traffic (``sb_peak``, TT)
-     - 0.699 mW (5.72% of full load)
+     - 0.777 mW (6.14% of full load)
      - idle-ratio check
    * - static IR drop, VDD and VSS (TT)
-     - 2.78% and 2.81% against 3%
+     - 2.79% and 2.82% against 3%
      - sign-off IR
    * - grid share of the tracks
      - M6 32.1%, M7 30.2%

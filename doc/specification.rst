@@ -553,6 +553,45 @@ reads them, late-derated on extracted wires), a spread of about 40 ps, the
 SRAMs 60 to 90 ps ahead of the registers, and hold repair near 700 cells
 after the tree, almost all of them on port paths and SRAM inputs.
 
+As built
+~~~~~~~~
+
+The release build follows the plan. Its tree stage reports the branches at
+280 to 300 ps by mean at SS with 51 balance buffers (placement estimate), and
+hold repair added 716 cells after the tree, 131 at global route and 143 in
+the ECO, 990 in all against 2,202 in 1.0. The table gives the project's
+clock-tree check on the final database, with each corner's extracted
+parasitics and the late derate, one corner a session (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 26 18
+
+   * - corner
+     - ``clk``, 7,984 registers (mean)
+     - spread
+     - ``clk``, 18 SRAMs (lead on the registers' mean)
+     - ``mc_clk``, 77 registers (spread)
+   * - SS
+     - 276.4 to 331.2 ps (300.8)
+     - 54.8 ps
+     - 222.0 to 254.5 ps (65.2 ps)
+     - 66.1 to 74.6 ps (8.5)
+   * - TT
+     - 211.7 to 258.6 ps (231.4)
+     - 46.8 ps
+     - 170.4 to 192.0 ps (50.7 ps)
+     - 50.7 to 58.8 ps (8.1)
+   * - FF
+     - 171.1 to 218.7 ps (193.1)
+     - 47.6 ps
+     - 139.3 to 160.6 ps (42.6 ps)
+     - 42.4 to 50.5 ps (8.1)
+
+The routed clock takes 443.6 um of M6 and 30.0 um of M7, 0.078% and 0.005%
+of those layers' track length (``scripts/clock_layers.py``), against
+399.4 um and 81.3 um in 1.0.
+
 Memories
 --------
 
@@ -849,6 +888,6 @@ Results
 -------
 
 The results of record are in the README's targets table, from the release
-run (``runs/release_1_0.rst``), which rebuilt every stage from a clean
+run (``runs/release_1_1.rst``), which rebuilt every stage from a clean
 checkout and gave SIGNOFF PASS. Figures that go through the SRAMs are
 estimates, for the reason given in `Memories`_.

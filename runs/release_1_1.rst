@@ -1,0 +1,359 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's design (RTL f9e1f47, queue depth 16, the same
+outline and limits) with a clock tree designed to need fewer hold cells and
+less clock power. The figures here come
+from a build of commit cc4495b's sources in a working build folder, whose
+final DEF is byte-identical to that of the clean rebuild of cc4495b that
+makes the release run. The release run's own lines are added when it ends.
+
+Hold cells of 1.0 by cause
+--------------------------
+
+``scripts/hold_causes.tcl`` loads 1.0's database of the tree before any
+repair (``4_1_tree.odb``) as the tree stage timed it, with SS and FF, and
+reads every hold path below the flow's 10 ps repair margin in full. Each path
+is split into the nominal skew between the launch and capture clock pins, the
+derate below the common point (5% early on launch, 5% late on capture, less
+the reconvergence credit), the 10 ps uncertainty, and the intrinsic part
+(library hold time less the derated data delay). The terms rebuild every
+path's slack to 0.002 ps. Each of the 2,202 hold cells of 1.0's final
+database is then traced forward to the pins it serves and takes their class
+(``scripts/hold_causes.py``). Mean terms in ps, one row per endpoint at its
+worst corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold cells (tree, route, ECO)
+     - endpoints
+     - need
+     - skew
+     - derate
+     - uncertainty
+     - intrinsic
+   * - scan hop
+     - 1,119 (924, 95, 100)
+     - 908
+     - 9.3
+     - 8.1
+     - 11.3
+     - 10.0
+     - -30.1
+   * - port path
+     - 652 (649, 3, 0)
+     - 623
+     - 46.1
+     - 15.2
+     - 37.0
+     - 10.0
+     - -26.2
+   * - SRAM input
+     - 409 (363, 7, 39)
+     - 409
+     - 11.7
+     - -2.4
+     - 13.8
+     - 10.0
+     - -19.7
+   * - functional D
+     - 22 (15, 2, 5)
+     - 19
+     - 14.2
+     - 22.7
+     - 15.6
+     - 10.0
+     - -44.1
+   * - lockup latch
+     - 0
+     - 0
+     -
+     -
+     -
+     -
+     -
+
+The need includes the 10 ps repair margin. Every one of the 2,202 cells is an
+HB4xp67. Of the 8,039 scan hops, the 5,046 between registers of one leaf had
+no hold miss, and all 908 violating hops crossed leaves. Most register paths
+shared their clock only down to the root buffer or a level-1 buffer, above
+the gates and their balance buffers, so about 300 ps of each clock path took
+the full derate. Port paths are worse still: the budget counts from a
+reference register near the mean arrival, and the timer gives that reference
+path no reconvergence credit against the capture path, so about 400 ps on
+each side is derated. SRAM inputs missed at FF only, where the typical-only
+SRAM keeps its 50 ps hold time.
+
+Worst path of each class (1.0, ``4_1_tree``)::
+
+    scan hop, SS: u_pc0.u_queue.storage[12][42]_reg -> error_set[6]_reg/SI
+       0.637  359.443 ^ u_pc0.u_queue.storage[12][42]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       7.395  444.840 ^ error_set[6]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       9.320  464.160   library hold time
+              -44.536   slack (VIOLATED)
+    split: skew 45.3, derate 40.1, uncertainty 10.0, intrinsic -50.9, margin 10
+
+    port path, SS: scan_in[13] -> u_pc0.encoded[0]_reg/SI
+       0.704  366.244 ^ u_pc0.operand[140]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       0.000  366.244 v input external delay
+       2.464  454.648 ^ u_pc0.encoded[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       0.000  464.648   clock reconvergence pessimism
+              -74.902   slack (VIOLATED)
+    split: skew 47.5, derate 40.9, uncertainty 10.0, intrinsic -23.5, margin 10
+
+    SRAM input, FF: u_pc0.u_frontend.wdata_q[91]_reg -> ...u_lane[1].u_sram.u_ram/wd_in[27]
+       3.498  238.058 ^ u_pc0.u_staging.u_half[0].u_lane[1].u_sram.u_ram/clk (fakeram_256x64)
+      -9.528  238.530   clock reconvergence pessimism
+      50.000  288.530   library hold time
+              -21.330   slack (VIOLATED)
+    split: skew 9.0, derate 14.2, uncertainty 10.0, intrinsic -11.9, margin 10
+
+So the new tree had to keep scan hops inside one leaf, shorten every clock
+path (the derate scales with it), and clock the SRAMs well ahead of their
+writers. The tree stage's reference register was rebuilt from the checkpoint
+as ``u_pc0.operand[140]_reg`` where the flow had ``operand[184]_reg``, which
+moves port paths by about 0.5 ps (1,959 endpoints below the margin against
+the log's 1,961).
+
+What the tree does
+------------------
+
+The tree as built is described in the specification, section Clock tree.
+These steps of ``flow/cts.tcl`` answer the causes above:
+
+* Scan hops: after the tree, ``flow/scan_restitch.tcl`` takes the ``clk``
+  registers in the order of a walk through the built tree and cuts that
+  order into the chains' existing lengths. Hops within one leaf rose from
+  5,046 to 7,615 of 8,039, and scan-hop endpoints below the margin before
+  repair fell from 908 to 34.
+* Derate: every clock cell is SLVT, the builder's root buffer that only
+  passed the clock on is taken out, and a BUFx16f beside the ``clk`` pin
+  drives the trunk, so the port's driver no longer sees the whole wire
+  (56 ps of 1.0's insertion at SS). The latest register moved from 421 to
+  316 ps at SS on the tree stage's estimate.
+* SRAMs: each root gate's eight SRAMs are clocked two stages below the gate,
+  from one buffer at their middle. SRAM-input endpoints below the margin
+  before repair fell from 409 to 60, with a mean need of 3.8 ps.
+* Balance: branches are balanced on the legal placement, and a branch within
+  20 ps of the target is left alone, so the root-gate branches take at most
+  one balance buffer. 51 balance buffers in all (54 in 1.0).
+
+Port paths are the class that remains (598 endpoints below the margin before
+repair, against 623, with a mean need of 31.8 ps against 46.1). Their need is
+set by the budget, which counts from a reference register near the mean and
+gives that reference no reconvergence credit against the capture path: with
+about 300 ps of clock on each side, 5% early and 5% late still take 28 ps.
+After the tree the port paths were repaired to just the 10 ps margin, so the
+extracted wires of global route and the ECO took 247 of them under it again,
+one cell each (3 in 1.0, whose single cell a path overshot the margin).
+
+The same scripts on the release build give the hold cells of 1.1 by class
+(mean terms in ps, one row per endpoint at its worst corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold cells (tree, route, ECO)
+     - endpoints
+     - need
+     - skew
+     - derate
+     - uncertainty
+     - intrinsic
+   * - scan hop
+     - 60 (34, 15, 11)
+     - 34
+     - 3.0
+     - 4.8
+     - 4.3
+     - 10.0
+     - -26.0
+   * - port path
+     - 845 (598, 116, 131)
+     - 598
+     - 31.8
+     - 10.2
+     - 28.0
+     - 10.0
+     - -26.3
+   * - SRAM input
+     - 60 (60, 0, 0)
+     - 60
+     - 3.8
+     - -20.2
+     - 13.0
+     - 10.0
+     - -9.1
+   * - functional D
+     - 25 (24, 0, 1)
+     - 26
+     - 14.7
+     - 28.9
+     - 15.7
+     - 10.0
+     - -50.0
+   * - all
+     - 990 (716, 131, 143)
+     - 718
+     -
+     -
+     -
+     -
+     -
+
+Attempts
+--------
+
+Each attempt was run through the tree stage, judged on its hold repair and
+the clock report, and kept or dropped before the whole flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - change
+     - hold cells after the tree
+     - result
+   * - SLVT tree and gates moved to their registers' centroid, scan
+       restitched in tree order
+     - 1,126
+     - kept; scan hops all but gone, registers at 318 to 370 ps at SS
+   * - a pin buffer for ``clk`` and the SRAMs two stages below their gate
+     - 855
+     - kept; SRAM inputs all but gone
+   * - the command and write-data input gates balanced 25 ps early, to give
+       the channel inputs hold margin within the 62.5 ps port window
+     - 853
+     - dropped: the port budgets' reference register moved early with them
+       (a write-data register became the reference), so the port paths kept
+       their need, and the spread over the registers grew to 71 ps
+   * - the builder's root buffer taken out, the pin buffer driving the
+       level-1 buffers
+     - 693
+     - kept; the root branches came to 282 to 285 ps at SS
+   * - balance moved after leaf placement and legalization
+     - 715
+     - kept; the two root branches came within 6 ps of each other (21 ps
+       before) and the registers' spread fell from 60.3 to 40.6 ps at SS
+
+The ECO's detailed route then stopped on DRT-1231: an SE pin of
+``u_pc1.encoded[212]_reg``, whose scan enable net had taken a hold buffer,
+had every access point covered by the kept wires of other nets. Rerouting
+the nets of the cells that abut each new cell, and then two sites of padding
+around the new cells, did not clear it. The ECO now takes off the signal
+wires around such a pin and routes again. On this build the first retry took
+off 100 wires and routed clean.
+
+Before and after
+----------------
+
+Release 1.0 is its release build (``runs/release_1_0.rst``); its register
+and SRAM figures come from the current clock-tree check run on that build's
+database and SPEF, since the check as run for 1.0 counted the SRAMs among the
+registers. Release 1.1 is this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.0
+     - 1.1
+     - source
+   * - hold cells (tree, global route, ECO)
+     - 2,202 (1,951, 107, 144)
+     - 990 (716, 131, 143)
+     - flow logs
+   * - ``clk`` registers at SS, spread
+     - 342.2 to 417.0 ps, 74.8 ps
+     - 276.4 to 331.2 ps, 54.8 ps
+     - clock-tree check
+   * - ``clk`` registers at TT, spread
+     - 251.0 to 306.6 ps, 55.6 ps
+     - 211.7 to 258.6 ps, 46.8 ps
+     - clock-tree check
+   * - ``clk`` registers at FF, spread
+     - 195.4 to 243.0 ps, 47.6 ps
+     - 171.1 to 218.7 ps, 47.6 ps
+     - clock-tree check
+   * - SRAMs' lead on the registers' mean, SS / TT / FF
+     - 29.1 / 20.7 / 16.1 ps
+     - 65.2 / 50.7 / 42.6 ps
+     - clock-tree check
+   * - standard-cell power, full load, TT
+     - 12.214 mW
+     - 12.659 mW
+     - idle-ratio check
+   * - of it the clock network (tree buffers and gates): internal, switching,
+       leakage
+     - 4.112 mW: 1.777, 2.333, 0.002
+     - 4.567 mW: 2.199, 2.348, 0.020
+     - idle-ratio check
+   * - of it registers (clock pins inside), logic
+     - 6.736 mW, 1.367 mW
+     - 6.740 mW, 1.352 mW
+     - idle-ratio check
+   * - standard-cell power at SB peak, idle ratio
+     - 0.699 mW, 5.72%
+     - 0.777 mW, 6.14%
+     - idle-ratio check
+   * - whole block at sign-off's workload (clock network alone)
+     - 60.58 mW (1.40 mW)
+     - 60.82 mW (1.64 mW)
+     - sign-off power
+   * - setup slack, SS
+     - +112.9 ps
+     - +104.6 ps
+     - sign-off slack
+   * - hold slack, FF / SS
+     - +5.6 / +12.1 ps
+     - +9.9 / +25.1 ps
+     - sign-off slack
+   * - port registers from the mean, ``clk`` at SS
+     - 29.4 ps
+     - 20.4 ps
+     - sign-off clocks
+   * - clock slew at TT
+     - 39.0 ps
+     - 37.6 ps
+     - sign-off clocks
+   * - cells placed, standard-cell area
+     - 41,858, 6,301.7 um2
+     - 40,668, 6,182.2 um2
+     - sign-off placement, cell_area_um2
+   * - SLVT share
+     - 2.66%
+     - 3.94%
+     - slvt-share check
+   * - grid share of M6 and M7, clock wire on M6 and M7
+     - 32.1% and 30.2%; 399.4 and 81.3 um
+     - 32.1% and 30.2%; 443.6 and 30.0 um
+     - track-share check, ``scripts/clock_layers.py``
+   * - static IR drop, VDD and VSS, TT
+     - 2.78% and 2.81%
+     - 2.79% and 2.82%
+     - sign-off ir
+   * - ``make signoff`` from an empty build
+     - 132.6 min
+     - RUNTIME_11
+     - ``time``
+
+The power target is missed. The clock network takes 0.455 mW more than in
+1.0: its switching power, set by the clock nets and the registers' clock
+pins, is unchanged, but the SLVT buffers and gates take 0.42 mW more
+internal power and 0.018 mW more leakage. The 1,212 hold cells saved are
+worth about 0.015 mW, since they sit on paths that switch at data rates.
+The SLVT cells are what bring the latest register under 340 ps. An estimate
+on the release database, with all 472 tree buffers swapped to their LVT
+masters in place (same wires, the ICGs left SLVT), gives 12.228 mW and the
+latest register at 375.1 ps at SS with 65.5 ps of spread (the power run of
+the idle-ratio check and the clock-tree check, each with the swap added), so
+the Vt of the tree alone cannot meet both targets, nor the power target
+alone by more than the 0.015 mW of the hold cells. What is left is the clock
+nets' switching power, which needs less clock capacitance: larger leaf
+clusters with fewer leaf buffers and shorter leaf wires, or LVT leaves
+under an SLVT trunk with the trunk shortened to make up the delay. Those are
+the next attempts; the target stays open.

@@ -16,82 +16,102 @@ The picture shows the final layout without its wiring: the 18 SRAMs, the
 standard-cell density, the pins on their sides and the M7 feed points. The
 routed layout is in `runs/pims_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit 29cf129 (RTL f9e1f47, queue depth 16).
-A clean checkout of 29cf129 with an empty `build/` rebuilt every stage with
-`make signoff` (synthesis to GDS, the ECO, the hand-off views and their
-receipt check), which gave SIGNOFF PASS with the record and rebuilt-view
-checks (30 checks) and passed `make checks`. Then
-`signoff run signoff/pims.toml --release` on the same build gave
-SIGNOFF PASS (`runs/release_1_0.rst`). Later commits change only documents,
-run records, a comment and one make dependency (`make handoff` also brings
-the GDS up to date), none of which changes a built file. The figures below
-come from that run. Figures through the SRAMs are estimates, because the kit
-gives the macro only a typical timing view and no layout.
+Release 1.1 is the design at commit cc4495b: release 1.0's RTL (f9e1f47,
+queue depth 16), outline, pins and limits with a designed clock tree. The
+figures below come from a build of cc4495b's sources in a working build
+folder (every stage from the clock tree on rebuilt, then the hand-off views,
+`signoff run signoff/pims.toml` and `make checks`), which gave SIGNOFF PASS
+with 30 checks and passed `make checks`. A clean checkout of cc4495b with an
+empty `build/` has rebuilt the layout byte for byte (same final DEF) under
+`make signoff SIGNOFF_ARGS=--record`, and that run and
+`signoff run --release` on the same build make the release record
+(`runs/release_1_1.rst`), still in progress at this commit.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| micro-ops per cycle, per pseudo-channel | at least 1.0 | 1.000 | bench `workload` |
-| command to micro-op latency | at most 8 cycles | 7 | bench `workload` |
-| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +112.9 ps worst slack (func), +944.1 ps (shift) | signoff slack |
-| hold, every corner and mode | no negative slack | +5.6 ps worst (FF), +12.1 ps at SS | signoff slack |
-| port registers near the mean clock arrival | 62.5 ps | 29.4 ps (`clk`), 2.1 ps (`mc_clk`) | signoff clocks |
-| clock slew | 60 ps | 39.0 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | met | signoff electrical |
-| static IR drop per rail, TT, 2.5 mW per SRAM | 3% | 2.78% VDD, 2.81% VSS (estimate) | signoff ir |
-| M6 and M7 track share of the grid | report | 32.1% M6, 30.2% M7 | `make checks` |
-| SLVT share of cells | at most 25% | 2.66% | `make checks` |
-| standard-cell power, SB peak over full load | at most 15% | 5.72% | `make checks` (idle ratio) |
-| outline | width twice the height, at most 36,450 um2 | 267.84 x 136.08 um die, 36,448 um2 | signoff placement, goals |
-| starting utilization | 53% | 53.0% at floorplan, 55.0% final | `make checks`, signoff placement |
-| scan | 16 chains within 10% | 16 chains of 503 to 504 flops, flushed | `make checks` (scan shift) |
-| GDS ceiling | nothing above M7 | no shape above M7 | `make checks` |
-| DRC, LVS, routing | clean | pass, pass, 0 router violations | signoff drc, lvs, routing |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | signoff coverage, mutants |
-| cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 41,858 placed | signoff size, placement |
-| hand-off views | ports, outline, feed points and timing agree | pass at SS, TT and FF; Liberty within 12.0 ps of flat timing | `make views-check` |
+The previous release, 1.0, is commit 29cf129. It rebuilds from a clean
+checkout of that commit with an empty `build/` and `make signoff`
+(`runs/release_1_0.rst`); nothing in release 1.1 changes what it builds.
 
-The planned size is about 38,000 synthesized cells. The first estimate was
-about 50,000 instances; the count was then taken from the design itself with
-its sizing parameter at the end of its range (queue depth 16). Synthesis
-settings alone move the count by about half, so the ceiling is twice the
-planned size. Nothing was added or cut to reach a number.
+The tree of 1.1 keeps scan hops inside one leaf (the chains are restitched
+in tree order after the tree), takes about 90 ps out of the insertion delay
+(SLVT clock cells, a buffer beside the `clk` pin, no pass-through root
+buffer), clocks the SRAMs two stages below their gate, and balances the
+branches on the legal placement. Hold repair fell from 2,202 to 990 cells.
+Figures through the SRAMs are estimates, because the kit gives the macro
+only a typical timing view and no layout.
+
+| target | limit | 1.1 | 1.0 | run |
+|---|---|---|---|---|
+| hold cells over the whole flow | at most 1,100 | 990 (716 tree, 131 route, 143 ECO) | 2,202 | flow logs, `scripts/hold_causes.tcl` |
+| `clk` insertion at SS, every register | at most 340 ps | 276.4 to 331.2 ps | 342.2 to 417.0 ps | `make checks` (clock-tree) |
+| `clk` spread over the registers at SS | at most 60 ps | 54.8 ps | 74.8 ps | `make checks` (clock-tree) |
+| SRAMs' lead on the registers' mean, SS / FF | report | 65.2 / 42.6 ps | 29.1 / 16.1 ps | `make checks` (clock-tree) |
+| standard-cell power, full load (TT) | below 12.214 mW | **12.659 mW, missed** | 12.214 mW | `make checks` (idle ratio) |
+| clock network (tree buffers and gates) in it | report | 4.567 mW | 4.112 mW | `make checks` (idle ratio) |
+| standard-cell area | below 6,301.7 um2 | 6,182.2 um2 | 6,301.7 um2 | signoff cell_area_um2 |
+| micro-ops per cycle, per pseudo-channel | at least 1.0 | 1.000 | 1.000 | bench `workload` |
+| command to micro-op latency | at most 8 cycles | 7 | 7 | bench `workload` |
+| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +104.6 ps (func), +924.9 ps (shift) | +112.9 ps | signoff slack |
+| hold, every corner and mode | no negative slack | +9.9 ps worst (FF), +25.1 ps at SS | +5.6 ps (FF) | signoff slack |
+| port registers near the mean clock arrival | 62.5 ps | 20.4 ps | 29.4 ps | signoff clocks |
+| clock slew | 60 ps | 37.6 ps | 39.0 ps | signoff clocks |
+| static IR drop, TT, 2.5 mW per SRAM | 3% | 2.82% (estimate) | 2.81% | signoff ir |
+| M6 and M7 track share of the grid | report | 32.1% M6, 30.2% M7 | same | `make checks` |
+| clock's share of the M6 and M7 tracks | report | 0.078% M6, 0.005% M7 | 0.070%, 0.014% | `scripts/clock_layers.py` |
+| SLVT share of cells | at most 25% | 3.94% | 2.66% | `make checks` |
+| standard-cell power, SB peak over full load | at most 15% | 6.14% | 5.72% | `make checks` (idle ratio) |
+| outline | width twice the height, at most 36,450 um2 | 267.84 x 136.08 um, 36,448 um2 | same | signoff placement, goals |
+| starting utilization | 53% | 53.0% at floorplan, 54.6% final | 53.0%, 55.0% | `make checks`, signoff placement |
+| scan | 16 chains within 10% | 16 chains of 503 to 504 flops, flushed | same | `make checks` (scan shift) |
+| GDS ceiling | nothing above M7 | no shape above M7 | same | `make checks` |
+| DRC, LVS, routing | clean | pass, pass, 0 router violations | same | signoff drc, lvs, routing |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | same | signoff coverage, mutants |
+| cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 40,668 placed | 38,025, 41,858 | signoff size, placement |
+| hand-off views | ports, outline, feed points and timing agree | pass; Liberty within 9.8 ps of flat timing | within 12.0 ps | `make views-check` |
 
 ## Status
 
-Signed off: the release run ends SIGNOFF PASS, also with `--release`, with
-nothing in `signoff/pending` or `tb/pending`, and the project's checks pass
-on the same build.
+Signed off: the build of cc4495b ends SIGNOFF PASS with nothing in
+`signoff/pending` or `tb/pending`, and the project's checks pass on the same
+build. The release run on a clean checkout is in progress. One target of the
+release, standard-cell power below 1.0's, is missed (below).
 
 Closed in this release:
-- The outline is held by a sign-off goal on the die area, and the register-port
-  budgets name the data ports only.
-- Of the two mutants that survive sign-off's mutant check, the empty queue's
-  head-tag load is proved equivalent to the design (`make head-tag-proof`,
-  k-induction in sby), and the clock gate's test-pin fault is caught by the
-  clock-gate edge check (`make clock-gates`).
-- The abstract LEF, the feed points and the three Liberty views are committed
-  in `views/`, and a receipt check of the views runs with `make handoff`.
+- The `clk` tree is designed rather than taken as built: its plan, stage
+  delays and expected figures are in the specification (section Clock tree),
+  and its review findings C1 to C3 are in `doc/design_review.rst`.
+- Hold cells (990 against at most 1,100), the `clk` insertion delay (331.2 ps
+  against 340) and spread (54.8 ps against 60), and the standard-cell area
+  are within the release's targets (targets table).
+- The grid script's comment, the feed points and the integration notes now
+  agree on the M7 strap pairs (VSS west, VDD east, the pair 0.272 um west of
+  each feed column).
+- `make views-check-selftest` ran on the release build itself and rejected
+  every damaged view; `make checks-selftest` is to run on it after the
+  release run.
 
 Open:
-- The clk tree is the tree builder's, from the south-centre pin with branches
-  balanced on timed latencies, not the trunk along the centre line that the
-  plan drew. On the final database its insertion delay at SS is 318.0 to
-  417.0 ps and its spread over every register clock pin 99.0 ps (clock-tree
-  check with extracted parasitics; on the clock-tree database with estimated
-  wires the earlier check read 475.6 ps and 92.2 ps). It needed 2,202 hold
-  cells, 1,951 of them right after the tree. It stays as built for this
-  release.
-- Sign-off's mutant check still counts both mutants as survivors: its bench
-  stays at the ports, where the clock-gate fault changes nothing, and its own
-  equivalence analysis does not settle the head-tag mutant.
-- The grid script's comment says VDD west of each feed column with the strap
-  pair centred; as built, VSS is west and the pair sits 0.272 um west of the
-  column. Every point still lies on its own rail's strap.
-- The Liberty views are up to 12 ps optimistic on setup at a port with a
-  long input wire (`pm_credit[1]` at SS), because the model takes a sharp
-  edge at the port.
+- Standard-cell power at full load is 12.659 mW, above 1.0's 12.214 mW, so
+  that target is missed after one attempt. The SLVT clock cells that bring
+  the insertion delay under 340 ps take 0.42 mW more internal power (the
+  clock network's 4.567 mW against 4.112), while the clock nets' switching
+  power is unchanged (2.35 mW) and the saved hold cells are worth only
+  0.015 mW. Swapping every tree buffer back to LVT in place would give
+  12.228 mW and miss the 340 ps and 60 ps limits (375.1 ps, 65.5 ps), so
+  what limits the power is the clock nets' capacitance. The next attempts
+  are larger leaf clusters with fewer leaf buffers, then LVT leaves under a
+  shorter SLVT trunk, each judged on both the power and the 340 ps limit.
+- The Liberty views are up to 9.8 ps optimistic on setup at `pm_credit[1]`
+  at SS (12.0 ps in 1.0). Its first buffer now stands 18 um from the pin,
+  the nearest free row past the SRAM edge, and the port's driver still sees
+  that wire. Moving the pin or the SRAM column would remove it.
+- Port paths take most of the remaining hold cells: the budget counts from a
+  reference register near the mean with no reconvergence credit, so about
+  29 ps of derate stays on each channel input path.
+- Sign-off's mutant check still counts the clock-gate test-pin fault and the
+  head-tag mutant as survivors; they are answered by `make clock-gates` and
+  `make head-tag-proof`.
 - The SRAM figures are estimates (typical-only view, empty layout).
 - The hand-off views have not yet been accepted by the integration team.
 
