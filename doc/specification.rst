@@ -404,9 +404,9 @@ planned to remove that cause rather than to pay for it in delay cells.
 Stage delays
 ~~~~~~~~~~~~
 
-Every clock cell is SLVT: BUFx12 through the tree, BUFx16f at the pin, and
-the SLVT ICGx2 in every gate, which take about a fifth less delay at SS than
-the LVT cells of 1.0. The clock wire is estimated on M5 (19 ohm/um). At SS
+The tree's buffers and gates are SLVT: BUFx12 through the tree, BUFx16f at
+the pin, and the SLVT ICGx2 in every gate, which take about a fifth less
+delay at SS than the LVT cells of 1.0. The balance buffers stay LVT BUFx2. The clock wire is estimated on M5 (19 ohm/um). At SS
 the latest register of a root gate is reached through these stages
 (placement estimate of ``flow/cts.tcl``):
 
@@ -445,8 +445,8 @@ Trunk
 The ``clk`` pin sits at the middle of the south edge. A BUFx16f placed beside
 it drives the trunk, which runs north near the centre line to one level-1
 buffer for each half; those drive the gates of their half and the root of the
-ungated registers. The builder places the level-1 buffers at the middle of
-the gates they drive. The builder's own root buffer, which only passed the
+ungated registers. The builder places the level-1 buffers on its H-tree over
+the gates. The builder's own root buffer, which only passed the
 clock from the pin to the level-1 buffers, is taken out, so the port drives
 one input beside the pin and not the whole wire (56 ps of 1.0's insertion at
 SS). ``mc_clk`` keeps its own tree, with its root buffer moved beside its pin
@@ -463,8 +463,8 @@ Gate placement
 
 Before the tree is built, ``flow/cts.tcl`` finds each gate's registers by
 query (the loads of its output net) and moves the gate to their centroid,
-where its tree starts; legalization then puts it on a row. The gates land as
-follows (release 1.1 placement, um):
+where its tree starts; legalization then puts it on the nearest free site.
+The centroids are these (um):
 
 .. list-table::
    :header-rows: 1
