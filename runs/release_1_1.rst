@@ -3,10 +3,119 @@ Release 1.1
 
 Release 1.1 is release 1.0's design (RTL f9e1f47, queue depth 16, the same
 outline and limits) with a clock tree designed to need fewer hold cells and
-less clock power. The figures here come
-from a build of commit cc4495b's sources in a working build folder, whose
-final DEF is byte-identical to that of the clean rebuild of cc4495b that
-makes the release run. The release run's own lines are added when it ends.
+less clock power. A clone of commit cc4495b with an empty ``build/`` (a link
+to an empty folder under ``/var/cache``) ran
+``make signoff SIGNOFF_ARGS=--record`` at 8 threads, and then
+``signoff run signoff/pims.toml --release`` on the same build. The commits
+after cc4495b change only documents, run records and the record file that
+that run wrote (``runs/signoff.csv``), none of which changes a built file.
+The final DEF is byte-identical to that of a build of the same sources made
+earlier in a working build folder, on which the tree was judged, and the
+hold-cause scripts give the same tables on both. A second
+build's ``make ci`` ran beside it for about 24 minutes, so the stage times
+are a little longer than on an idle machine.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - minutes
+   * - synthesis
+     - 20:52:11
+     - 0.9
+   * - floorplan, grid
+     - 20:54:08
+     - 2.0
+   * - global and detailed placement, scan stitch
+     - 21:03:04
+     - 9.0
+   * - clock tree, scan restitch and repair, clock reports
+     - 21:09:19
+     - 6.3
+   * - global route
+     - 21:14:23
+     - 5.1
+   * - detailed route
+     - 21:40:06
+     - 25.7
+   * - finish (fill, final views)
+     - 21:42:41
+     - 2.6
+   * - ECO (extraction, slew and hold repair, reroute with one retry, fill),
+       its GDS
+     - 22:04:35
+     - 21.9
+   * - hand-off views, receipt check
+     - 22:12:25
+     - 7.8
+   * - receipt check again, whole sign-off
+     - 22:43:51
+     - 31.4
+   * - ``make checks``
+     - 23:06:37
+     - 22.8
+
+``make signoff`` took 135.4 minutes from start to end. In the ECO the router
+stopped once on DRT-1231 at ``u_pc1.encoded[212]_reg/SE`` and routed clean
+after the retry (``eco: round 0, 1 pins without access, 100 wires taken
+off``, then ``eco: 0 DRC markers``).
+
+Tool output
+-----------
+
+The last lines of ``make signoff``::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pims: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+With ``--record`` the record check writes the figures rather than comparing
+them; the release run below compares them. Sign-off's mutant check lists
+the same two survivors as in 1.0 (10, the clock gate's test pin, and 27, the
+empty queue's head-tag load), answered by ``make clock-gates`` and
+``make head-tag-proof``.
+
+``make checks``::
+
+    idle-ratio      PASS idle_sb_peak_mw 0.777, idle_workload_mw 12.659, idle_ratio_pct 6.14
+    slvt-share      PASS slvt_share_pct 3.94
+    track-share     PASS track_share_M6_pct 32.1, track_share_M7_pct 30.2, ir_drop_pct 2.8174285714285716, ir_drop_mv 19.722
+    utilization     PASS utilization_pct 53.02
+    clock-tree      PASS clock_clk_SS_insertion_max_ps 331.2, clock_clk_SS_skew_ps 54.8, clock_clk_SS_sram_lead_ps 65.2, ...
+    gds-ceiling     PASS gds_shapes_above_m7 0
+    scan-shift      PASS scan_chains_failing 0
+    xcheck          PASS xcheck_cycles 1542, xcheck_unknown_samples 0, xcheck_mismatches 0
+    clock-gates     PASS
+    head-tag-proof  PASS
+
+The receipt check of the views, run by ``make handoff`` and again by
+``make signoff``::
+
+    VIEWS CHECK timing_SS PASS: 41 figures of 16 inputs and 9 outputs, worst difference setup 9.8, hold 7.3 (tolerance 15), clock-to-output 1.8 (tolerance 3) ps
+    VIEWS CHECK PASS: ports, outline, sides, feed, timing_SS, timing_TT, timing_FF
+
+Self-tests on this build, the item that 1.0 left open: ``make
+views-check-selftest`` (3.2 min, run while sign-off ran) ended
+``VIEWS CHECK SELFTEST PASS: every damaged view was rejected``, and
+``make checks-selftest`` (19.4 min, run beside the release run) passed all
+ten self-tests, from ``idle-ratio-selftest`` to ``head-tag-proof-selftest``.
+
+The release run (30.1 minutes, beside ``make checks-selftest``)::
+
+    signoff 1.6d: pims (block, asap7); logs in build/signoff/release
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pims: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending`` or ``tb/pending``. What failed or went
+unchecked: the power target (below) is missed; the SRAM figures remain
+estimates; sign-off's mutant check still counts survivors 10 and 27.
 
 Hold cells of 1.0 by cause
 --------------------------
@@ -338,7 +447,7 @@ registers. Release 1.1 is this build.
      - sign-off ir
    * - ``make signoff`` from an empty build
      - 132.6 min
-     - RUNTIME_11
+     - 135.4 min
      - ``time``
 
 The power target is missed. The clock network takes 0.455 mW more than in

@@ -19,15 +19,15 @@ routed layout is in `runs/pims_routed.png`.
 ## Release 1.1
 
 Release 1.1 is the design at commit cc4495b: release 1.0's RTL (f9e1f47,
-queue depth 16), outline, pins and limits with a designed clock tree. The
-figures below come from a build of cc4495b's sources in a working build
-folder (every stage from the clock tree on rebuilt, then the hand-off views,
-`signoff run signoff/pims.toml` and `make checks`), which gave SIGNOFF PASS
-with 30 checks and passed `make checks`. A clean checkout of cc4495b with an
-empty `build/` has rebuilt the layout byte for byte (same final DEF) under
-`make signoff SIGNOFF_ARGS=--record`, and that run and
-`signoff run --release` on the same build make the release record
-(`runs/release_1_1.rst`), still in progress at this commit.
+queue depth 16), outline, pins and limits with a designed clock tree. A clean
+checkout of cc4495b with an empty `build/` rebuilt every stage with
+`make signoff SIGNOFF_ARGS=--record` (synthesis to GDS, the ECO, the
+hand-off views and their receipt check), which gave SIGNOFF PASS and passed
+`make checks`. Then `signoff run signoff/pims.toml --release` on the same
+build gave SIGNOFF PASS with 30 checks, the record and rebuilt views among
+them (`runs/release_1_1.rst`). Later commits change only documents, run
+records and the record file that run wrote (`runs/signoff.csv`). The
+figures below come from that run.
 
 The previous release, 1.0, is commit 29cf129. It rebuilds from a clean
 checkout of that commit with an empty `build/` and `make signoff`
@@ -72,10 +72,10 @@ only a typical timing view and no layout.
 
 ## Status
 
-Signed off: the build of cc4495b ends SIGNOFF PASS with nothing in
-`signoff/pending` or `tb/pending`, and the project's checks pass on the same
-build. The release run on a clean checkout is in progress. One target of the
-release, standard-cell power below 1.0's, is missed (below).
+Signed off: the release run ends SIGNOFF PASS, also with `--release`, with
+nothing in `signoff/pending` or `tb/pending`, and the project's checks and
+their self-tests pass on the same build. One target of the release,
+standard-cell power below 1.0's, is missed (below).
 
 Closed in this release:
 - The `clk` tree is designed rather than taken as built: its plan, stage
@@ -87,9 +87,8 @@ Closed in this release:
 - The grid script's comment, the feed points and the integration notes now
   agree on the M7 strap pairs (VSS west, VDD east, the pair 0.272 um west of
   each feed column).
-- `make views-check-selftest` ran on the release build itself and rejected
-  every damaged view; `make checks-selftest` is to run on it after the
-  release run.
+- `make checks-selftest` and `make views-check-selftest` ran on the release
+  build itself and passed.
 
 Open:
 - Standard-cell power at full load is 12.659 mW, above 1.0's 12.214 mW, so
@@ -131,7 +130,7 @@ the flow through global placement (`make ci-place`), the floorplan and scan
 check, `signoff run --early` on the placed database, the four-state
 simulation of reset and the traffic after it, the clock-gate edge check and
 the head-tag proof. From a clean checkout with an empty `build/` it took
-16 minutes at commit 04541f1.
+24 minutes at commit 24c4ff0, at 4 threads beside the release build.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
@@ -141,7 +140,11 @@ and their receipt check), `make views` (copies the views into `views/`),
 `make checks-selftest` and `make views-check-selftest` for their self-tests),
 `make floorplan-picture` and `make signoff` (everything from the sources to
 GDS, then the sign-off command and the checks). Build output goes to
-`build/`.
+`build/`. Two scripts give run-record figures:
+`scripts/hold_causes.tcl` with `scripts/hold_causes.py` (hold cells by
+cause, from the tree-stage and final databases) and
+`openroad -python scripts/clock_layers.py build/flow/platform build/flow/7_eco.odb`
+(routed clock length by layer).
 
 ## Layout of the repository
 
