@@ -466,3 +466,37 @@ nets' switching power, which needs less clock capacitance: larger leaf
 clusters with fewer leaf buffers and shorter leaf wires, or LVT leaves
 under an SLVT trunk with the trunk shortened to make up the delay. Those are
 the next attempts; the target stays open.
+
+The first of them was run to the tree stage after the release, on the
+release's placement, and is not in the release: leaf clusters of up to 32
+registers within 50 um (24 within 40 in the release). Timed at TT with the
+workload's activity on the tree stage's estimated wires, in one session per
+database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, tree stage
+     - release 1.1
+     - clusters of 32
+   * - tree buffers
+     - 472
+     - 358
+   * - clock network power (internal, switching)
+     - 4.837 mW (2.384, 2.433)
+     - 4.235 mW (1.877, 2.343)
+   * - ``clk`` registers at SS (clock report, midway), spread
+     - 275.3 to 315.9 ps, 40.6 ps
+     - 261.5 to 308.6 ps, 47.1 ps
+   * - clock-pin slew at SS
+     - 45.4 ps
+     - 47.9 ps
+   * - hold cells after the tree
+     - 716
+     - 749
+
+The clock network drops by 0.60 mW on these estimates, which would put the
+standard-cell power near 12.06 mW if the final database kept the drop, with
+the insertion delay and spread still inside 340 ps and 60 ps. It needs the
+whole flow, the views and a release run to count.

@@ -98,9 +98,12 @@ Open:
   power is unchanged (2.35 mW) and the saved hold cells are worth only
   0.015 mW. Swapping every tree buffer back to LVT in place would give
   12.228 mW and miss the 340 ps and 60 ps limits (375.1 ps, 65.5 ps), so
-  what limits the power is the clock nets' capacitance. The next attempts
-  are larger leaf clusters with fewer leaf buffers, then LVT leaves under a
-  shorter SLVT trunk, each judged on both the power and the 340 ps limit.
+  what limits the power is the clock nets' capacitance. The next attempt,
+  leaf clusters of 32 registers within 50 um, was run to the tree stage
+  only: 358 tree buffers instead of 472 and 0.60 mW less clock power on
+  estimated wires, with the registers at 261.5 to 308.6 ps at SS and 33
+  more hold cells after the tree (`runs/release_1_1.rst`). It is not in the
+  release and needs a whole run.
 - The Liberty views are up to 9.8 ps optimistic on setup at `pm_credit[1]`
   at SS (12.0 ps in 1.0). Its first buffer now stands 18 um from the pin,
   the nearest free row past the SRAM edge, and the port's driver still sees
