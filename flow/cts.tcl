@@ -326,6 +326,47 @@ source [file dirname [info script]]/scan_restitch.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# LEAF SIZING
+# Most of the tree's internal power is in its leaves, and a BUFx12 is more than
+# a cluster of 24 registers needs. Each leaf takes the smallest SLVT buffer of
+# BUFx6f, BUFx8, BUFx10 and BUFx12 that keeps its registers' clock-pin slew at
+# SS within LEAF_SLEW ps on the estimated wires, 10 ps under the kit's 60 at
+# the slowest corner. A smaller leaf also loads the stage above it less, so the
+# latency at the registers moves by a few picoseconds only. The cells shrink
+# in place, so the placement stays legal; the branches are balanced after.
+set leaf_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
+  set loads [leaf_loads $inst]
+  if {$loads eq ""} continue
+  lappend leaves $inst
+  $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes 0]]
+}
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach inst $leaves {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    if {$worst <= $::env(LEAF_SLEW)} continue
+    set index [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+    if {$index + 1 >= [llength $leaf_sizes]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+  if {$upsized == 0} break
+}
+set sizes {}
+foreach inst $leaves {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "cts: leaf sizes $sizes"
+
 # BRANCH BALANCE
 # Branches are balanced on the legal placement, since moving the leaves and
 # gates shifts their latencies by up to 20 ps. Each register belongs to the clock gate above it, or to its clock port when

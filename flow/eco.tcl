@@ -23,6 +23,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/clock_vt_balance.tcl
+puts "eco: after the clock Vt balance"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # STATE BEFORE REPAIR
 proc net_pins {net} {
   set pins {}

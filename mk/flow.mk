@@ -115,10 +115,12 @@ SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 BRANCH_TOLERANCE ?= 20
 LEAF_SPAN ?= 50
+LEAF_SLEW ?= 50
+CLOCK_VT_STEP ?= 8
 GRT_ADJUSTMENT ?= 0.25
 DRT_END_ITERATION ?= 64
 ROUTE_ENV = CORNERS="$(FLOW_CORNERS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
-  BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) LEAF_SPAN=$(LEAF_SPAN) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION)
+  BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) LEAF_SPAN=$(LEAF_SPAN) LEAF_SLEW=$(LEAF_SLEW) CLOCK_VT_STEP=$(CLOCK_VT_STEP) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION)
 CLOCK_REPORT = for corner in SS TT FF; do \
   CORNER=$$corner STAGE=$(1) SPEF=$(2) $(OPENROAD) flow/clock_report.tcl > $(FLOW_DIR)/logs/$(1).clock_$$corner.log 2>&1 || exit 1; \
   done; cat $(FLOW_DIR)/$(1).clock_{SS,TT,FF}.txt > $(FLOW_DIR)/$(1).clock.txt
@@ -126,7 +128,7 @@ CLOCK_REPORT = for corner in SS TT FF; do \
 .PHONY: cts grt route final final-report gds handoff picture
 
 $(FLOW_DIR)/stamps/cts.inputs: $(FLOW_DIR)/3_5_place_dp.odb FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN))
+	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN) leaf_slew=$(LEAF_SLEW))
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.inputs
 	$(FLOW_LOG) $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 	$(call CLOCK_REPORT,4_cts,)
@@ -176,11 +178,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.inputs
 gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 # ECO ON THE ROUTED DATABASE
-# Slew and hold repair on extracted wires. 7_eco is the final database: the
+# Clock Vt balance, slew and hold repair on extracted wires. 7_eco is the final database: the
 # hand-off views, the project's checks and sign-off read it.
 .PHONY: eco
 $(FLOW_DIR)/stamps/eco.inputs: $(FLOW_DIR)/6_final.odb FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/pims_func.sdc $(FLOW_DIR)/6_final.odb,corners=$(FLOW_CORNERS) hold=$(HOLD_MARGIN) adjustment=$(GRT_ADJUSTMENT) iterations=$(DRT_END_ITERATION) top=$(MAX_ROUTING_LAYER))
+	$(call FLOW_HASH,flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/clock_vt_balance.tcl constraints/pims_func.sdc $(FLOW_DIR)/6_final.odb,corners=$(FLOW_CORNERS) hold=$(HOLD_MARGIN) vt_step=$(CLOCK_VT_STEP) adjustment=$(GRT_ADJUSTMENT) iterations=$(DRT_END_ITERATION) top=$(MAX_ROUTING_LAYER))
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/stamps/eco.inputs
 	$(FLOW_LOG) SOURCE_DB=6_final SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_extract.log
 	$(FLOW_LOG) $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
