@@ -542,6 +542,37 @@ up, and those few hops take hold cells (finding C2). The chains keep 503 and 504
 the tree stage (``4_cts.scan_chains.txt``) replaces the placement one for
 the scan flush.
 
+Leaf sizing
+~~~~~~~~~~~
+
+Most of the tree's internal power is in its leaves: on the first 1.1 build,
+370 leaf BUFx12 took 1.78 mW of the clock network's 2.38 mW internal power
+at TT, each driving a cluster of at most 24 registers within 40 um, about
+20 fF. Once the leaves are placed and legal, ``flow/cts.tcl`` gives each leaf
+the smallest SLVT buffer of BUFx6f, BUFx8, BUFx10 and BUFx12 that keeps its
+registers' clock-pin slew at SS within 50 ps on the placement estimate
+(``LEAF_SLEW``), 10 ps under the kit's 60 ps at the corner where slews are
+largest. The smaller leaf loads the stage above it less, so the registers'
+latency moves by a few picoseconds either way, and the branches are balanced
+after the sizing. The cells shrink in place and the placement stays legal.
+
+Vt balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branches are balanced on estimated wires, and routing moves them apart
+again: on the first 1.1 build the PC1 root branch came out about 20 ps
+earlier than PC0's against the tree stage, which with each gate tree's own
+40 ps made most of the 54.8 ps spread. The ECO (``flow/clock_vt_balance.tcl``,
+before any other change) times every ``clk`` register clock pin on the
+extracted wires and swaps SLVT tree buffers to the LVT cell of the same size,
+whose layout and pins are the same, so no wire changes: in each round, the
+topmost buffer of each path whose registers all arrive at least 8 ps
+(``CLOCK_VT_STEP``) before the latest register, undoing any swap that pushes
+a register past the latest arrival of the round. Buffers above an SRAM stay
+SLVT, so the SRAMs keep their lead on their writers. Each swap makes its
+registers later by about 5 to 12 ps and takes less internal power; the hold
+repair of the ECO then sees the balanced tree.
+
 Expected insertion
 ~~~~~~~~~~~~~~~~~~
 
