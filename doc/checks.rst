@@ -154,10 +154,10 @@ database, its netlist and the hand-off's SPEF:
      - figure
      - verdict
    * - ``idle-ratio``
-     - 6.14% (0.777 mW in ``sb_peak`` against 12.659 mW in ``workload``)
+     - 5.73% (0.667 mW in ``sb_peak`` against 11.644 mW in ``workload``)
      - pass
    * - ``slvt-share``
-     - 3.94%
+     - 2.95%
      - pass
    * - ``track-share``
      - M6 32.1%, M7 30.2%, beside sign-off's 2.81% drop
@@ -166,9 +166,9 @@ database, its netlist and the hand-off's SPEF:
      - 53.02% at the floorplan
      - pass
    * - ``clock-tree``
-     - ``clk`` registers up to 331.2, 258.6 and 218.7 ps at SS, TT and FF,
-       spread 54.8, 46.8 and 47.6 ps; SRAMs 65.2, 50.7 and 42.6 ps ahead of
-       the registers' mean; ``mc_clk`` up to 74.6 ps at SS, spread 8.5 ps
+     - ``clk`` registers up to 337.1, 261.8 and 220.7 ps at SS, TT and FF,
+       spread 45.3, 41.9 and 45.6 ps; SRAMs 83.1, 59.9 and 46.1 ps ahead of
+       the registers' mean; ``mc_clk`` up to 69.8 ps at SS, spread 8.9 ps
      - reported
    * - ``gds-ceiling``
      - 0 shapes above M7

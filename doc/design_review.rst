@@ -264,7 +264,7 @@ passed on paper. Three findings were kept.
      - branch report of the tree stage; hold cells by class in the run record
      - fixed in the text, the rule was already so: the tree stage's balance
        report puts every branch at 280 to 300 ps at SS, and 60 SRAM inputs
-       took hold cells against 409 in 1.0 (release build)
+       took hold cells against 409 in 1.0 (first 1.1 build, cc4495b)
    * - C2
      - The tree walk still makes some hops whose clock paths part above the
        leaf's parent (between cousin leaves, across a gate or the two halves,
@@ -276,7 +276,7 @@ passed on paper. Three findings were kept.
      - scan-hop hold endpoints of the tree stage before repair, and hold
        cells by class
      - as predicted: 424 of 8,039 hops cross leaves, 34 of them below the
-       margin before repair (908 in 1.0), 60 hold cells (release build)
+       margin before repair (908 in 1.0), 60 hold cells (first 1.1 build, cc4495b)
    * - C3
      - The kernel SRAM hangs one stage below a kernel tree of two levels, so
        it leads its writers by one buffer (16 to 26 ps at FF on paper), not
@@ -290,4 +290,12 @@ passed on paper. Three findings were kept.
        by class
      - as predicted: 22 kernel-SRAM inputs, written from the register gate's
        ``kernel_data`` registers, were below the margin before repair and
-       took one hold cell each (release build)
+       took one hold cell each (first 1.1 build, cc4495b)
+
+The leaf sizing and the Vt balance after routing were added to the plan
+after that build, to meet the power target, and were not put to a separate
+review. Their effect on the cases above was measured on the release build
+instead (``runs/release_1_1.rst``): the registers' spread at SS is 45.3 ps,
+sign-off reads 44.2 ps of clock slew against its 60 ps, the SRAMs lead
+the registers' mean by 83.1 ps at SS and 46.1 ps at FF, and hold repair took
+883 cells, 136 of them in the ECO after the Vt balance.

@@ -8,7 +8,7 @@ the south. The behaviour at the ports is in the interface specification, and
 the plan of the block in the specification.
 
 The figures in these notes come from the release run named in the README, a
-clean rebuild of the release commit (``runs/release_1_1.rst``). The views
+clean rebuild of the release's flow inputs (``runs/release_1_1.rst``). The views
 have not yet been accepted by the base-die integration team.
 
 Changes since release 1.0
@@ -20,10 +20,10 @@ inside the block. The RTL, outline, pins, feed points and LEF are unchanged
 the changes are these:
 
 * The ``clk`` insertion delay that the Liberty views carry fell by about
-  70 ps at SS: ``max_clock_tree_path`` is 301.1 / 320.5 ps (rise / fall)
-  against 350.4 / 387.5 ps, and ``min_clock_tree_path`` 191.3 / 199.4 ps
-  against 243.9 / 266.3 ps. A top that balances its own tree to the block
-  must use the new views.
+  45 to 65 ps at SS: ``max_clock_tree_path`` is 306.7 / 335.9 ps (rise /
+  fall) against 350.4 / 387.5 ps, and ``min_clock_tree_path`` 192.6 /
+  200.4 ps against 243.9 / 266.3 ps. A top that balances its own tree to the
+  block must use the new views.
 * Every setup, hold and clock-to-output value of the ``clk`` ports moved with
   it. Hold at the ports is the same contract (0 ps minimum delay from the
   mean arrival).
@@ -32,11 +32,13 @@ the changes are these:
   new. A test program that names flops by chain position needs the new chain
   list (``build/flow/4_cts.scan_chains.txt``).
 * ``pm_credit[1]``'s first buffer moved closer to its pin, and the Liberty
-  setup there is 9.8 ps optimistic at SS (12.0 ps in 1.0).
-* Power: the block's standard cells draw 12.659 mW at full load (TT), up from
-  12.214 mW, and 0.777 mW at single-bank peak, up from 0.699 mW, because the
-  SLVT clock cells take more internal power. The whole block reads 60.82 mW
-  at sign-off's workload, against 60.58 mW. The IR drop is 2.79% and 2.82%
+  setup there is 10.5 ps optimistic at SS (12.0 ps in 1.0).
+* The clock tree mixes SLVT and LVT buffers of the same sizes (the ECO's Vt
+  balance); the GDS and netlist name the cells as built.
+* Power: the block's standard cells draw 11.644 mW at full load (TT), down
+  from 12.214 mW, and 0.667 mW at single-bank peak, down from 0.699 mW; the
+  clock network takes 3.557 mW against 4.112 mW. The whole block reads
+  60.41 mW at sign-off's workload, against 60.58 mW. The IR drop is 2.78% and 2.81%
   (2.78% and 2.81%).
 
 Views
@@ -203,7 +205,7 @@ stronger driver or a larger load needs a new timing run.
      - port registers
    * - ``cc_pcP_*`` inputs
      - 500 ps input delay on ``clk``
-     - 1,295 ``clk`` port registers within 20.4 ps of their mean at SS
+     - 1,295 ``clk`` port registers within 20.9 ps of their mean at SS
    * - ``pm_credit`` inputs
      - 560 ps input delay on ``clk``
      -
@@ -213,7 +215,7 @@ stronger driver or a larger load needs a new timing run.
    * - ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata`` inputs, ``mc_ack``
        and ``mc_rdata`` outputs
      - 2.25 ns each way on ``mc_clk``
-     - 72 ``mc_clk`` port registers within 4.3 ps of their mean at SS
+     - 72 ``mc_clk`` port registers within 4.9 ps of their mean at SS
 
 The Liberty views carry the insertion delay inside every setup, hold and
 clock-to-output value, and also as ``min_clock_tree_path`` and
@@ -228,14 +230,14 @@ of the final database:
      - ``clk`` min, max (rise / fall)
      - ``mc_clk`` min, max (rise / fall)
    * - SS
-     - 191.3 / 199.4 ps, 301.1 / 320.5 ps
-     - 51.6 / 56.4 ps, 62.3 / 67.7 ps
+     - 192.6 / 200.4 ps, 306.7 / 335.9 ps
+     - 46.7 / 50.6 ps, 57.8 / 62.1 ps
    * - TT
-     - 147.5 / 153.6 ps, 236.8 / 249.1 ps
-     - 40.6 / 42.6 ps, 50.1 / 53.0 ps
+     - 149.0 / 155.3 ps, 239.9 / 251.2 ps
+     - 36.4 / 38.3 ps, 46.0 / 48.6 ps
    * - FF
-     - 121.4 / 125.6 ps, 201.5 / 210.6 ps
-     - 35.0 / 35.6 ps, 44.1 / 45.7 ps
+     - 122.8 / 127.0 ps, 203.4 / 211.6 ps
+     - 31.1 / 32.1 ps, 40.1 / 42.0 ps
 
 Resets
 ------
@@ -265,16 +267,16 @@ block has no route or shape above M7.
      - value
      - from
    * - power at full load (``workload``, TT), SRAMs at 2.5 mW each
-     - 60.82 mW
+     - 60.41 mW
      - sign-off power
    * - standard-cell power at full load (``workload``, TT)
-     - 12.659 mW
+     - 11.644 mW
      - idle-ratio check
    * - standard-cell power at single-bank peak traffic (``sb_peak``, TT)
-     - 0.777 mW (6.14% of full load)
+     - 0.667 mW (5.73% of full load)
      - idle-ratio check
    * - static IR drop, VDD and VSS (TT)
-     - 2.79% and 2.82% against 3%
+     - 2.78% and 2.81% against 3%
      - sign-off IR
    * - grid share of the tracks
      - M6 32.1%, M7 30.2%

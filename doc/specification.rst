@@ -432,7 +432,7 @@ the latest register of a root gate is reached through these stages
    * - clock gate (ICGx2)
      - 24 ps
      - the gate's first buffer
-   * - gate tree, 5 levels of BUFx12
+   * - gate tree, 4 levels of BUFx12 and a sized leaf (mostly BUFx6f)
      - 29 to 38 ps each, 162 ps
      - 24 registers a leaf
    * - total, latest register
@@ -587,12 +587,17 @@ after the tree, almost all of them on port paths and SRAM inputs.
 As built
 ~~~~~~~~
 
-The release build follows the plan. Its tree stage reports the branches at
-280 to 300 ps by mean at SS with 51 balance buffers (placement estimate), and
-hold repair added 716 cells after the tree, 131 at global route and 143 in
-the ECO, 990 in all against 2,202 in 1.0. The table gives the project's
-clock-tree check on the final database, with each corner's extracted
-parasitics and the late derate, one corner a session (``runs/release_1_1.rst``).
+The release build follows the plan with the leaf sizing and the Vt balance
+above. Its tree stage gave 366 leaves a BUFx6f and 2 a BUFx8, reported the
+branches at 277 to 297 ps by mean at SS with 50 balance buffers (placement
+estimate), and hold repair added 732 cells after the tree. On the routed
+wires the registers came out at 276.0 to 337.4 ps at SS (61.4 ps of
+spread); the ECO's Vt balance swapped 407 tree buffers to LVT and brought
+them to 291.7 to 336.9 ps, after which global route and the ECO had added
+15 and 136 hold cells, 883 in all against 2,202 in 1.0. The table gives the
+project's clock-tree check on the final database, with each corner's
+extracted parasitics and the late derate, one corner a session
+(``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -604,24 +609,27 @@ parasitics and the late derate, one corner a session (``runs/release_1_1.rst``).
      - ``clk``, 18 SRAMs (lead on the registers' mean)
      - ``mc_clk``, 77 registers (spread)
    * - SS
-     - 276.4 to 331.2 ps (300.8)
-     - 54.8 ps
-     - 222.0 to 254.5 ps (65.2 ps)
-     - 66.1 to 74.6 ps (8.5)
+     - 291.8 to 337.1 ps (321.4)
+     - 45.3 ps
+     - 223.4 to 256.6 ps (83.1 ps)
+     - 60.9 to 69.8 ps (8.9)
    * - TT
-     - 211.7 to 258.6 ps (231.4)
-     - 46.8 ps
-     - 170.4 to 192.0 ps (50.7 ps)
-     - 50.7 to 58.8 ps (8.1)
+     - 220.0 to 261.8 ps (242.7)
+     - 41.9 ps
+     - 171.1 to 197.2 ps (59.9 ps)
+     - 46.2 to 54.4 ps (8.1)
    * - FF
-     - 171.1 to 218.7 ps (193.1)
-     - 47.6 ps
-     - 139.3 to 160.6 ps (42.6 ps)
-     - 42.4 to 50.5 ps (8.1)
+     - 175.1 to 220.7 ps (198.5)
+     - 45.6 ps
+     - 140.9 to 165.6 ps (46.1 ps)
+     - 38.3 to 46.3 ps (8.0)
 
-The routed clock takes 443.6 um of M6 and 30.0 um of M7, 0.078% and 0.005%
-of those layers' track length (``scripts/clock_layers.py``), against
-399.4 um and 81.3 um in 1.0.
+The SRAMs lead by more than planned (83.1 ps at SS against about 60 to
+90 ps planned on the tree stage, 65.2 ps on the first 1.1 build), since the
+Vt balance makes registers later and leaves the SRAMs' buffers SLVT; the
+write paths have the setup for it. The routed clock takes 438.1 um of M6
+and 34.0 um of M7, 0.077% and 0.006% of those layers' track length
+(``scripts/clock_layers.py``), against 399.4 um and 81.3 um in 1.0.
 
 Memories
 --------
