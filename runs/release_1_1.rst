@@ -3,20 +3,323 @@ Release 1.1
 
 Release 1.1 is release 1.0's design (RTL f9e1f47, queue depth 16, the same
 outline and limits) with a clock tree designed to need fewer hold cells and
-less clock power. A clone of commit cc4495b with an empty ``build/`` (a link
+less clock power. A clone of commit efd0af7 with an empty ``build/`` (a link
 to an empty folder under ``/var/cache``) ran
-``make signoff SIGNOFF_ARGS=--record`` at 8 threads, and then
-``signoff run signoff/pims.toml --release`` on the same build. The commits
-after cc4495b change only documents, run records and the record file that
-that run wrote (``runs/signoff.csv``), none of which changes a built file.
-The final DEF is byte-identical to that of a build of the same sources made
-earlier in a working build folder, on which the tree was judged, and the
-hold-cause scripts give the same tables on both. A second
-build's ``make ci`` ran beside it for about 24 minutes, so the stage times
-are a little longer than on an idle machine.
+``make signoff SIGNOFF_ARGS=--record`` at 8 threads. It built every stage
+from synthesis to the hand-off views, and its sign-off passed every check
+but ``rebuilt``: efd0af7 still held the views of the first 1.1 build, and
+this build's views differ from them. The views were committed in d6220cf,
+copied from an earlier build of the same sources whose final DEF and views
+equal this build's byte for byte. The clone was brought to d6220cf and ran
+``make signoff SIGNOFF_ARGS=--record`` again: every stage was up to date
+(the stages hash their inputs, and ``views/`` is none of them), so it ran
+the receipt check, the whole sign-off and ``make checks`` on the same build,
+and gave SIGNOFF PASS. The clone was then brought to the release commit
+d0a3e87, whose commits after d6220cf change only documents, pictures and the
+record file that the second run wrote (``runs/signoff.csv``), and
+``signoff run signoff/pims.toml --release`` ran on the same build. The
+earlier build ran its ECO, then ``make checks`` and a whole sign-off at
+3 cores beside this one, so the stage times are longer than on an idle
+machine.
+
+This is the second build of 1.1. The first, cc4495b, met every target but
+the power target; its record follows the power attempts below.
 
 Stages
 ------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - minutes
+   * - synthesis
+     - 01:57:25
+     - 0.8
+   * - floorplan, grid
+     - 01:58:47
+     - 1.4
+   * - global and detailed placement, scan stitch
+     - 02:06:02
+     - 7.3
+   * - clock tree, leaf sizing, scan restitch and repair, clock reports
+     - 02:10:52
+     - 4.8
+   * - global route
+     - 02:14:51
+     - 4.0
+   * - detailed route
+     - 02:39:11
+     - 24.3
+   * - finish (fill, final views)
+     - 02:41:02
+     - 1.9
+   * - ECO (extraction, Vt balance, slew and hold repair, reroute with one
+       retry, fill), its GDS
+     - 03:01:27
+     - 20.4
+   * - hand-off views, receipt check
+     - 03:08:49
+     - 7.4
+   * - receipt check again, whole sign-off (failed on ``rebuilt`` only)
+     - 03:41:40
+     - 32.9
+   * - second ``make signoff``: receipt check, whole sign-off
+     - 04:21:00
+     - 35.5
+   * - second ``make signoff``: ``make checks``
+     - 04:42:37
+     - 21.5
+
+The first ``make signoff`` took 105.1 minutes and the second 57.2. The ECO's Vt
+balance reported ``eco: 407 clock buffers to LVT, clk registers 291.7 to
+336.9 ps after the Vt balance``; the router stopped once on DRT-1231 and
+routed clean after the retry (``eco: round 0, 1 pins without access, 208
+wires taken off``, then ``eco: 0 DRC markers``).
+
+Tool output
+-----------
+
+The first ``make signoff`` ended::
+
+    FAIL  rebuilt      2 of 5 items passed, 3 s
+            fail views/pims_FF.lib: 4295 entries differ from build/handoff/pims_FF.lib: ...
+    ...
+    SIGNOFF FAIL pims (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The last lines of the second::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pims: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+With ``--record`` the record check writes the figures rather than comparing
+them; the release run below compares them. Sign-off's mutant check lists
+the same two survivors as in 1.0 (10, the clock gate's test pin, and 27, the
+empty queue's head-tag load), answered by ``make clock-gates`` and
+``make head-tag-proof``.
+
+``make checks``::
+
+    idle-ratio      PASS idle_sb_peak_mw 0.667, idle_workload_mw 11.644, idle_ratio_pct 5.73
+    slvt-share      PASS slvt_share_pct 2.95
+    track-share     PASS track_share_M6_pct 32.1, track_share_M7_pct 30.2, ir_drop_pct 2.8070000000000004, ir_drop_mv 19.649
+    utilization     PASS utilization_pct 53.02
+    clock-tree      PASS clock_clk_SS_insertion_max_ps 337.1, clock_clk_SS_skew_ps 45.3, clock_clk_SS_sram_lead_ps 83.1, ...
+    gds-ceiling     PASS gds_shapes_above_m7 0
+    scan-shift      PASS scan_chains_failing 0
+    xcheck          PASS xcheck_cycles 1542, xcheck_unknown_samples 0, xcheck_mismatches 0
+    clock-gates     PASS 
+    head-tag-proof  PASS 
+
+The receipt check of the views, run by ``make handoff`` and again by
+``make signoff``::
+
+    VIEWS CHECK timing_SS PASS: 41 figures of 16 inputs and 9 outputs, worst difference setup 10.5, hold 8.3 (tolerance 15), clock-to-output 1.3 (tolerance 3) ps
+    VIEWS CHECK PASS: ports, outline, sides, feed, timing_SS, timing_TT, timing_FF
+
+The worst setup difference is at ``pm_credit[1]`` (7.31 ps flat against
+-3.20 ps from the view).
+
+Self-tests on this build, after the second ``make signoff``: ``make
+views-check-selftest`` (2.8 min, beside the release run) ended ``VIEWS CHECK
+SELFTEST PASS: every damaged view was rejected``, and ``make
+checks-selftest`` (18.1 min, beside the release run at first) passed all ten
+self-tests, from ``idle-ratio-selftest`` to ``head-tag-proof-selftest``.
+
+The release run (30.0 minutes, at d0a3e87 on the same build, beside
+``make views-check-selftest`` and then ``make checks-selftest``)::
+
+    signoff 1.6d: pims (block, asap7); logs in build/signoff/release
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pims: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending`` or ``tb/pending``. What failed or went
+unchecked: the SRAM figures remain estimates; sign-off's mutant check still
+counts survivors 10 and 27; the leaf sizing and the Vt balance were not put
+to a separate review of the plan; the hold cells of this build were not
+split by cause again (the tables below are of 1.0 and of the first 1.1
+build).
+
+Power attempts
+--------------
+
+The first 1.1 build (cc4495b, below) met every target but power: its
+standard cells drew 12.659 mW at full load against 1.0's 12.214 mW, because
+the SLVT clock cells took 0.42 mW more internal power. Three attempts were
+made at that target, each judged on the idle-ratio check's power and the
+clock-tree check's insertion and spread:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - attempt
+     - standard-cell power
+     - result
+   * - 1: an all-LVT tree, every tree buffer swapped back in place on the
+       first build's final database
+     - 12.228 mW (estimate)
+     - dropped: misses power, and the latest register at 375.1 ps with
+       65.5 ps of spread misses both clock targets
+   * - 2: leaf clusters of up to 32 registers within 50 um (24 within 40),
+       run through detailed route
+     - 11.988 mW (estimate on the routed database, before the ECO)
+     - dropped: 358 tree buffers against 472, but the registers spread from
+       256.7 to 329.2 ps at SS on the routed wires, 72.5 ps against 60
+   * - 3: each leaf sized to its load at CTS, and the early parts of the tree
+       swapped to LVT after routing (specification, sections Leaf sizing and
+       Vt balance after routing)
+     - 11.644 mW (idle-ratio check)
+     - kept: this release
+
+The estimates of attempts 1 and 2 come from the idle-ratio check's power
+script (``scripts/power_groups.tcl``) on the named database with the first
+build's full-load activity file, which differs from the check's own run only
+in that the activity is not simulated again on the new netlist; on the first
+build's own final database the same script gives 12.655 mW against the
+check's 12.659 mW. The spread of attempt 2 is the clock-tree check's measure
+(latest arrival with the SDC's derates, extracted wires, SS) on the database
+before the ECO, whose repair does not touch the tree.
+
+In attempt 3 the tree stage gave 366 leaves a BUFx6f and 2 a BUFx8 (all 368
+were BUFx12), with the clock-pin slew at SS at most 48.4 ps on the placement
+estimate. After routing, the registers spread from 276.0 to 337.4 ps at SS
+(61.4 ps): the routed wires had again made the PC1 half earlier than PC0's.
+The Vt balance at the head of the ECO swapped 407 tree buffers to LVT in five
+rounds, with no swap undone, and brought them to 291.7 to 336.9 ps (45.2 ps)
+without moving a wire. The first route of the ECO then left 102 markers that
+60 iterations did not clear, 78 of them between a clock net with the tree
+builder's double-spacing rule and VDD or VSS beside a clock cell's pin, and
+39 of the first 40 lay on a clock cell. The ECO now takes that rule off
+before it routes, and the same ECO then routed clean (one DRT-1231 retry,
+208 wires taken off, 0 markers).
+
+Before and after
+----------------
+
+Release 1.0 is its release build (``runs/release_1_0.rst``), with its
+register and SRAM figures from the current clock-tree check on that build;
+the first 1.1 build is cc4495b (below); release 1.1 is this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.0
+     - first 1.1 build
+     - release 1.1
+   * - hold cells (tree, global route, ECO)
+     - 2,202 (1,951, 107, 144)
+     - 990 (716, 131, 143)
+     - 883 (732, 15, 136)
+   * - ``clk`` registers at SS, spread
+     - 342.2 to 417.0 ps, 74.8 ps
+     - 276.4 to 331.2 ps, 54.8 ps
+     - 291.8 to 337.1 ps, 45.3 ps
+   * - ``clk`` registers at TT, spread
+     - 251.0 to 306.6 ps, 55.6 ps
+     - 211.7 to 258.6 ps, 46.8 ps
+     - 220.0 to 261.8 ps, 41.9 ps
+   * - ``clk`` registers at FF, spread
+     - 195.4 to 243.0 ps, 47.6 ps
+     - 171.1 to 218.7 ps, 47.6 ps
+     - 175.1 to 220.7 ps, 45.6 ps
+   * - SRAMs' lead on the registers' mean, SS / TT / FF
+     - 29.1 / 20.7 / 16.1 ps
+     - 65.2 / 50.7 / 42.6 ps
+     - 83.1 / 59.9 / 46.1 ps
+   * - tree buffers: leaves (sizes), Vt
+     - BUFx12 LVT
+     - 370 BUFx12, all SLVT
+     - 366 BUFx6f and 2 BUFx8; 407 buffers LVT after the ECO, the rest SLVT
+   * - standard-cell power, full load, TT
+     - 12.214 mW
+     - 12.659 mW
+     - 11.644 mW
+   * - of it the clock network (tree buffers and gates): internal,
+       switching, leakage
+     - 4.112 mW: 1.777, 2.333, 0.002
+     - 4.567 mW: 2.199, 2.348, 0.020
+     - 3.557 mW: 1.212, 2.341, 0.004
+   * - of it registers (clock pins inside), logic
+     - 6.736 mW, 1.367 mW
+     - 6.740 mW, 1.352 mW
+     - 6.740 mW, 1.347 mW
+   * - standard-cell power at SB peak, idle ratio
+     - 0.699 mW, 5.72%
+     - 0.777 mW, 6.14%
+     - 0.667 mW, 5.73%
+   * - whole block at sign-off's workload
+     - 60.58 mW
+     - 60.82 mW
+     - 60.41 mW
+   * - setup slack, SS (func)
+     - +112.9 ps
+     - +104.6 ps
+     - +86.1 ps, at an input of a kernel SRAM
+   * - hold slack, FF / SS
+     - +5.6 / +12.1 ps
+     - +9.9 / +25.1 ps
+     - +7.9 / +16.4 ps
+   * - port registers from the mean, ``clk`` at SS
+     - 29.4 ps
+     - 20.4 ps
+     - 20.9 ps
+   * - clock slew (sign-off)
+     - 39.0 ps
+     - 37.6 ps
+     - 44.2 ps
+   * - cells placed, standard-cell area
+     - 41,858, 6,301.7 um2
+     - 40,668, 6,182.2 um2
+     - 40,557, 6,138.6 um2
+   * - SLVT share
+     - 2.66%
+     - 3.94%
+     - 2.95%
+   * - grid share of M6 and M7; clock wire on M6 and M7
+     - 32.1% and 30.2%; 399.4 and 81.3 um
+     - 32.1% and 30.2%; 443.6 and 30.0 um
+     - 32.1% and 30.2%; 438.1 and 34.0 um
+   * - static IR drop, VDD and VSS, TT
+     - 2.78% and 2.81%
+     - 2.79% and 2.82%
+     - 2.78% and 2.81%
+   * - Liberty setup against flat timing, worst (``pm_credit[1]``, SS)
+     - 12.0 ps
+     - 9.8 ps
+     - 10.5 ps
+   * - ``make signoff`` from an empty build
+     - 132.6 min
+     - 135.4 min
+     - 105.1 min to the failed rebuilt check, then 57.2 min with every stage up to date
+
+The smaller leaves and the LVT upper stages cut the clock network's internal
+power from 2.199 to 1.212 mW; its switching power, set by the clock nets and
+the registers' clock pins, is where it was. The latest register is later
+than in the first build (337.1 against 331.2 ps), since the smaller leaves
+are slower where their clusters are heavy; the Vt balance never makes the
+latest register later. The SRAMs' larger lead costs their input paths setup
+time, and the worst setup path at SS is now an address input of a kernel
+SRAM (+86.1 ps). The clock slew that sign-off reads rose from 37.6 to
+44.2 ps with the smaller leaves, within the 60 ps limit.
+
+
+First build (cc4495b)
+---------------------
+
+The first build of 1.1, a clean checkout of cc4495b, had the tree without
+leaf sizing or Vt balance. It met every target but the power target, and
+its hold-cause tables below are the ones that shaped the tree.
+
+Stages of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +367,8 @@ stopped once on DRT-1231 at ``u_pc1.encoded[212]_reg/SE`` and routed clean
 after the retry (``eco: round 0, 1 pins without access, 100 wires taken
 off``, then ``eco: 0 DRC markers``).
 
-Tool output
------------
+Tool output of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last lines of ``make signoff``::
 
@@ -313,8 +616,8 @@ The same scripts on the release build give the hold cells of 1.1 by class
      -
      -
 
-Attempts
---------
+Tree attempts of the first build
+--------------------------------
 
 Each attempt was run through the tree stage, judged on its hold repair and
 the clock report, and kept or dropped before the whole flow was run.
@@ -356,8 +659,8 @@ around the new cells, did not clear it. The ECO now takes off the signal
 wires around such a pin and routes again. On this build the first retry took
 off 100 wires and routed clean.
 
-Before and after
-----------------
+Before and after: the first build
+---------------------------------
 
 Release 1.0 is its release build (``runs/release_1_0.rst``); its register
 and SRAM figures come from the current clock-tree check run on that build's

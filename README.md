@@ -18,99 +18,115 @@ routed layout is in `runs/pims_routed.png`.
 
 ## Release 1.1
 
-Release 1.1 is the design at commit cc4495b: release 1.0's RTL (f9e1f47,
+Release 1.1 is the design at commit d0a3e87: release 1.0's RTL (f9e1f47,
 queue depth 16), outline, pins and limits with a designed clock tree. A clean
-checkout of cc4495b with an empty `build/` rebuilt every stage with
-`make signoff SIGNOFF_ARGS=--record` (synthesis to GDS, the ECO, the
-hand-off views and their receipt check), which gave SIGNOFF PASS and passed
-`make checks`. Then `signoff run signoff/pims.toml --release` on the same
-build gave SIGNOFF PASS with 30 checks, the record and rebuilt views among
-them (`runs/release_1_1.rst`). Later commits change only documents, run
-records and the record file that run wrote (`runs/signoff.csv`). The
-figures below come from that run.
+checkout of efd0af7, whose flow inputs equal d0a3e87's, with an empty `build/`
+rebuilt every stage with `make signoff SIGNOFF_ARGS=--record` (synthesis to
+GDS, the ECO, the hand-off views and their receipt check); its sign-off
+failed only the `rebuilt` check, since that commit still held the first 1.1
+build's views. The new views, byte-identical to the ones this build wrote,
+are committed in d6220cf. On the same build at d6220cf, a second
+`make signoff SIGNOFF_ARGS=--record` found every stage up to date, gave
+SIGNOFF PASS and passed `make checks`, and then
+`signoff run signoff/pims.toml --release` at d0a3e87 gave SIGNOFF PASS with
+30 checks, the record and rebuilt views among them (`runs/release_1_1.rst`).
+The commits after efd0af7 change only `views/`, documents, pictures, run
+records and the record file (`runs/signoff.csv`), none of them a flow input.
+The figures below come from that build.
+
+An earlier build of 1.1, commit cc4495b, met every target but power
+(12.659 mW); the leaf sizing and the Vt balance after routing are the third
+attempt at that target, and the first two are in the run record.
 
 The previous release, 1.0, is commit 29cf129. It rebuilds from a clean
 checkout of that commit with an empty `build/` and `make signoff`
 (`runs/release_1_0.rst`); nothing in release 1.1 changes what it builds.
 
 The tree of 1.1 keeps scan hops inside one leaf (the chains are restitched
-in tree order after the tree), takes about 90 ps out of the insertion delay
+in tree order after the tree), takes about 80 ps out of the insertion delay
 (SLVT clock cells, a buffer beside the `clk` pin, no pass-through root
 buffer), clocks the SRAMs two stages below their gate, and balances the
-branches on the legal placement. Hold repair fell from 2,202 to 990 cells.
+branches on the legal placement. Each leaf takes the smallest buffer that
+keeps its clock-pin slew within 50 ps at SS, and after routing the ECO
+swaps the early parts of the tree to LVT cells of the same layout, which
+balances the routed tree and saves internal power. Hold repair fell from
+2,202 to 883 cells, and the standard cells draw 11.644 mW against 12.214 mW.
 Figures through the SRAMs are estimates, because the kit gives the macro
 only a typical timing view and no layout.
 
 | target | limit | 1.1 | 1.0 | run |
 |---|---|---|---|---|
-| hold cells over the whole flow | at most 1,100 | 990 (716 tree, 131 route, 143 ECO) | 2,202 | flow logs, `scripts/hold_causes.tcl` |
-| `clk` insertion at SS, every register | at most 340 ps | 276.4 to 331.2 ps | 342.2 to 417.0 ps | `make checks` (clock-tree) |
-| `clk` spread over the registers at SS | at most 60 ps | 54.8 ps | 74.8 ps | `make checks` (clock-tree) |
-| SRAMs' lead on the registers' mean, SS / FF | report | 65.2 / 42.6 ps | 29.1 / 16.1 ps | `make checks` (clock-tree) |
-| standard-cell power, full load (TT) | below 12.214 mW | **12.659 mW, missed** | 12.214 mW | `make checks` (idle ratio) |
-| clock network (tree buffers and gates) in it | report | 4.567 mW | 4.112 mW | `make checks` (idle ratio) |
-| standard-cell area | below 6,301.7 um2 | 6,182.2 um2 | 6,301.7 um2 | signoff cell_area_um2 |
+| hold cells over the whole flow | at most 1,100 | 883 (732 tree, 15 route, 136 ECO) | 2,202 | flow logs |
+| `clk` insertion at SS, every register | at most 340 ps | 291.8 to 337.1 ps | 342.2 to 417.0 ps | `make checks` (clock-tree) |
+| `clk` spread over the registers at SS | at most 60 ps | 45.3 ps | 74.8 ps | `make checks` (clock-tree) |
+| SRAMs' lead on the registers' mean, SS / FF | report | 83.1 / 46.1 ps | 29.1 / 16.1 ps | `make checks` (clock-tree) |
+| standard-cell power, full load (TT) | below 12.214 mW | 11.644 mW | 12.214 mW | `make checks` (idle ratio) |
+| clock network (tree buffers and gates) in it | report | 3.557 mW | 4.112 mW | `make checks` (idle ratio) |
+| standard-cell area | below 6,301.7 um2 | 6,138.6 um2 | 6,301.7 um2 | signoff cell_area_um2 |
 | micro-ops per cycle, per pseudo-channel | at least 1.0 | 1.000 | 1.000 | bench `workload` |
 | command to micro-op latency | at most 8 cycles | 7 | 7 | bench `workload` |
-| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +104.6 ps (func), +924.9 ps (shift) | +112.9 ps | signoff slack |
-| hold, every corner and mode | no negative slack | +9.9 ps worst (FF), +25.1 ps at SS | +5.6 ps (FF) | signoff slack |
-| port registers near the mean clock arrival | 62.5 ps | 20.4 ps | 29.4 ps | signoff clocks |
-| clock slew | 60 ps | 37.6 ps | 39.0 ps | signoff clocks |
-| static IR drop, TT, 2.5 mW per SRAM | 3% | 2.82% (estimate) | 2.81% | signoff ir |
+| core clock, SS 0.63 V 100 C, setup | 1.25 ns | +86.1 ps (func), +955.2 ps (shift) | +112.9 ps | signoff slack |
+| hold, every corner and mode | no negative slack | +7.9 ps worst (FF), +16.4 ps at SS | +5.6 ps (FF) | signoff slack |
+| port registers near the mean clock arrival | 62.5 ps | 20.9 ps | 29.4 ps | signoff clocks |
+| clock slew | 60 ps | 44.2 ps | 39.0 ps | signoff clocks |
+| static IR drop, TT, 2.5 mW per SRAM | 3% | 2.81% (estimate) | 2.81% | signoff ir |
 | M6 and M7 track share of the grid | report | 32.1% M6, 30.2% M7 | same | `make checks` |
-| clock's share of the M6 and M7 tracks | report | 0.078% M6, 0.005% M7 | 0.070%, 0.014% | `scripts/clock_layers.py` |
-| SLVT share of cells | at most 25% | 3.94% | 2.66% | `make checks` |
-| standard-cell power, SB peak over full load | at most 15% | 6.14% | 5.72% | `make checks` (idle ratio) |
+| clock's share of the M6 and M7 tracks | report | 0.077% M6, 0.006% M7 | 0.070%, 0.014% | `scripts/clock_layers.py` |
+| SLVT share of cells | at most 25% | 2.95% | 2.66% | `make checks` |
+| standard-cell power, SB peak over full load | at most 15% | 5.73% | 5.72% | `make checks` (idle ratio) |
 | outline | width twice the height, at most 36,450 um2 | 267.84 x 136.08 um, 36,448 um2 | same | signoff placement, goals |
-| starting utilization | 53% | 53.0% at floorplan, 54.6% final | 53.0%, 55.0% | `make checks`, signoff placement |
+| starting utilization | 53% | 53.0% at floorplan, 54.5% final | 53.0%, 55.0% | `make checks`, signoff placement |
 | scan | 16 chains within 10% | 16 chains of 503 to 504 flops, flushed | same | `make checks` (scan shift) |
 | GDS ceiling | nothing above M7 | no shape above M7 | same | `make checks` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | same | signoff drc, lvs, routing |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | same | signoff coverage, mutants |
-| cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 40,668 placed | 38,025, 41,858 | signoff size, placement |
-| hand-off views | ports, outline, feed points and timing agree | pass; Liberty within 9.8 ps of flat timing | within 12.0 ps | `make views-check` |
+| cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 40,557 placed | 38,025, 41,858 | signoff size, placement |
+| hand-off views | ports, outline, feed points and timing agree | pass; Liberty within 10.5 ps of flat timing | within 12.0 ps | `make views-check` |
 
 ## Status
 
 Signed off: the release run ends SIGNOFF PASS, also with `--release`, with
 nothing in `signoff/pending` or `tb/pending`, and the project's checks and
-their self-tests pass on the same build. One target of the release,
-standard-cell power below 1.0's, is missed (below).
+their self-tests pass on the same build. Every target of the release is met.
 
 Closed in this release:
 - The `clk` tree is designed rather than taken as built: its plan, stage
-  delays and expected figures are in the specification (section Clock tree),
-  and its review findings C1 to C3 are in `doc/design_review.rst`.
-- Hold cells (990 against at most 1,100), the `clk` insertion delay (331.2 ps
-  against 340) and spread (54.8 ps against 60), and the standard-cell area
-  are within the release's targets (targets table).
-- The grid script's comment, the feed points and the integration notes now
+  delays, leaf sizing, Vt balance and expected figures are in the
+  specification (section Clock tree), and the review findings C1 to C3 of
+  the plan are in `doc/design_review.rst`.
+- Hold cells (883 against at most 1,100), the `clk` insertion delay
+  (337.1 ps against 340) and spread (45.3 ps against 60), the standard-cell
+  area and the standard-cell power (11.644 mW against 12.214 mW, the clock
+  network 3.557 mW against 4.112 mW) are within the release's targets.
+  Power took three attempts (`runs/release_1_1.rst`): an all-LVT tree
+  (12.228 mW and 375.1 ps, dropped), leaf clusters of 32 within 50 um
+  (11.988 mW but 72.5 ps of spread, dropped), and the sized leaves with the
+  Vt balance after routing, which is this release.
+- The grid script's comment, the feed points and the integration notes
   agree on the M7 strap pairs (VSS west, VDD east, the pair 0.272 um west of
   each feed column).
 - `make checks-selftest` and `make views-check-selftest` ran on the release
   build itself and passed.
 
 Open:
-- Standard-cell power at full load is 12.659 mW, above 1.0's 12.214 mW, so
-  that target is missed after one attempt. The SLVT clock cells that bring
-  the insertion delay under 340 ps take 0.42 mW more internal power (the
-  clock network's 4.567 mW against 4.112), while the clock nets' switching
-  power is unchanged (2.35 mW) and the saved hold cells are worth only
-  0.015 mW. Swapping every tree buffer back to LVT in place would give
-  12.228 mW and miss the 340 ps and 60 ps limits (375.1 ps, 65.5 ps), so
-  what limits the power is the clock nets' capacitance. The next attempt,
-  leaf clusters of 32 registers within 50 um, was run to the tree stage
-  only: 358 tree buffers instead of 472 and 0.60 mW less clock power on
-  estimated wires, with the registers at 261.5 to 308.6 ps at SS and 33
-  more hold cells after the tree (`runs/release_1_1.rst`). It is not in the
-  release and needs a whole run.
-- The Liberty views are up to 9.8 ps optimistic on setup at `pm_credit[1]`
-  at SS (12.0 ps in 1.0). Its first buffer now stands 18 um from the pin,
-  the nearest free row past the SRAM edge, and the port's driver still sees
-  that wire. Moving the pin or the SRAM column would remove it.
-- Port paths take most of the remaining hold cells: the budget counts from a
-  reference register near the mean with no reconvergence credit, so about
-  29 ps of derate stays on each channel input path.
+- The latest register is 2.9 ps inside the 340 ps insertion limit at SS.
+  The small leaves made the latest registers later (337.4 ps on the routed
+  wires before the ECO, against 330.8 ps in the first 1.1 build), and the Vt
+  balance left them there (336.9 ps after it). A change that lengthens the
+  latest branch would need its leaves upsized.
+- The SRAMs lead the registers' mean by 83.1 ps at SS (65.2 ps in the first
+  1.1 build), since the Vt balance delays registers and leaves the SRAMs'
+  buffers SLVT. The lead costs their input paths setup: the worst setup
+  path at SS (+86.1 ps) now ends at a kernel SRAM's address input.
+- The Liberty views are up to 10.5 ps optimistic on setup at SS at a
+  long-wire input (`pm_credit[1]`, 12.0 ps in 1.0). Its first buffer stands
+  18 um from the pin, the nearest free row past the SRAM edge, and the
+  port's driver still sees that wire. Moving the pin or the SRAM column
+  would remove it.
+- Port paths took most of the hold cells of the first 1.1 build (845 of
+  990): the budget counts from a reference register near the mean with no
+  reconvergence credit, so about 28 ps of derate stays on each channel
+  input path. This build's 883 hold cells were not split by cause again.
 - Sign-off's mutant check still counts the clock-gate test-pin fault and the
   head-tag mutant as survivors; they are answered by `make clock-gates` and
   `make head-tag-proof`.
@@ -133,7 +149,8 @@ the flow through global placement (`make ci-place`), the floorplan and scan
 check, `signoff run --early` on the placed database, the four-state
 simulation of reset and the traffic after it, the clock-gate edge check and
 the head-tag proof. From a clean checkout with an empty `build/` it took
-24 minutes at commit 24c4ff0, at 4 threads beside the release build.
+27 minutes at commit d6220cf, at 4 threads beside the release build's
+sign-off.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
