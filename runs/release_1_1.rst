@@ -141,9 +141,74 @@ The release run (30.0 minutes, at d0a3e87 on the same build, beside
 Nothing stands in ``signoff/pending`` or ``tb/pending``. What failed or went
 unchecked: the SRAM figures remain estimates; sign-off's mutant check still
 counts survivors 10 and 27; the leaf sizing and the Vt balance were not put
-to a separate review of the plan; the hold cells of this build were not
-split by cause again (the tables below are of 1.0 and of the first 1.1
-build).
+to a separate review of the plan.
+
+Hold cells of this build by cause
+---------------------------------
+
+``scripts/hold_causes.tcl`` and ``scripts/hold_causes.py`` on this build
+(tree stage before repair, and the final database; 84 s at 8 threads), with
+the terms as in the tables of 1.0 further down (mean terms in ps, one row per
+endpoint at its worst corner; every path's terms rebuild its slack to
+0.001 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold cells (tree, route, ECO)
+     - endpoints
+     - need
+     - skew
+     - derate
+     - uncertainty
+     - intrinsic
+   * - scan hop
+     - 58 (37, 7, 14)
+     - 36
+     - 2.8
+     - 4.5
+     - 3.5
+     - 10.0
+     - -25.2
+   * - port path
+     - 708 (589, 5, 114)
+     - 589
+     - 27.2
+     - 3.0
+     - 24.8
+     - 10.0
+     - -20.6
+   * - SRAM input
+     - 81 (79, 2, 0)
+     - 79
+     - 4.9
+     - -17.5
+     - 12.8
+     - 10.0
+     - -10.4
+   * - functional D
+     - 36 (27, 1, 8)
+     - 29
+     - 13.3
+     - 26.0
+     - 15.1
+     - 10.0
+     - -47.7
+   * - all
+     - 883 (732, 15, 136)
+     - 733
+     -
+     -
+     -
+     -
+     -
+
+882 of the cells are HB4xp67 and one a BUFx2. Of the 8,039 scan hops, 7,615
+stay within one leaf and none of them misses; 36 of the 424 that cross
+leaves were below the margin before repair. Port paths remain the class that
+takes most cells, for the reason given for the first build: about 25 ps of
+derate on the budget's reference path.
 
 Power attempts
 --------------

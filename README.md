@@ -56,7 +56,7 @@ only a typical timing view and no layout.
 
 | target | limit | 1.1 | 1.0 | run |
 |---|---|---|---|---|
-| hold cells over the whole flow | at most 1,100 | 883 (732 tree, 15 route, 136 ECO) | 2,202 | flow logs |
+| hold cells over the whole flow | at most 1,100 | 883 (732 tree, 15 route, 136 ECO) | 2,202 | flow logs, `scripts/hold_causes.tcl` |
 | `clk` insertion at SS, every register | at most 340 ps | 291.8 to 337.1 ps | 342.2 to 417.0 ps | `make checks` (clock-tree) |
 | `clk` spread over the registers at SS | at most 60 ps | 45.3 ps | 74.8 ps | `make checks` (clock-tree) |
 | SRAMs' lead on the registers' mean, SS / FF | report | 83.1 / 46.1 ps | 29.1 / 16.1 ps | `make checks` (clock-tree) |
@@ -123,10 +123,10 @@ Open:
   18 um from the pin, the nearest free row past the SRAM edge, and the
   port's driver still sees that wire. Moving the pin or the SRAM column
   would remove it.
-- Port paths took most of the hold cells of the first 1.1 build (845 of
-  990): the budget counts from a reference register near the mean with no
-  reconvergence credit, so about 28 ps of derate stays on each channel
-  input path. This build's 883 hold cells were not split by cause again.
+- Port paths take most of the remaining hold cells (708 of 883): the
+  budget counts from a reference register near the mean with no
+  reconvergence credit, so about 25 ps of derate stays on each channel
+  input path (`scripts/hold_causes.tcl`, run record).
 - Sign-off's mutant check still counts the clock-gate test-pin fault and the
   head-tag mutant as survivors; they are answered by `make clock-gates` and
   `make head-tag-proof`.
