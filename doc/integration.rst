@@ -31,15 +31,20 @@ the changes are these:
   lockup latch of chain 0, but the order of the flops inside each chain is
   new. A test program that names flops by chain position needs the new chain
   list (``build/flow/4_cts.scan_chains.txt``).
-* ``pm_credit[1]``'s first buffer moved closer to its pin, and the Liberty
-  setup there is 10.5 ps optimistic at SS (12.0 ps in 1.0).
+* Each input's setup and hold in the Liberty views is a table over the
+  input's transition (0, 20, 40, 80 and 160 ps), where 1.0 gave one value
+  found with a sharp edge at the pin. The top's timing reads it at the slew
+  that its driver puts on the pin. The worst port, ``pm_credit[1]``, was
+  12.0 ps optimistic on setup at SS in 1.0; with the tables its model is
+  1.9 ps pessimistic on setup and 3.0 ps optimistic on hold (receipt check
+  below). Its first buffer also moved closer to the pin.
 * The clock tree mixes SLVT and LVT buffers of the same sizes (the ECO's Vt
   balance); the GDS and netlist name the cells as built.
 * Power: the block's standard cells draw 11.644 mW at full load (TT), down
   from 12.214 mW, and 0.667 mW at single-bank peak, down from 0.699 mW; the
   clock network takes 3.557 mW against 4.112 mW. The whole block reads
-  60.41 mW at sign-off's workload, against 60.58 mW. The IR drop is 2.78% and 2.81%
-  (2.78% and 2.81%).
+  60.41 mW at sign-off's workload, against 60.58 mW. The IR drop is 2.78% and 2.81%,
+  as in 1.0.
 
 Views
 -----
@@ -72,7 +77,8 @@ compares them with the views that it rebuilt.
    * - Liberty (``views/pims_SS.lib``, ``_TT``, ``_FF``)
      - timing model of the routed block at each corner, functional mode,
        ``scan_en`` low, ``VDD`` and ``VSS`` as pg_pins
-     - one corner a session, from an SDC without ``set_driving_cell``
+     - one corner a session, from an SDC without ``set_driving_cell``;
+       each input's setup and hold is a table over its transition
    * - netlist (``build/handoff/pims.v``)
      - final Verilog netlist, SRAMs as ``fakeram_256x64`` instances
      - scan chains stitched
@@ -103,15 +109,23 @@ not the design:
 The timing comparison times a wrapper around the Liberty cell and the flat
 netlist in ``sta`` under the same clocks, a ``BUFx2_ASAP7_75t_R`` driver and
 a 5 fF load. The tolerance is 15 ps on setup and hold and 3 ps on
-clock-to-output. The model's setup and hold values are computed with a sharp
-edge at the port, so with the driver removed in both sessions the two agree
-exactly. With the driver, flat timing sees its slew through the port wire,
-which costs 1 to 3 ps on most ports and 9.8 ps at SS on ``pm_credit[1]``,
-whose first buffer stands 18 um from the pin, the nearest free row past the
-SRAM edge (12.0 ps in 1.0, at 33 um). The 15 ps covers that worst port, about
-1.2% of the period. The model is therefore up to 10 ps optimistic on setup at
-such ports. Clock-to-output differs only by the interpolation of the load
-tables, 1.6 to 1.8 ps.
+clock-to-output.
+
+``write_timing_model`` finds each setup and hold value with a sharp edge at
+the port, and a driver's slew then reaches the first cell through the port
+wire: at SS this made the model 10.5 ps optimistic on setup at
+``pm_credit[1]``, whose first buffer stands 18 um from the pin, the nearest
+free row past the SRAM edge (12.0 ps in 1.0, at 33 um). ``make handoff``
+therefore turns every setup and hold value into a table over the constrained
+pin's transition (0, 20, 40, 80 and 160 ps): the model's own value at 0 ps,
+plus the change of that input's worst slack, edge by edge, in flat timing
+with that transition on every data input (``flow/handoff.tcl``). What is left
+comes from the pin's lumped capacitance: the wrapper's driver puts a slower
+edge on it than on the flat wire's effective load, so at the long-wire input
+the model reads a later slew, about 2 ps pessimistic on setup and up to 3 ps
+optimistic on hold. The 15 ps tolerance, set for the sharp-edge values, is
+kept. Clock-to-output differs only by the interpolation of the load tables,
+1.1 to 1.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +136,21 @@ tables, 1.6 to 1.8 ps.
      - hold, worst difference
      - clock-to-output, worst difference
    * - SS
-     - 9.8 ps
-     - 7.3 ps
-     - 1.8 ps
+     - 1.9 ps (10.5 ps before the tables)
+     - 3.0 ps (8.3 ps)
+     - 1.3 ps
    * - TT
-     - 5.9 ps
-     - 4.9 ps
-     - 1.7 ps
+     - 2.2 ps (6.0 ps)
+     - 2.7 ps (4.8 ps)
+     - 1.2 ps
    * - FF
-     - 3.4 ps
-     - 2.6 ps
-     - 1.6 ps
+     - 2.0 ps (3.2 ps)
+     - 2.3 ps (2.5 ps)
+     - 1.1 ps
+
+In each corner the worst setup and hold differences are at ``pm_credit[1]``;
+before the tables the model was optimistic on setup and pessimistic on hold
+there, and with them the signs turn over.
 
 ``make views-check-selftest`` damages one view at a time (a pin moved to the
 wrong side, the LEF size, a VDD strap under a feed point, a netlist port, a

@@ -48,10 +48,15 @@ parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                     help="Liberty view of one corner, instead of the one in --handoff")
 parser.add_argument("--corners", nargs="+", default=CORNERS)
 parser.add_argument("--checks", default=",".join(CHECKS))
-# The model's setup and hold are scalars found with a sharp edge at the port, so
-# they miss the slew that the driving cell puts through the port wire, 12 ps at
-# SS on the 6 fF wire of pm_credit[1]. Clock-to-output differs only by the load
-# table's interpolation and the driver's effective load, about 1 ps.
+# The model's setup and hold are tables over the input's transition, from flat
+# timing with that transition at the port (flow/handoff.tcl). The wrapper's
+# driver sees the port as one lumped capacitance and puts a slower edge on it
+# than the flat wire's effective load does, which leaves up to 3 ps (the model
+# pessimistic on setup, optimistic on hold) at the long-wire input
+# pm_credit[1]. Before the tables, the sharp-edge scalars missed the driver's
+# slew through that wire by up to 12 ps at SS; the tolerance was set for that
+# and stands. Clock-to-output differs only by the load table's interpolation
+# and the driver's effective load, about 1 ps.
 parser.add_argument("--check-tolerance-ps", type=float, default=15.0)
 parser.add_argument("--output-tolerance-ps", type=float, default=3.0)
 parser.add_argument("--work", default=None)

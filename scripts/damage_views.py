@@ -66,7 +66,7 @@ write("feed_off_grid.toml", feed, feed[:point.start(1)] + f"{x + 3.0:.3f}" + fee
 
 # LIBERTY
 # A register-port input turned into an output, and the setup of a channel
-# command input 50 ps later.
+# command input 50 ps later at every input transition of its table.
 for corner in args.corners:
     library = read(f"pims_{corner}.lib")
     write(f"lib_port_{corner}.lib", library,
@@ -74,6 +74,7 @@ for corner in args.corners:
     start, end = pin_block(library, 'pin("cc_pc0_cmd_valid") {', "\n    pin(")
     setup = library.index("timing_type : setup_rising;", start, end)
     close = library.index("\n      }", setup)
-    shifted = re.sub(r'values\("([-\d.]+)"\)', lambda match: f'values("{float(match[1]) + 50.0:.5f}")',
+    shifted = re.sub(r'values\("([-\d., ]+)"\)',
+                     lambda match: 'values("' + ", ".join(f"{float(value) + 50.0:.5f}" for value in match[1].split(",")) + '")',
                      library[setup:close])
     write(f"lib_arc_{corner}.lib", library, library[:setup] + shifted + library[close:])

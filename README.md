@@ -81,7 +81,7 @@ only a typical timing view and no layout.
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | same | signoff drc, lvs, routing |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 100% branches; 28 of 30, 20 of 20 | same | signoff coverage, mutants |
 | cells | about 38,000 planned, at most 76,000 | 38,025 synthesized, 40,557 placed | 38,025, 41,858 | signoff size, placement |
-| hand-off views | ports, outline, feed points and timing agree | pass; Liberty within 10.5 ps of flat timing | within 12.0 ps | `make views-check` |
+| hand-off views | ports, outline, feed points and timing agree | pass; Liberty within 3.0 ps of flat timing | within 12.0 ps | `make views-check` |
 
 ## Status
 
@@ -105,6 +105,11 @@ Closed in this release:
 - The grid script's comment, the feed points and the integration notes
   agree on the M7 strap pairs (VSS west, VDD east, the pair 0.272 um west of
   each feed column).
+- The Liberty views give each input's setup and hold as a table over its
+  transition, from flat timing at 0 to 160 ps on the port (`flow/handoff.tcl`),
+  instead of one value found with a sharp edge. The views check's worst
+  difference from flat timing fell from 10.5 ps (12.0 ps in 1.0, setup at
+  `pm_credit[1]`, SS) to 3.0 ps, under the same 15 ps tolerance.
 - `make checks-selftest` and `make views-check-selftest` ran on the release
   build itself and passed.
 
@@ -118,11 +123,12 @@ Open:
   1.1 build), since the Vt balance delays registers and leaves the SRAMs'
   buffers SLVT. The lead costs their input paths setup: the worst setup
   path at SS (+86.1 ps) now ends at a kernel SRAM's address input.
-- The Liberty views are up to 10.5 ps optimistic on setup at SS at a
-  long-wire input (`pm_credit[1]`, 12.0 ps in 1.0). Its first buffer stands
-  18 um from the pin, the nearest free row past the SRAM edge, and the
-  port's driver still sees that wire. Moving the pin or the SRAM column
-  would remove it.
+- The Liberty views are up to 3.0 ps optimistic on hold at a long-wire
+  input (`pm_credit[1]`, SS), and about 2 ps pessimistic on setup there.
+  Liberty gives the pin one lumped capacitance, so a top's driver sees a
+  slower edge than on the real wire, whose first buffer stands 18 um from
+  the pin, the nearest free row past the SRAM edge. Moving the pin or the
+  SRAM column would remove the wire.
 - Port paths take most of the remaining hold cells (708 of 883): the
   budget counts from a reference register near the mean with no
   reconvergence credit, so about 25 ps of derate stays on each channel
