@@ -3,8 +3,161 @@ Release 1.1
 
 Release 1.1 is release 1.0's design (RTL f9e1f47, queue depth 16, the same
 outline and limits) with a clock tree designed to need fewer hold cells and
-less clock power. A clone of commit efd0af7 with an empty ``build/`` (a link
+less clock power. A clone of commit 1bb91d0 with an empty ``build/`` (a link
 to an empty folder under ``/var/cache``) ran
+``make signoff SIGNOFF_ARGS=--record`` at 8 threads in one go: it built
+every stage from synthesis to the hand-off views, ran their receipt check,
+the whole sign-off and ``make checks``, and gave SIGNOFF PASS in
+127.2 minutes. The record file that it wrote equals the committed
+``runs/signoff.csv``, and the views it built equal the committed ``views/``
+byte for byte. ``signoff run signoff/pims.toml --release`` then ran on the
+same build at the same commit, and ``make views-check-selftest`` and
+``make checks-selftest`` ran beside it.
+
+The layout is the one signed off earlier at d0a3e87 (its record follows,
+under "The d0a3e87 build"): the final DEF of this build equals that build's
+byte for byte. 1bb91d0 changes only the hand-off step, which now writes each
+input's setup and hold in the Liberty views as a table over the input's
+transition, and the documents. The figures below, from the hold causes to
+the before-and-after table, hold for both builds.
+
+This is the third build of 1.1. The first, cc4495b, met every target but
+the power target; its record follows the power attempts below.
+
+Stages
+------
+
+Finish times of the stages, from the stage logs of the build (started at
+06:01:05; ``make ci`` ran at 4 threads beside it from 06:02 to 06:25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - minutes
+   * - synthesis
+     - 06:01:54
+     - 0.8
+   * - floorplan, grid
+     - 06:03:52
+     - 2.0
+   * - global and detailed placement, scan stitch
+     - 06:14:18
+     - 10.4
+   * - clock tree, leaf sizing, scan restitch and repair, clock reports
+     - 06:20:54
+     - 6.6
+   * - global route
+     - 06:25:07
+     - 4.2
+   * - detailed route
+     - 06:51:01
+     - 25.9
+   * - finish (fill, final views)
+     - 06:53:07
+     - 2.1
+   * - ECO (extraction, Vt balance, slew and hold repair, reroute with one
+       retry, fill), its GDS
+     - 07:13:34
+     - 20.5
+   * - hand-off views with the input-transition tables, receipt check
+     - 07:20:34
+     - 7.0
+   * - receipt check again, whole sign-off
+     - 07:48:04
+     - 27.5
+   * - ``make checks``
+     - 08:08:15
+     - 20.2
+
+Tool output
+-----------
+
+The ECO, as in the d0a3e87 build::
+
+    eco: clk registers 276.0 to 337.4 ps before the Vt balance
+    eco: 407 clock buffers to LVT, clk registers 291.7 to 336.9 ps after the Vt balance
+    eco: round 0, 1 pins without access, 208 wires taken off
+    eco: 0 DRC markers
+
+The receipt check of the views, run by ``make handoff`` and again by
+``make signoff``::
+
+    VIEWS CHECK timing_SS PASS: 41 figures of 16 inputs and 9 outputs, worst difference setup 1.9, hold 3.0 (tolerance 15), clock-to-output 1.3 (tolerance 3) ps
+    VIEWS CHECK timing_TT PASS: 41 figures of 16 inputs and 9 outputs, worst difference setup 2.2, hold 2.7 (tolerance 15), clock-to-output 1.2 (tolerance 3) ps
+    VIEWS CHECK timing_FF PASS: 41 figures of 16 inputs and 9 outputs, worst difference setup 2.0, hold 2.3 (tolerance 15), clock-to-output 1.1 (tolerance 3) ps
+    VIEWS CHECK PASS: ports, outline, sides, feed, timing_SS, timing_TT, timing_FF
+
+The worst setup and hold differences are at ``pm_credit[1]`` in each corner
+(at SS setup 9.2 ps from the view against 7.3 ps flat, hold 135.4 against
+138.4 ps). With the sharp-edge values of the d0a3e87 build they were 10.5
+and 8.3 ps at SS.
+
+The last lines of ``make signoff``::
+
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    ...
+    PASS  mutants      2 of 2 items passed, 1560 s
+    PASS  drc          3 of 3 items passed, 1585 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pims: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and of its ``make checks``::
+
+    idle-ratio      PASS idle_sb_peak_mw 0.667, idle_workload_mw 11.644, idle_ratio_pct 5.73
+    slvt-share      PASS slvt_share_pct 2.95
+    track-share     PASS track_share_M6_pct 32.1, track_share_M7_pct 30.2, ir_drop_pct 2.8070000000000004, ir_drop_mv 19.649
+    utilization     PASS utilization_pct 53.02
+    clock-tree      PASS clock_clk_SS_insertion_max_ps 337.1, clock_clk_SS_skew_ps 45.3, clock_clk_SS_sram_lead_ps 83.1, ...
+    gds-ceiling     PASS gds_shapes_above_m7 0
+    scan-shift      PASS scan_chains_failing 0
+    xcheck          PASS xcheck_cycles 1542, xcheck_unknown_samples 0, xcheck_mismatches 0
+    clock-gates     PASS 
+    head-tag-proof  PASS 
+
+With ``--record`` the record check writes the figures rather than comparing
+them; the release run below compares them. Sign-off's mutant check lists
+the same two survivors as in 1.0 (10, the clock gate's test pin, and 27, the
+empty queue's head-tag load), answered by ``make clock-gates`` and
+``make head-tag-proof``.
+
+Nothing stands in ``signoff/pending`` or ``tb/pending``.
+
+The release run, at 1bb91d0 on the same build (29.3 minutes, beside
+``make views-check-selftest`` and then ``make checks-selftest``)::
+
+    signoff 1.6d: pims (block, asap7); logs in /var/cache/pims-rel13/signoff/release
+    ...
+    PASS  drc          3 of 3 items passed, 1714 s
+    PASS  mutants      2 of 2 items passed, 1745 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pims: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Self-tests on this build: ``make views-check-selftest`` (3.2 min) ended
+``VIEWS CHECK SELFTEST PASS: every damaged view was rejected`` (the damaged
+setup arc of ``cc_pc0_cmd_valid`` read 50.3 ps off at SS), and
+``make checks-selftest`` (17.5 min) passed all ten self-tests, from
+``idle-ratio-selftest`` to ``head-tag-proof-selftest``. ``make ci`` from a
+clean clone of 1bb91d0 passed in 22.6 minutes at 4 threads beside the build.
+
+What failed or went unchecked: the SRAM figures remain estimates; sign-off's
+mutant check still counts survivors 10 and 27; the leaf sizing, the Vt
+balance and the input-transition tables were not put to a separate review of
+the plan; the tables' effect is measured by the receipt check only at its
+sampled ports (16 inputs of each interface).
+
+The d0a3e87 build
+-----------------
+
+The same layout was first signed off in two invocations. A clone of commit
+efd0af7 with an empty ``build/`` ran
 ``make signoff SIGNOFF_ARGS=--record`` at 8 threads. It built every stage
 from synthesis to the hand-off views, and its sign-off passed every check
 but ``rebuilt``: efd0af7 still held the views of the first 1.1 build, and
@@ -22,11 +175,8 @@ earlier build ran its ECO, then ``make checks`` and a whole sign-off at
 3 cores beside this one, so the stage times are longer than on an idle
 machine.
 
-This is the second build of 1.1. The first, cc4495b, met every target but
-the power target; its record follows the power attempts below.
-
-Stages
-------
+Stages of the d0a3e87 build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +228,8 @@ balance reported ``eco: 407 clock buffers to LVT, clk registers 291.7 to
 routed clean after the retry (``eco: round 0, 1 pins without access, 208
 wires taken off``, then ``eco: 0 DRC markers``).
 
-Tool output
------------
+Tool output of the d0a3e87 build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ``make signoff`` ended::
 
@@ -143,10 +293,11 @@ unchecked: the SRAM figures remain estimates; sign-off's mutant check still
 counts survivors 10 and 27; the leaf sizing and the Vt balance were not put
 to a separate review of the plan.
 
-Hold cells of this build by cause
----------------------------------
+Hold cells of the release layout by cause
+-----------------------------------------
 
-``scripts/hold_causes.tcl`` and ``scripts/hold_causes.py`` on this build
+``scripts/hold_causes.tcl`` and ``scripts/hold_causes.py`` on the d0a3e87
+build, whose tree-stage and final databases equal 1bb91d0's
 (tree stage before repair, and the final database; 84 s at 8 threads), with
 the terms as in the tables of 1.0 further down (mean terms in ps, one row per
 endpoint at its worst corner; every path's terms rebuild its slack to
@@ -269,7 +420,8 @@ Before and after
 
 Release 1.0 is its release build (``runs/release_1_0.rst``), with its
 register and SRAM figures from the current clock-tree check on that build;
-the first 1.1 build is cc4495b (below); release 1.1 is this build.
+the first 1.1 build is cc4495b (below); release 1.1 is the 1bb91d0 build,
+whose layout equals the d0a3e87 build's.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +508,16 @@ the first 1.1 build is cc4495b (below); release 1.1 is this build.
      - 2.78% and 2.81%
      - 2.79% and 2.82%
      - 2.78% and 2.81%
-   * - Liberty setup against flat timing, worst (``pm_credit[1]``, SS)
-     - 12.0 ps
-     - 9.8 ps
-     - 10.5 ps
+   * - Liberty against flat timing, worst (``pm_credit[1]``, SS)
+     - 12.0 ps (setup)
+     - 9.8 ps (setup)
+     - 3.0 ps (hold; setup 1.9 ps), with the input-transition tables; 10.5 ps
+       (setup) in the d0a3e87 build
    * - ``make signoff`` from an empty build
      - 132.6 min
      - 135.4 min
-     - 105.1 min to the failed rebuilt check, then 57.2 min with every stage up to date
+     - 127.2 min with ``make checks`` (1bb91d0); at d0a3e87 105.1 min to the
+       failed rebuilt check, then 57.2 min with every stage up to date
 
 The smaller leaves and the LVT upper stages cut the clock network's internal
 power from 2.199 to 1.212 mW; its switching power, set by the clock nets and
@@ -730,7 +884,8 @@ Before and after: the first build
 Release 1.0 is its release build (``runs/release_1_0.rst``); its register
 and SRAM figures come from the current clock-tree check run on that build's
 database and SPEF, since the check as run for 1.0 counted the SRAMs among the
-registers. Release 1.1 is this build.
+registers. In this section, written for the first build, "release 1.1"
+means cc4495b.
 
 .. list-table::
    :header-rows: 1

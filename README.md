@@ -18,21 +18,21 @@ routed layout is in `runs/pims_routed.png`.
 
 ## Release 1.1
 
-Release 1.1 is the design at commit d0a3e87: release 1.0's RTL (f9e1f47,
+Release 1.1 is the design at commit 1bb91d0: release 1.0's RTL (f9e1f47,
 queue depth 16), outline, pins and limits with a designed clock tree. A clean
-checkout of efd0af7, whose flow inputs equal d0a3e87's, with an empty `build/`
-rebuilt every stage with `make signoff SIGNOFF_ARGS=--record` (synthesis to
-GDS, the ECO, the hand-off views and their receipt check); its sign-off
-failed only the `rebuilt` check, since that commit still held the first 1.1
-build's views. The new views, byte-identical to the ones this build wrote,
-are committed in d6220cf. On the same build at d6220cf, a second
-`make signoff SIGNOFF_ARGS=--record` found every stage up to date, gave
-SIGNOFF PASS and passed `make checks`, and then
-`signoff run signoff/pims.toml --release` at d0a3e87 gave SIGNOFF PASS with
-30 checks, the record and rebuilt views among them (`runs/release_1_1.rst`).
-The commits after efd0af7 change only `views/`, documents, pictures, run
-records and the record file (`runs/signoff.csv`), none of them a flow input.
-The figures below come from that build.
+checkout of 1bb91d0 with an empty `build/` ran
+`make signoff SIGNOFF_ARGS=--record` once, uninterrupted (127.2 min at
+8 threads): it rebuilt every stage from synthesis to GDS, the ECO and the
+hand-off views with their receipt check, gave SIGNOFF PASS with the
+committed views rebuilt byte for byte, and passed `make checks`; the record
+file it wrote equals the committed `runs/signoff.csv`. Then
+`signoff run signoff/pims.toml --release` on the same build gave
+SIGNOFF PASS with 30 checks, the record among them, and
+`make checks-selftest` and `make views-check-selftest` passed on that build
+(`runs/release_1_1.rst`). The layout equals the one signed off earlier at
+d0a3e87 (same final DEF); 1bb91d0 adds input-transition tables to the
+Liberty views. Commits after 1bb91d0 change only documents. The figures
+below come from that build.
 
 An earlier build of 1.1, commit cc4495b, met every target but power
 (12.659 mW); the leaf sizing and the Vt balance after routing are the third
@@ -155,8 +155,7 @@ the flow through global placement (`make ci-place`), the floorplan and scan
 check, `signoff run --early` on the placed database, the four-state
 simulation of reset and the traffic after it, the clock-gate edge check and
 the head-tag proof. From a clean checkout with an empty `build/` it took
-27 minutes at commit d6220cf, at 4 threads beside the release build's
-sign-off.
+22.6 minutes at commit 1bb91d0, at 4 threads beside the release build.
 
 Other targets: `make sim` (the bench, `TEST=name` for one run), `make model`
 (the Murphi models, outside CI), `make xcheck` (four-state reset simulation),
