@@ -1,5 +1,9 @@
 # Changsha-PIMS
 
+Release 1.1, commit 1bb91d0: SIGNOFF PASS from a clean `make signoff` and
+from the release run on the same build (section Release 1.1 below). The
+previous release is 1.0, commit 29cf129.
+
 Changsha-PIMS is the processing-in-memory command sequencer for one HBM channel
 of a base die. It serves the channel's two pseudo-channels of 16 banks. In
 single-bank mode it only watches the channel controller's commands; in
@@ -112,6 +116,9 @@ Closed in this release:
   `pm_credit[1]`, SS) to 3.0 ps, under the same 15 ps tolerance.
 - `make checks-selftest` and `make views-check-selftest` ran on the release
   build itself and passed.
+- One uninterrupted `make signoff SIGNOFF_ARGS=--record` from an empty
+  `build/` gave SIGNOFF PASS on the release commit, followed by the release
+  run on the same build.
 
 Open:
 - The latest register is 2.9 ps inside the 340 ps insertion limit at SS.
@@ -128,7 +135,10 @@ Open:
   Liberty gives the pin one lumped capacitance, so a top's driver sees a
   slower edge than on the real wire, whose first buffer stands 18 um from
   the pin, the nearest free row past the SRAM edge. Moving the pin or the
-  SRAM column would remove the wire.
+  SRAM column would remove the wire. The tables are compared with flat
+  timing only at the receipt check's sampled ports (16 inputs of each
+  interface), and, like the leaf sizing and the Vt balance, had no separate
+  review.
 - Port paths take most of the remaining hold cells (708 of 883): the
   budget counts from a reference register near the mean with no
   reconvergence credit, so about 25 ps of derate stays on each channel
