@@ -1,4 +1,4 @@
-include = ["signoff/pims_eco1.limits.toml", "signoff/pims.sources.toml", "signoff/pims_common.toml"]
+include = ["signoff/pims_eco1.limits.toml", "signoff/pims.sources.toml", "signoff/pims_common.toml", "signoff/pims_eco1_faults.toml"]
 design = "eco/eco1/design.json"
 
 # ECO 1 on release 1.1's database. make eco1-src applies eco/eco1/*.patch to

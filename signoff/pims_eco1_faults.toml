@@ -1,0 +1,1 @@
+# Bugs planted in the patched copy, each of which the patched bench must catch
