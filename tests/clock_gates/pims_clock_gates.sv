@@ -14,7 +14,14 @@ module pims_clock_gates;
   localparam int WRITE_TAIL = 16;         // clk cycles watched after mc_ack falls
   localparam int ACK_GUARD = 64;          // mc_clk edges
   localparam int HISTORY = 8192;          // clk edges recorded
+`ifdef PEAK_CLEAR
+  localparam int TIME_LIMIT_CYCLES = 12000;
+  localparam int REFRESH_CYCLES = 16;     // tRFC while the queue is filled
+  localparam int FILL_REFRESHES = 4;
+  localparam int FILL_DRAIN = 120;        // cycles for the refreshes to leave the queue
+`else
   localparam int TIME_LIMIT_CYCLES = 8000;
+`endif
 
   localparam logic [63:0] KERNEL_WORD = {32'h0000_00c3, INSTR_EXIT, 28'h5a5_c3e1};
 
@@ -118,6 +125,16 @@ module pims_clock_gates;
   always @(posedge dut.u_pc1.root_clk) root_edges[1]++;
   always @(posedge dut.u_pc0.kernel_clk) kernel_edges[0]++;
   always @(posedge dut.u_pc1.kernel_clk) kernel_edges[1]++;
+
+`ifdef PEAK_CLEAR
+  int input_edges [2] = '{0, 0};
+  int wdata_edges [2] = '{0, 0};
+
+  always @(posedge dut.u_pc0.input_clk) input_edges[0]++;
+  always @(posedge dut.u_pc1.input_clk) input_edges[1]++;
+  always @(posedge dut.u_pc0.wdata_clk) wdata_edges[0]++;
+  always @(posedge dut.u_pc1.wdata_clk) wdata_edges[1]++;
+`endif
 
   // Icarus counts a step to x as a rising edge, so an unknown gated clock
   // after reset fails the run.
@@ -223,10 +240,11 @@ module pims_clock_gates;
   endtask
 
   // REGISTER PORT
-  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] value);
     int guard;
     @(negedge mc_clk);
-    mc_we = 1'b1;
+    mc_we = write;
     mc_addr = address;
     mc_wdata = data;
     mc_req = 1'b1;
@@ -239,6 +257,7 @@ module pims_clock_gates;
       $display("error: no mc_ack for register %h", address);
       errors++;
     end
+    value = mc_rdata;
     @(negedge mc_clk);
     mc_req = 1'b0;
     guard = 0;
@@ -251,6 +270,11 @@ module pims_clock_gates;
       errors++;
     end
     @(negedge clk);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
   endtask
 
   function automatic logic [11:0] kernel_address(input int p, input int w, input bit high);
@@ -339,6 +363,91 @@ module pims_clock_gates;
                       root_count, kernel_count, last - first + 1, kernel_text, landing_text));
   endtask
 
+`ifdef PEAK_CLEAR
+  // PEAK CLEAR
+  // Refreshes in AB mode fill the queue, since the bench gives no credits for
+  // an ACT. A smaller tRFC lets them drain within the quiet wait.
+  task automatic fill(input int p);
+    configure(p, MODE_AB);
+    repeat (FILL_REFRESHES) command(p, OP_REF);
+    idle(FILL_DRAIN);
+    configure(p, MODE_SB);
+  endtask
+
+  function automatic logic [4:0] peak_field(input logic [31:0] word, input int p);
+    return word[8*p +: 5];
+  endfunction
+
+  function automatic logic [361:0] tsv_word(input int p);
+    return {tsv_valid[p], tsv_own[p], tsv_cmd[p], tsv_uop[p], tsv_bank_mask[p], tsv_row[p], tsv_col[p],
+            tsv_opnd_valid[p], tsv_opnd[p]};
+  endfunction
+
+  // Each channel whose bit is set takes exactly one root edge, and no
+  // channel takes a kernel, input or write-data edge.
+  task automatic peak_write(input logic [31:0] data, input string name);
+    int first;
+    int last;
+    int root_base [2];
+    int kernel_base [2];
+    int input_base [2];
+    int wdata_base [2];
+    int root_count;
+    int kernel_count;
+    int input_count;
+    int wdata_count;
+    int root_want;
+    logic [361:0] tsv_before [2];
+    for (int p = 0; p < 2; p++) begin
+      root_base[p] = root_edges[p];
+      kernel_base[p] = kernel_edges[p];
+      input_base[p] = input_edges[p];
+      wdata_base[p] = wdata_edges[p];
+      tsv_before[p] = tsv_word(p);
+    end
+    first = clk_edges;
+    register_write(REG_PEAK, data);
+    idle(WRITE_TAIL);
+    last = clk_edges - 1;
+    wait_recorded(last);
+    for (int p = 0; p < 2; p++) begin
+      root_count = root_edges[p] - root_base[p];
+      kernel_count = kernel_edges[p] - kernel_base[p];
+      input_count = input_edges[p] - input_base[p];
+      wdata_count = wdata_edges[p] - wdata_base[p];
+      root_want = int'(data[8*p]);
+      verdict($sformatf("%0d %s", p, name),
+              root_count == root_want && kernel_count == 0 && input_count == 0 && wdata_count == 0
+              && tsv_word(p) === tsv_before[p],
+              $sformatf("root %0d, kernel %0d, input %0d, wdata %0d of %0d edges, TSV outputs %0s, expected root %0d and no other",
+                        root_count, kernel_count, input_count, wdata_count, last - first + 1,
+                        tsv_word(p) === tsv_before[p] ? "held" : "changed", root_want));
+    end
+  endtask
+
+  task automatic peak_clear_case(input int p);
+    int other;
+    logic [31:0] word;
+    logic [4:0] filled;
+    other = 1 - p;
+    fill(p);
+    quiet(p, p, "quiet after the queue fill");
+    register_access(1'b0, REG_PEAK, '0, word);
+    filled = peak_field(word, p);
+    verdict($sformatf("%0d peak after the fill", p), filled != 5'd0 && filled !== 5'bx,
+            $sformatf("PEAK %h, expected a peak above 0", word));
+    peak_write(32'hffff_fefe, $sformatf("PEAK write with neither bit, PC%0d filled", p));
+    peak_write(32'(1 << (8 * other)), $sformatf("PEAK write with PC%0d's bit only, PC%0d filled", other, p));
+    register_access(1'b0, REG_PEAK, '0, word);
+    verdict($sformatf("%0d peak kept", p), peak_field(word, p) === filled,
+            $sformatf("PEAK %h after the other writes, expected %0d", word, filled));
+    peak_write(32'(1 << (8 * p)), $sformatf("PEAK write with PC%0d's bit only, PC%0d filled", p, p));
+    register_access(1'b0, REG_PEAK, '0, word);
+    verdict($sformatf("%0d peak cleared", p), peak_field(word, p) === 5'd0,
+            $sformatf("PEAK %h after the clear, expected 0", word));
+  endtask
+`endif
+
   // SEQUENCE
   initial begin
     repeat (RESET_MC_CYCLES) @(posedge mc_clk);
@@ -361,6 +470,11 @@ module pims_clock_gates;
       configure(p, MODE_SB);
       quiet(p, p, "quiet after AB-PIM");
     end
+
+`ifdef PEAK_CLEAR
+    register_write(REG_TIMING_BASE + 12'(T_RFC), REFRESH_CYCLES);
+    for (int p = 0; p < 2; p++) peak_clear_case(p);
+`endif
 
     if (unknown_clocks != 0) begin
       $display("FAIL gated clocks: %0d unknown values after reset", unknown_clocks);
