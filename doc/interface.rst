@@ -548,7 +548,24 @@ decoded while the queue holds ``UOP_QUEUE_DEPTH`` entries is dropped and sets
 the sticky error bit OVERFLOW. The entry at the head counts until the edge at
 which it issues, so a head that leaves at the same edge makes no room, and a
 command that does not wait occupies one entry for one cycle. PEAK records the
-highest such count. Configuration writes do not occupy the queue.
+highest such count. It follows the count one edge behind: at each edge the
+peak takes the count as it stood before that edge, if that is higher.
+Configuration writes do not occupy the queue.
+
+From release 1.2 a write to PEAK restarts the peak of each pseudo-channel
+whose bit is set in the write data, bit 0 for PC0 and bit 8 for PC1. The other
+bits are ignored, and a write with neither bit set changes nothing. At the
+edge that performs the write, the peak of a selected pseudo-channel takes the
+count as it stood before that edge, whether that is higher or lower, and from
+the next edge it rises with the count as before. A push, a pop or a new
+maximum at that same edge therefore shows in the peak one edge later, as it
+always does. The write reaches a pseudo-channel that idles in SB with its
+clocks stopped. A core reset clears both peaks and wins over a write at the
+same edge. A write that the register port performs again after a core reset
+(see `Resets`_) restarts a peak that is already zero, from the count of the
+reset queue. A register-port reset leaves the peaks as they are, and a write
+that it cuts short is performed either whole or not at all. Reads of PEAK
+never change it.
 
 Host contract
 -------------
@@ -654,8 +671,10 @@ as zero and ignore writes. Bits not listed read as zero.
      - [7:0], 64 after reset
    * - 0x005
      - PEAK
-     - RO
-     - [4:0] PC0 and [12:8] PC1 highest queue occupancy since reset
+     - RW
+     - [4:0] PC0 and [12:8] PC1 highest queue occupancy since reset or
+       since the last restart; writing 1 to bit 0 or bit 8 restarts PC0's or
+       PC1's peak (from release 1.2, see `Queue and overflow`_)
    * - 0x010 + i
      - TIMING
      - RW

@@ -842,6 +842,110 @@ where both are computed on the final netlist with extracted parasitics at
 traffic) and ``workload`` (sustained AB-PIM work). The project's idle-ratio
 script computes and reports the ratio.
 
+ECO 1: PEAK clear
+-----------------
+
+Release 1.2 makes PEAK writable, so that the management controller can
+measure the queue peak of one kernel run without a reset. The rule is in the
+interface specification, section Queue and overflow. The change comes as a
+functional ECO on the routed database of release 1.1. The RTL and bench of 1.1
+stay as released, and ``eco/eco1/`` holds their patches.
+
+**Cones that change.** Three groups of logic change, and no register is added.
+
+- The write decode in ``pims_config`` forms ``peak_clear[1:0]`` from the
+  request registers (``request``, ``request_write``, ``request_addr``,
+  ``request_wdata[0]`` and ``[8]``), in the request cycle. These are the same
+  registers that every other configuration write decodes.
+- The ten peak registers (``peak_occupancy[9:0]_reg``) load the count when
+  their channel's clear is high, and otherwise keep the 1.1 rule.
+- Each channel's root-gate enable gains its clear. The peak registers sit
+  behind the root gate, which passes no edge from about 260 cycles after the
+  last activity in SB, so without this term a clear would not reach an idle
+  channel.
+
+The extra root edge changes no state that is read. At that edge every control
+register of the channel holds (valids, counts, pointers, bank state, timers),
+every TSV output holds, and no memory write enable is set. The data registers
+that load at every root edge (decode fields, the empty head entry, the issue,
+operand and encode stage fields, the staging read data) do load again. They
+are read only under their valid, and 1.1 reloads them in the same way at
+every open edge of an idle channel. ``make peak-clear-proof`` proves the
+control registers, outputs and write enables; that the reloaded fields are
+read only under their valid rests on the RTL.
+
+**Distances.** The request registers lie in the south-west corner, beside the
+register-port pins, at about (14 to 35, 12 to 29) um. The peak registers of
+both channels lie near the centre of the die, at (113 to 123, 70 to 78) um,
+next to the status read mux. The root gates lie at (79.0, 68.2) um for PC0 and
+(183.6, 69.8) um for PC1. The clear therefore runs about 110 um to PC0's gate,
+150 um to the peak registers and 215 um to PC1's gate (Manhattan). The copied
+cones are placed near the centre of their pins, so their gates spread along
+these runs and no single net carries the whole distance. No buffer is planned.
+Slew and capacitance of the new nets are checked on the extracted database,
+and a net over its limit gets a buffer from repair, placed and routed like the
+cone cells. The router picks the layers, M2 to M7 as in 1.1, and the run
+record names those used.
+
+**Timing.** Estimated on the placed patch with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - SS setup
+     - FF setup
+     - SS hold
+     - FF hold
+   * - clear to PC1 root gate (clock-gating check)
+     - +345.4 ps
+     - +764.7 ps
+     - met
+     - met
+   * - clear to PC0 root gate (clock-gating check)
+     - +387.2 ps
+     - +789.6 ps
+     - met
+     - met
+   * - clear and count to peak registers
+     - +569.6 ps
+     - +893.5 ps
+     - +71.5 ps
+     - +29.8 ps
+
+The clock-gating check at the root gate is a setup check of the enable
+against the gate's own clock edge, with the ICG's setup time (43 ps at SS).
+The closest hold is the peak register's loop through its own mux. The sign-off
+figures come from the extracted database and are in the run record.
+
+**Placement.** The changed registers' fan-in cones of the patched netlist,
+synthesized by the unchanged script, are copied into the database under new
+names, with each cone input found by the name of the register that drives it.
+The frozen cones that then drive nothing are swept. Each new cell starts at
+the centre of the pins it connects to and is legalized with every start cell
+locked and every clock wire on M1 and M2 blocked, since the clock nets keep
+their wires and would cover the new cell's pins. The fill is taken out for the
+legalization and goes back under its old names wherever no new cell landed.
+Only the fill that made room is replaced.
+
+**Routing.** Every net whose pins changed is routed again in full. Every other
+net keeps its wires, the clock nets included: for the route they are
+special nets with their shapes as fixed metal, in a session of their own, and
+the new wires are spliced into the patched database. A marker that the router
+cannot clear against held metal releases the held signal nets within 1 um for
+another round. Clock nets are never released, so the tree keeps its routed
+wires and its insertion delay.
+
+**Scan and clock tree.** No register is added or renamed, so the 16 chains and
+their order are unchanged. The root gates keep their cells, places, clocks and
+sinks; only their enable pins change net.
+
+**Frozen items.** Ports, pins, pin order, outline, placement (less the swept
+cells and the fill that made room) and the clock tree are kept, as are the
+metal layers that the routed nets of the patch do not use. ``signoff/pims_eco1.toml``
+states them, with bounds on cells added, removed and moved, and on nets
+rerouted.
+
 Verification
 ------------
 
