@@ -299,3 +299,89 @@ instead (``runs/release_1_1.rst``): the registers' spread at SS is 45.3 ps,
 sign-off reads 44.2 ps of clock slew against its 60 ps, the SRAMs lead
 the registers' mean by 83.1 ps at SS and 46.1 ps at FF, and hold repair took
 883 cells, 136 of them in the ECO after the Vt balance.
+
+ECO 1: PEAK clear
+-----------------
+
+The plan for ECO 1 (specification, `ECO 1: PEAK clear`) was read against the
+requirements in the same way, with the RTL patch, before the ECO's database
+was built. The cases worked through were a clear on an idle channel with its
+root gate stopped, a clear meeting a push, a pop and a new maximum, a clear in
+and after each reset, the new nets' hold at FF, the clock-gating check at the
+root gates, and the frozen items. The RTL patch gave the right outcome in
+every case; the faults below are in the plan and its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - The patch sweeps the dead cells and puts back only the fill that no new
+       cell displaced, so the sites of the swept cells stay empty (306 sites
+       on the first patched database). The rows are then no longer filled,
+       and the wells and implants are no longer continuous there.
+     - serious
+     - The swept cells' sites and the rest of every displaced filler are
+       filled again, one site a cell, in the flavour of the cell that was
+       there. The finish stage runs the placer's filler on the written
+       database and fails if it finds any gap.
+     - fill check of ``flow/eco1_finish.tcl``; sign-off ``drc`` and
+       ``placement``
+     - STATUS_E1
+   * - E2
+     - The ECO configuration had no ``[frozen]`` table and no goals, so a
+       moved clock buffer or a changed pin would pass. A held-layer list
+       taken from whatever the route used could never fail.
+     - serious
+     - ``[frozen]`` starts from 1.1's final database and keeps ports, pins,
+       pin order, outline, placement and the clock tree. The held layers
+       (M6, M7 and the cuts between them) are fixed before the run: the ECO
+       routes its nets on M2 to M5, and a held net with wires above M5 is
+       never released. Goals bound cells added, removed and moved and nets
+       rerouted.
+     - sign-off ``frozen`` and ``goals`` on the ECO configuration
+     - STATUS_E2
+   * - E3
+     - The ECO had no bench or reference-model change, and the fault list
+       was empty. A root enable without the clear, bit 0 clearing PC1, or a
+       clear tied off all pass the bench, and no test clears a busy channel
+       or meets a reset.
+     - serious
+     - A bench and model patch in ``eco/eco1/`` with the cases of the
+       interface rule, and planted faults that the bench must catch.
+     - ``make eco1-sim``; sign-off ``bench``, ``mutants`` and ``faults`` on
+       the ECO configuration
+     - STATUS_E3
+   * - E4
+     - The timing table covers only the clear, but the copied cones rebuild
+       every term of each root enable. The longest new wire into PC0's gate
+       comes from ``core_rst_n_reg`` (171 um over six cells), and the output
+       nets of the ``tsv_pc1`` valid, own and operand-valid registers gain a
+       branch 20 um further than 1.1's.
+     - minor
+     - The ECO report gives the worst path into each root gate's enable from
+       any startpoint, at SS and FF, and sign-off's port budget and skew
+       check covers the ``tsv_pc1`` ports.
+     - ``make eco1-report``; sign-off ``ports``
+     - STATUS_E4
+   * - E5
+     - The specification's clock-gating section still said that no gate
+       passes an edge from 260 cycles after the last activity in SB, and its
+       root-gate row lacked the clear.
+     - minor
+     - Row and text amended.
+     - ``make clock-gates`` on the patched copy
+     - fixed in the text
+   * - E6
+     - The interface's collisions table did not list a PEAK write against a
+       push, pop or new maximum, nor against a core reset.
+     - minor
+     - Both rows added.
+     - ``make peak-clear-proof`` (same edge); bench reset runs
+     - fixed in the text

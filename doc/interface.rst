@@ -805,6 +805,11 @@ Collisions
        still paired and staged.
    * - Error set against error clear
      - Set wins.
+   * - PEAK write against a push, a pop or a new maximum
+     - The peak takes the count from before the edge, and the push, pop or
+       new maximum shows one edge later (see `Queue and overflow`_).
+   * - PEAK write against a core reset
+     - The reset wins, and both peaks are zero.
    * - Reset in mid-traffic
      - See `Resets`_. Commands in flight are lost, and ``own`` falls with the
        valids.

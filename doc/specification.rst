@@ -330,7 +330,8 @@ root, ahead of the widest fanout:
    * - PIM root gate
      - 1 per PC
      - registered (mode is not SB) or busy, or a TSV valid or ``own`` still
-       set, or reset
+       set, or reset; from release 1.2 also a PEAK write with this PC's bit
+       set
      - sequencer fetch, queue, issue, scoreboards, staging SRAMs, ECC and
        every TSV output register
    * - kernel gate
@@ -373,7 +374,9 @@ the kernel gate from edge 2, and both then pass every edge. The high half of
 a kernel word opens only the kernel gate, for exactly two consecutive edges,
 and the word is written to the SRAM at the second. The low half opens neither
 gate. From 260 cycles after the last activity in SB mode, neither gate passes
-an edge. ``make clock-gates`` checks these edges.
+an edge, except that from release 1.2 a PEAK write passes exactly one root
+edge to each pseudo-channel whose bit it sets (see `ECO 1: PEAK clear`_).
+``make clock-gates`` checks these edges.
 
 In SB mode only the command input registers, decode and snoop, the mode
 register and open-bank map, the credit counters and the register port see a

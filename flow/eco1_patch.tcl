@@ -1,13 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 package require json
 
-set eco_dir $::env(ECO_DIR)
-read_db $flow_dir/7_eco.odb
+read_db $::env(FROZEN_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set handle [open $eco_dir/cones.json]
+set handle [open $flow_dir/cones.json]
 set cones [json::json2dict [read $handle]]
 close $handle
 
@@ -146,7 +145,7 @@ while {[llength $orphans] > 0} {
       lappend inputs [$other getName]
     }
   }
-  lappend swept [list [$inst getName] [$master getName]]
+  lappend swept [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
   odb::dbInst_destroy $inst
   foreach other [lsort -unique $outputs] {
     odb::dbNet_destroy $other
@@ -299,21 +298,32 @@ puts "eco1: $restored fill cells put back, [llength $dropped] made room"
 foreach name $dropped {
   puts "eco1:   fill removed $name"
 }
-# The rest of each dropped filler's span is filled again in its own flavour,
-# two sites a cell and one where a single site is left.
+# The sites of the swept cells and the rest of each dropped filler's span are
+# filled again one site a cell, in the flavour of the cell that was there, so
+# that the wells and implants stay continuous.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set refilled 0
+set holes {}
 foreach cell $fill {
+  if {[lsearch -exact $dropped [lindex $cell 0]] >= 0} {
+    lappend holes $cell
+  }
+}
+foreach cell $swept {
+  lappend holes $cell
+}
+set refilled 0
+foreach cell $holes {
   lassign $cell name master_name x y orient
-  if {[lsearch -exact $dropped $name] < 0} continue
   set master [$db findMaster $master_name]
   set flavour [lindex [split $master_name _] end]
   set x_max [expr {$x + [$master getWidth]}]
   for {set site $x} {$site < $x_max} {incr site $site_width} {
     set free 1
-    foreach span [dict get $taken $y] {
-      if {$site < [lindex $span 1] && $site + $site_width > [lindex $span 0]} {
-        set free 0
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {$site < [lindex $span 1] && $site + $site_width > [lindex $span 0]} {
+          set free 0
+        }
       }
     }
     if {!$free} continue
@@ -324,8 +334,13 @@ foreach cell $fill {
     incr refilled
   }
 }
-puts "eco1: $refilled one-site fill cells in the rest of the dropped fill"
+puts "eco1: $refilled one-site fill cells in the swept cells' sites and the rest of the dropped fill"
 check_placement -verbose
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # NETS TO ROUTE
 # Every net whose pins changed is routed again in full; every other net keeps
@@ -341,10 +356,18 @@ foreach net [$block getNets] {
     }
   }
 }
-set handle [open $eco_dir/touched_nets.txt w]
+set handle [open $flow_dir/8_1_patch.changes w]
+foreach cell [lsort -index 0 $swept] {
+  puts $handle "swept [lindex $cell 0] [lindex $cell 1]"
+}
+foreach name [lsort $dropped] {
+  puts $handle "fill $name"
+}
+close $handle
+set handle [open $flow_dir/touched_nets.txt w]
 puts $handle [join [lsort $touched] "\n"]
 close $handle
 puts "eco1: [llength $touched] nets to route"
 
-write_db $eco_dir/8_1_patch.odb
-write_def $eco_dir/8_1_patch.def
+write_db $flow_dir/8_1_patch.odb
+write_def $flow_dir/8_1_patch.def

@@ -6,10 +6,10 @@ import sys
 import odb
 from openroad import Design, Tech
 
-eco_dir = os.environ['ECO_DIR']
-platform_dir = os.environ['FLOW_DIR'] + '/platform'
+eco_dir = os.environ['FLOW_DIR']
+platform_dir = eco_dir + '/platform'
 threads = int(os.environ['THREADS'])
-top_layer = os.environ['MAX_ROUTING_LAYER']
+top_layer = os.environ['ECO_TOP_LAYER']
 stage = os.environ['STAGE']
 source = os.environ['SOURCE']
 
@@ -85,7 +85,8 @@ if os.path.exists(f'{eco_dir}/{stage}.drc.rpt'):
     os.remove(f'{eco_dir}/{stage}.drc.rpt')
 design.evalTclString(
     f'detailed_route -output_drc {eco_dir}/{stage}.drc.rpt -output_maze {eco_dir}/{stage}.maze.log '
-    f'-droute_end_iter {os.environ["DRT_END_ITERATION"]} -drc_report_iter_step 10 -verbose 1')
+    f'-droute_end_iter {os.environ["DRT_END_ITERATION"]} -drc_report_iter_step 10 -verbose 1 '
+    f'-top_routing_layer {top_layer}')
 
 # RELEASE
 # A marker that the router could not clear lies where a held wire blocks a
@@ -94,25 +95,37 @@ design.evalTclString(
 markers = []
 report = f'{eco_dir}/{stage}.drc.rpt'
 for block_text in (open(report).read() if os.path.exists(report) else '').split('violation type:')[1:]:
-    box = [float(v) for v in re.findall(r'[-\d.]+', block_text.split('bbox =')[1].split('on Layer')[0])]
+    box = [float(v) for v in re.findall(r'-?\d+(?:\.\d+)?', block_text.split('bbox =')[1].split('on Layer')[0])]
     sources = re.findall(r'net:(\S+)', block_text)
     markers.append((block_text.split()[0], box, sources))
 print(f'eco1_route: {len(markers)} markers left')
 if markers:
     dbu = block.getDbUnitsPerMicron()
     reach = 1.0
+    # A net with wires above the ECO's top layer stays held, so those layers
+    # keep every wire.
+    technology = block.getDb().getTech()
+    top_level = technology.findLayer(top_layer).getRoutingLevel()
+    held_layers = {layer.getName() for layer in technology.getLayers() if layer.getRoutingLevel() > top_level}
+
+    def box_layer(box):
+        via = box.getTechVia()
+        return via.getTopLayer().getName() if via is not None else box.getTechLayer().getName()
+
     near = set()
     for net in block.getNets():
         if not net.isSpecial() or net.getSigType() in ('POWER', 'GROUND', 'CLOCK'):
             continue
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                x_min, y_min = box.xMin() / dbu, box.yMin() / dbu
-                x_max, y_max = box.xMax() / dbu, box.yMax() / dbu
-                for _, marker, _ in markers:
-                    if (x_min <= marker[2] + reach and x_max >= marker[0] - reach
-                            and y_min <= marker[3] + reach and y_max >= marker[1] - reach):
-                        near.add(net.getName())
+        boxes = [box for swire in net.getSWires() for box in swire.getWires()]
+        if any(box_layer(box) in held_layers for box in boxes):
+            continue
+        for box in boxes:
+            x_min, y_min = box.xMin() / dbu, box.yMin() / dbu
+            x_max, y_max = box.xMax() / dbu, box.yMax() / dbu
+            for _, marker, _ in markers:
+                if (x_min <= marker[2] + reach and x_max >= marker[0] - reach
+                        and y_min <= marker[3] + reach and y_max >= marker[1] - reach):
+                    near.add(net.getName())
     for kind, marker, sources in markers:
         print(f'eco1_route:   {kind} at {marker} between {" ".join(sources)}')
     new = near - released

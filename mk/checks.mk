@@ -18,12 +18,13 @@ CHECKS_SDC ?= constraints/pims_func.sdc
 CHECKS_PLATFORM ?= build/flow/platform
 CHECKS_IR_REPORT ?= build/signoff/pims/report.json
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_DESIGN ?= design.json
 
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 CHECKS_CELLS = $(CHECKS_OUT)/cells.v
 CHECKS_RUN = set -o pipefail; mkdir -p $(CHECKS_OUT)/selftest;
-CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates head-tag-proof
+CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates head-tag-proof peak-clear-proof
 CHECKS_SELFTESTS := $(addsuffix -selftest,$(CHECKS_LIST))
 
 .PHONY: checks checks-selftest checks-cells checks-placed $(CHECKS_LIST) $(CHECKS_SELFTESTS)
@@ -44,7 +45,7 @@ checks-placed:
 
 # IDLE RATIO
 IDLE_RATIO = python3 scripts/idle_ratio.py --netlist $(CHECKS_NETLIST) --spef $(CHECKS_SPEF) --sdc $(CHECKS_SDC) \
-  --cells $(CHECKS_CELLS) --models $(CHECKS_MODELS) --threads $(CHECKS_THREADS)
+  --cells $(CHECKS_CELLS) --models $(CHECKS_MODELS) --threads $(CHECKS_THREADS) --design $(CHECKS_DESIGN)
 
 idle-ratio: checks-cells
 	@mkdir -p $(CHECKS_OUT)/idle

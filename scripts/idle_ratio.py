@@ -20,6 +20,7 @@ parser.add_argument("--models", nargs="*", default=[])
 parser.add_argument("--idle-test", default="sb_peak")
 parser.add_argument("--full-test", default="workload")
 parser.add_argument("--period-ns", default="1.25")
+parser.add_argument("--design", default="design.json", help="design description whose bench gives the activity")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -39,7 +40,7 @@ root = os.path.dirname(here)
 
 # SIMULATION
 # The testbench runs unchanged inside pims_activity, which writes the VCD.
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(os.path.join(root, args.design)))
 bench_files = [os.path.join(root, name) for name in design["bench"]["files"]]
 package = os.path.join(root, "rtl", "pims_pkg.sv")
 objects = os.path.join(args.out, "obj")
