@@ -1,11 +1,15 @@
 source [file dirname [info script]]/setup.tcl
 
 # ROUTED PATCH
-# The spliced DEF carries the patched database's placement and every wire;
-# read over the patched database, it adds the new wires of the touched nets.
-read_db $flow_dir/8_1_patch.odb
-read_def -incremental $flow_dir/8_2_route.def
+# The spliced DEF carries the patched database's placement and every wire,
+# the new ones included. An incremental read of it over the patched database
+# leaves the routing out, so the database is read anew from the DEF.
+read_platform_lefs
+read_def $flow_dir/8_2_route.def
 set block [ord::get_db_block]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 set unrouted 0
 foreach net [$block getNets] {

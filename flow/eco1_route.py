@@ -85,8 +85,7 @@ if os.path.exists(f'{eco_dir}/{stage}.drc.rpt'):
     os.remove(f'{eco_dir}/{stage}.drc.rpt')
 design.evalTclString(
     f'detailed_route -output_drc {eco_dir}/{stage}.drc.rpt -output_maze {eco_dir}/{stage}.maze.log '
-    f'-droute_end_iter {os.environ["DRT_END_ITERATION"]} -drc_report_iter_step 10 -verbose 1 '
-    f'-top_routing_layer {top_layer}')
+    f'-droute_end_iter {os.environ["DRT_END_ITERATION"]} -drc_report_iter_step 10 -verbose 1')
 
 # RELEASE
 # A marker that the router could not clear lies where a held wire blocks a

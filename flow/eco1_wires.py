@@ -82,7 +82,7 @@ with open(args.out, 'w') as handle:
         handle.write(f'added {name}\n')
     for name in sorted(removed):
         handle.write(f'removed {name}\n')
-print(open(args.out).read().split('rerouted ', 1)[0].strip() if changed else open(args.out).read()[:600])
+print(''.join(open(args.out).readlines()[:5]).strip())
 if clock_same != clock_total:
     print(f'ECO1 WIRES FAIL: {clock_total - clock_same} clock nets have new wires')
     sys.exit(1)
