@@ -53,7 +53,11 @@ ECO1_TOP_LAYER ?= M5
 $(ECO1_FLOW)/platform: $(FLOW_DIR)/platform/done
 	mkdir -p $(ECO1_FLOW)/logs
 	ln -sfn $(abspath $(FLOW_DIR))/platform $@
-	cp $(FLOW_DIR)/power_sources.toml $(ECO1_FLOW)/power_sources.toml
+
+# The grid is 1.1's, so are its feed points.
+$(ECO1_FLOW)/power_sources.toml: $(FLOW_DIR)/2_pdn.odb
+	mkdir -p $(ECO1_FLOW)
+	cp $(FLOW_DIR)/power_sources.toml $@
 
 # Patch: the changed registers' cones copied in, dead gates swept, new cells
 # legalized, fill restored
@@ -100,7 +104,7 @@ $(ECO1_DIR)/stamps/gds.inputs: $(ECO1_FLOW)/8_eco1.odb FORCE
 $(ECO1_FLOW)/8_eco1.gds: $(ECO1_DIR)/stamps/gds.inputs
 	$(FLOW_LOG) $(PYTHON_EXE) flow/stream.py --def $(ECO1_FLOW)/8_eco1.def --platform $(ECO1_FLOW)/platform \
 	  --top pims --out $@ 2>&1 | tee $(ECO1_FLOW)/logs/8_gds.log
-eco1: $(ECO1_FLOW)/8_eco1.odb $(ECO1_FLOW)/8_eco1.gds
+eco1: $(ECO1_FLOW)/8_eco1.odb $(ECO1_FLOW)/8_eco1.gds $(ECO1_FLOW)/power_sources.toml
 
 # Timing, slew and clock figures of the ECO's database, and the new paths
 $(ECO1_FLOW)/8_eco1.report: $(ECO1_FLOW)/8_eco1.odb flow/final_report.tcl flow/clock_report.tcl flow/eco1_paths.tcl constraints/pims_func.sdc
