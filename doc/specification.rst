@@ -949,6 +949,24 @@ metal layers that the routed nets of the patch do not use. ``signoff/pims_eco1.t
 states them, with bounds on cells added, removed and moved, and on nets
 rerouted.
 
+**As built.** The ECO stage (``mk/eco1.mk``, ``flow/eco1_*``) copied 133
+cells of the patched netlist's cones into 1.1's final database and swept 50
+gates of the frozen cones. The new cells took the place of 431 fill cells,
+and 413 one-site fill cells refill what the new cells left of those and the
+swept cells' sites. No start cell moved. The route on M2 to M5 held every
+other net for the first round and left three markers where a held wire
+covered a new pin's access; three rounds released 136 held signal nets near
+the markers, and the fourth ended clean. Against 1.1, 417 nets have new or
+changed wires by sign-off's count (133 new, 50 removed, 234 rerouted), and
+all 534 clock nets keep their wires shape for shape. Seven rerouted nets of
+the patch had segments on M6 (one also on M7) in 1.1, so those layers lost
+those segments; nothing was added above M5. The new paths close with
++351.4 ps of setup at SS (PC1's root-gate enable) and +29.1 ps of hold at
+FF (the peak registers' own loop), with no repair cell. The clock figures
+moved by coupling only: the ``clk`` trunk net beside the root lost 3.1 fF to
+rerouted neighbours, and the latest register is 329.5 ps at SS against
+337.1 ps in 1.1. The figures are in ``runs/release_1_2.rst``.
+
 Verification
 ------------
 
