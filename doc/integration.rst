@@ -7,12 +7,39 @@ stack, M1 to M7, with the TSV side to the north and the channel controller to
 the south. The behaviour at the ports is in the interface specification, and
 the plan of the block in the specification.
 
-The figures in these notes come from the release run named in the README, a
-clean rebuild of the release's flow inputs (``runs/release_1_1.rst``). The views
-have not yet been accepted by the base-die integration team.
+The figures in these notes come from the release run named in the README
+(``runs/release_1_2.rst``). The views have not yet been accepted by the
+base-die integration team.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+Release 1.2 adds one register rule and is built as an ECO on 1.1's routed
+database. For integration the changes are these:
+
+* PEAK (0x005) is now writable: writing 1 to bit 0 or bit 8 restarts the
+  queue peak of PC0 or PC1 from its occupancy at the write, and the other
+  bits are ignored (interface specification, section Queue and overflow).
+  Software that wrote PEAK before, when the register ignored writes, must not
+  set those bits unless it means to restart a peak.
+* The outline, pins, pin order, feed points and the block's abstract are
+  unchanged. The LEF holds the same pins and obstructions as 1.1's, with the
+  supply pins now listed first; the feed-point file is byte-identical.
+* The Liberty views are rebuilt from the ECO's database. The ``clk``
+  insertion that they carry is 5 to 14 ps shorter (SS ``max_clock_tree_path``
+  299.5 / 330.9 ps rise / fall, against 306.7 / 335.9 ps; FF 191.3 /
+  197.8 ps against 203.4 / 211.6 ps), because the ``clk`` trunk beside the
+  root lost coupling to rerouted neighbours; the clock nets keep their wires.
+* Clock-to-output of ``tsv_pc0_valid`` and ``tsv_pc0_opnd_valid`` is up to
+  42 ps earlier at SS, and that of ``tsv_pc1_valid`` and
+  ``tsv_pc1_opnd_valid`` up to 18 ps later, since the output registers'
+  nets now reach the ECO's copy of the root-gate enable instead of 1.1's.
+  Every other port moved by at most 18 ps (hold) and 12 ps (setup) at SS.
+  The port budgets are met as before (sign-off ``ports``).
+* Power and IR drop: see `Power`_, from the ECO's database.
+
+Changes in release 1.1
+----------------------
 
 Release 1.1 changes only the clock tree, its hold repair and the scan order
 inside the block. The RTL, outline, pins, feed points and LEF are unchanged
@@ -49,8 +76,10 @@ the changes are these:
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-database, ``build/flow/7_eco.odb``, and then runs the receipt check below.
+``make handoff`` writes every view into ``build/eco1/handoff/`` from the
+final database, ``build/eco1/flow/8_eco1.odb``, and then runs the receipt
+check below (``make handoff-1.1`` writes release 1.1's into
+``build/handoff/``).
 The abstract LEF, the feed-point list and the three Liberty views are also
 committed in ``views/`` as generated files, and every whole sign-off run
 compares them with the views that it rebuilt.
@@ -125,7 +154,7 @@ edge on it than on the flat wire's effective load, so at the long-wire input
 the model reads a later slew, about 2 ps pessimistic on setup and up to 3 ps
 optimistic on hold. The 15 ps tolerance, set for the sharp-edge values, is
 kept. Clock-to-output differs only by the interpolation of the load tables,
-1.1 to 1.3 ps.
+1.0 to 1.2 ps. The table gives release 1.2's views.
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +165,17 @@ kept. Clock-to-output differs only by the interpolation of the load tables,
      - hold, worst difference
      - clock-to-output, worst difference
    * - SS
-     - 1.9 ps (10.5 ps before the tables)
-     - 3.0 ps (8.3 ps)
-     - 1.3 ps
-   * - TT
-     - 2.2 ps (6.0 ps)
-     - 2.7 ps (4.8 ps)
+     - 1.8 ps (10.5 ps in 1.1 before the tables)
+     - 2.9 ps (8.3 ps)
      - 1.2 ps
-   * - FF
-     - 2.0 ps (3.2 ps)
-     - 2.3 ps (2.5 ps)
+   * - TT
+     - 2.0 ps (6.0 ps)
+     - 2.5 ps (4.8 ps)
      - 1.1 ps
+   * - FF
+     - 1.8 ps (3.2 ps)
+     - 2.0 ps (2.5 ps)
+     - 1.0 ps
 
 In each corner the worst setup and hold differences are at ``pm_credit[1]``;
 before the tables the model was optimistic on setup and pessimistic on hold

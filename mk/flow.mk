@@ -282,12 +282,12 @@ views-check-selftest:
 	if [ -n "$$failed" ]; then echo "VIEWS CHECK SELFTEST FAIL:$$failed"; exit 1; fi
 	@echo "VIEWS CHECK SELFTEST PASS: every damaged view was rejected"
 
-# Routed picture for the README
-picture: $(FLOW_DIR)/7_eco.gds
-	$(PYTHON_EXE) flow/routed_picture.py --gds $(FLOW_DIR)/7_eco.gds --out runs/pims_routed.png
+# Routed picture, of the ECO's database
+picture: $(ECO1_FLOW)/8_eco1.gds
+	$(PYTHON_EXE) flow/routed_picture.py --gds $(ECO1_FLOW)/8_eco1.gds --out runs/pims_routed.png
 
-# Floorplan picture for the README
+# Floorplan picture for the README, of the ECO's database
 .PHONY: floorplan-picture
-floorplan-picture: $(FLOW_DIR)/7_eco.def
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOW_DIR)/7_eco.def --platform $(FLOW_DIR)/platform \
+floorplan-picture: $(ECO1_FLOW)/8_eco1.def
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(ECO1_FLOW)/8_eco1.def --platform $(FLOW_DIR)/platform \
 	  --sources $(FLOW_DIR)/power_sources.toml --out runs/pims_floorplan.png
