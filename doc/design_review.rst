@@ -333,20 +333,20 @@ every case; the faults below are in the plan and its checks.
        database and fails if it finds any gap.
      - fill check of ``flow/eco1_finish.tcl``; sign-off ``drc`` and
        ``placement``
-     - STATUS_E1
+     - fixed: 413 one-site fill cells refill the sites; the fill check finds no gap (release build)
    * - E2
      - The ECO configuration had no ``[frozen]`` table and no goals, so a
        moved clock buffer or a changed pin would pass. A held-layer list
        taken from whatever the route used could never fail.
      - serious
      - ``[frozen]`` starts from 1.1's final database and keeps ports, pins,
-       pin order, outline, placement and the clock tree. The held layers
-       (M6, M7 and the cuts between them) are fixed before the run: the ECO
-       routes its nets on M2 to M5, and a held net with wires above M5 is
-       never released. Goals bound cells added, removed and moved and nets
+       pin order, outline, placement and the clock tree. The ECO routes its
+       nets on M2 to M5, fixed before the run, and never releases a held net
+       with wires above M5; the generator of the table fails on any new wire
+       above M5. Goals bound cells added, removed and moved and nets
        rerouted.
      - sign-off ``frozen`` and ``goals`` on the ECO configuration
-     - STATUS_E2
+     - fixed: ``frozen`` passes with 50 listed cells, and the goals bound cells added (133), removed (50), moved (0) and nets rerouted (417). No layer is held: seven rerouted nets of the patch had segments on M6 (one on M7) in 1.1, which the ECO route on M2 to M5 removed
    * - E3
      - The ECO had no bench or reference-model change, and the fault list
        was empty. A root enable without the clear, bit 0 clearing PC1, or a
@@ -357,7 +357,7 @@ every case; the faults below are in the plan and its checks.
        interface rule, and planted faults that the bench must catch.
      - ``make eco1-sim``; sign-off ``bench``, ``mutants`` and ``faults`` on
        the ECO configuration
-     - STATUS_E3
+     - fixed: the patched bench passes its new cases, and each of the five planted faults fails it (release build)
    * - E4
      - The timing table covers only the clear, but the copied cones rebuild
        every term of each root enable. The longest new wire into PC0's gate
@@ -369,7 +369,7 @@ every case; the faults below are in the plan and its checks.
        any startpoint, at SS and FF, and sign-off's port budget and skew
        check covers the ``tsv_pc1`` ports.
      - ``make eco1-report``; sign-off ``ports``
-     - STATUS_E4
+     - as predicted: PC0 gate +392.2 ps, PC1 gate +351.4 ps setup at SS (both from ``core_rst_n_reg``); ``tsv_pc1`` outputs +412.6 ps at SS; sign-off ``ports`` passes
    * - E5
      - The specification's clock-gating section still said that no gate
        passes an edge from 260 cycles after the last activity in SB, and its
