@@ -29,7 +29,8 @@ for name in released:
     net = block.findNet(name)
     if net.getSigType() == 'CLOCK':
         sys.exit(f'eco1_route: clock net {name} may not be released')
-    odb.dbWire_destroy(net.getWire())
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 touched |= released
 
 # HELD WIRES

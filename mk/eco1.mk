@@ -44,7 +44,7 @@ eco1-synth: $(ECO1_SYNTH)/1_synth.v
 ECO1_OPENROAD = FLOW_DIR=$(ECO1_FLOW) THREADS=$(THREADS) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   openroad -no_init -no_splash -threads $(THREADS) -exit
 ECO1_SINKS := 'peak_occupancy\[\d\]_reg/D' 'u_pc[01]\.u_root_gate\.u_icg/ENA'
-ECO1_ROUNDS ?= 4
+ECO1_ROUNDS ?= 8
 ECO1_DRT_ITERATIONS ?= 8
 ECO1_TOP_LAYER ?= M5
 
@@ -70,27 +70,31 @@ $(ECO1_FLOW)/8_1_patch.odb: $(ECO1_DIR)/stamps/patch.inputs $(ECO1_FLOW)/platfor
 $(ECO1_FLOW)/8_1_patch.def: $(ECO1_FLOW)/8_1_patch.odb
 	@test -s $@
 
-# Held-wire route in rounds, each releasing the held signal nets beside the
-# markers that the last one left; exit 3 asks for another round.
+# Held-wire route in rounds. A round releases the held signal nets beside the
+# markers that the router left, or, once it leaves none, beside the markers of
+# a whole check of the spliced result; exit 3 asks for another round.
 $(ECO1_DIR)/stamps/route.inputs: $(ECO1_FLOW)/8_1_patch.odb FORCE
-	$(call FLOW_HASH,flow/eco1_route.py $(ECO1_FLOW)/8_1_patch.def $(ECO1_FLOW)/touched_nets.txt,rounds=$(ECO1_ROUNDS) iterations=$(ECO1_DRT_ITERATIONS) adjustment=$(GRT_ADJUSTMENT) top=$(ECO1_TOP_LAYER))
-$(ECO1_FLOW)/8_2_route_scratch.def: $(ECO1_DIR)/stamps/route.inputs
-	rm -f $(ECO1_FLOW)/8_2_route_released.txt
+	$(call FLOW_HASH,flow/eco1_route.py flow/eco1_splice.py flow/eco1_check.py $(ECO1_FLOW)/8_1_patch.def $(ECO1_FLOW)/touched_nets.txt,rounds=$(ECO1_ROUNDS) iterations=$(ECO1_DRT_ITERATIONS) adjustment=$(GRT_ADJUSTMENT) top=$(ECO1_TOP_LAYER))
+ECO1_ROUTE_ENV = FLOW_DIR=$(ECO1_FLOW) THREADS=$(THREADS) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) STAGE=8_2_route \
+  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(ECO1_DRT_ITERATIONS)
+$(ECO1_FLOW)/8_2_route.def: $(ECO1_DIR)/stamps/route.inputs
+	rm -f $(ECO1_FLOW)/8_2_route_released.txt $@
 	set -o pipefail; for round in $$(seq 1 $(ECO1_ROUNDS)); do \
-	  FLOW_DIR=$(ECO1_FLOW) THREADS=$(THREADS) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) STAGE=8_2_route SOURCE=8_1_patch \
-	    GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(ECO1_DRT_ITERATIONS) \
-	    openroad -python -no_init -no_splash -threads $(THREADS) -exit flow/eco1_route.py \
+	  $(ECO1_ROUTE_ENV) SOURCE=8_1_patch openroad -python -no_init -no_splash -threads $(THREADS) -exit flow/eco1_route.py \
 	    > $(ECO1_FLOW)/logs/8_2_route_$$round.log 2>&1; status=$$?; \
 	  grep '^eco1_route' $(ECO1_FLOW)/logs/8_2_route_$$round.log; \
-	  [ $$status = 0 ] && break; \
+	  if [ $$status = 0 ]; then \
+	    python3 flow/eco1_splice.py --patched $(ECO1_FLOW)/8_1_patch.def --routed $(ECO1_FLOW)/8_2_route_scratch.def \
+	      --nets $(ECO1_FLOW)/8_2_route_nets.txt --touched $(ECO1_FLOW)/touched_nets.txt --out $@ || exit 1; \
+	    $(ECO1_ROUTE_ENV) openroad -python -no_init -no_splash -threads $(THREADS) -exit flow/eco1_check.py \
+	      > $(ECO1_FLOW)/logs/8_2_check_$$round.log 2>&1; status=$$?; \
+	    grep '^eco1_check' $(ECO1_FLOW)/logs/8_2_check_$$round.log; \
+	    [ $$status = 0 ] && break; \
+	    rm -f $@; \
+	  fi; \
 	  [ $$status = 3 ] || { echo "eco1: route round $$round failed"; exit 1; }; \
 	  [ $$round = $(ECO1_ROUNDS) ] && { echo "eco1: markers left after $$round rounds"; exit 1; }; \
 	done
-
-# The routed entries of the touched and released nets go into the patched DEF.
-$(ECO1_FLOW)/8_2_route.def: $(ECO1_FLOW)/8_2_route_scratch.def flow/eco1_splice.py
-	python3 flow/eco1_splice.py --patched $(ECO1_FLOW)/8_1_patch.def --routed $(ECO1_FLOW)/8_2_route_scratch.def \
-	  --nets $(ECO1_FLOW)/8_2_route_nets.txt --touched $(ECO1_FLOW)/touched_nets.txt --out $@
 
 # Routed database, its GDS and views
 $(ECO1_DIR)/stamps/finish.inputs: $(ECO1_FLOW)/8_2_route.def FORCE
