@@ -95,6 +95,42 @@ Checks
 The receipt check of the hand-off views (``make views-check``) runs with
 ``make handoff`` and is described in the integration notes.
 
+For release 1.2, ``make checks-eco1`` runs the same list on the ECO's
+database (``build/eco1/flow/8_eco1.*`` and the views in
+``build/eco1/handoff``), with the patched copy's RTL for the RTL checks and
+the patched bench's runs for the idle ratio. The ECO adds three checks of its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 20 26
+
+   * - target
+     - measures
+     - limit
+     - inputs
+     - self-test
+   * - ``eco1-wires``
+     - every net's wires in the ECO's database against 1.1's, shape for
+       shape, and the layers of the new and rerouted wires
+     - every clock net unchanged
+     - 1.1's and the ECO's final databases
+     - one clock net's wires taken off a copy
+   * - fill check (in ``flow/eco1_finish.tcl``)
+     - empty sites in the rows, by the placer's filler on the written
+       database
+     - none
+     - the ECO's database
+     - none separate; the first patched database had 306 empty sites, which
+       the check would have rejected
+   * - route check (in ``flow/eco1_check.py``)
+     - routing markers of ``drt::check_drc`` on the nets that the ECO routed,
+       on the spliced database with every net regular
+     - none
+     - the spliced DEF
+     - none separate; the first ECO database, routed without it, had 15
+       such markers, which sign-off's routing check also found
+
 Gate-level simulation
 ---------------------
 

@@ -51,19 +51,18 @@ if not markers:
     sys.exit(0)
 
 # RELEASE
-# The signal nets within 1 um of a marker are released for another round,
-# unless they are clock nets or have wires above the ECO's top layer.
+# The held net of each marker is released for another round, where the
+# router sees it as a routed net and can move it. Where a marker's nets were
+# all routed already, the signal nets within 0.5 um of it are released. Clock
+# nets and nets with wires above the ECO's top layer are never released.
 dbu = block.getDbUnitsPerMicron()
-reach = 1.0
 technology = block.getDb().getTech()
 top_level = technology.findLayer(top_layer).getRoutingLevel()
 for kind, marker, sources in markers:
     print(f'eco1_check:   {kind} at {marker} between {" ".join(sources)}')
 
-near = set()
-for net in block.getNets():
-    if net.getSigType() in ('POWER', 'GROUND', 'CLOCK') or net.getWire() is None:
-        continue
+
+def net_boxes(net):
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
     path = odb.dbWirePath()
@@ -76,16 +75,36 @@ for net in block.getNets():
             layer = shape.getTechVia().getTopLayer() if shape.isVia() else shape.getTechLayer()
             high |= layer.getRoutingLevel() > top_level
             boxes.append((shape.xMin() / dbu, shape.yMin() / dbu, shape.xMax() / dbu, shape.yMax() / dbu))
-    if high:
-        continue
-    for x_min, y_min, x_max, y_max in boxes:
-        if any(x_min <= m[2] + reach and x_max >= m[0] - reach and y_min <= m[3] + reach and y_max >= m[1] - reach
-               for _, m, _ in markers):
-            near.add(net.getName())
-            break
+    return boxes, high
+
+
+def releasable(net):
+    return (net is not None and net.getSigType() not in ('POWER', 'GROUND', 'CLOCK')
+            and net.getWire() is not None and not net_boxes(net)[1])
+
+
+near = set()
+crowded = []
+for kind, marker, sources in markers:
+    held = [name for name in sources if name not in routed]
+    for name in held:
+        if releasable(block.findNet(name)):
+            near.add(name)
+    if not held:
+        crowded.append(marker)
+reach = 0.5
+if crowded:
+    for net in block.getNets():
+        if net.getName() in routed or not releasable(net):
+            continue
+        for x_min, y_min, x_max, y_max in net_boxes(net)[0]:
+            if any(x_min <= m[2] + reach and x_max >= m[0] - reach and y_min <= m[3] + reach and y_max >= m[1] - reach
+                   for m in crowded):
+                near.add(net.getName())
+                break
 
 new = near - routed
-print(f'eco1_check: {len(new)} signal nets near the markers released for the next round')
+print(f'eco1_check: {len(new)} held signal nets of the markers released for the next round')
 with open(released_file, 'w') as handle:
     handle.write('\n'.join(sorted(released | new)) + '\n')
 sys.exit(3 if new else 1)

@@ -48,7 +48,7 @@ ECO1_ROUNDS ?= 8
 ECO1_DRT_ITERATIONS ?= 8
 ECO1_TOP_LAYER ?= M5
 
-.PHONY: eco1 eco1-report eco1-wires eco1-wires-selftest
+.PHONY: eco1 eco1-report eco1-wires eco1-wires-selftest eco1-fill-selftest
 
 $(ECO1_FLOW)/platform: $(FLOW_DIR)/platform/done
 	mkdir -p $(ECO1_FLOW)/logs
@@ -152,3 +152,19 @@ frozen: $(ECO1_FLOW)/frozen.toml
 frozen-check: $(ECO1_FLOW)/frozen.toml
 	{ $(ECO1_FROZEN_HEADER); cat $<; } | cmp -s - $(ECO1_FROZEN_TOML) || \
 	  { echo "$(ECO1_FROZEN_TOML) is stale: run make frozen and commit it"; exit 1; }
+
+# The finish stage must reject a spliced DEF with one fill cell taken out.
+eco1-fill-selftest: $(ECO1_FLOW)/8_2_route.def
+	@mkdir -p $(ECO1_DIR)/selftest/fill/logs
+	ln -sfn $(abspath $(FLOW_DIR))/platform $(ECO1_DIR)/selftest/fill/platform
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  name = re.search(r'\n    - (FILLER_\S+) ', text).group(1); \
+	  text = re.sub(r'\n    - ' + name + r' .*?;', '', text, count=1, flags=re.S); \
+	  count = int(re.search(r'\nCOMPONENTS (\d+) ;', text).group(1)); \
+	  text = text.replace(f'\nCOMPONENTS {count} ;', f'\nCOMPONENTS {count - 1} ;'); \
+	  open(sys.argv[2], 'w').write(text); print('fill cell', name, 'taken out')" \
+	  $(ECO1_FLOW)/8_2_route.def $(ECO1_DIR)/selftest/fill/8_2_route.def
+	! FLOW_DIR=$(ECO1_DIR)/selftest/fill THREADS=$(THREADS) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco1_finish.tcl > $(ECO1_DIR)/selftest/fill/finish.log 2>&1
+	grep -q 'eco1: 1 empty sites in the rows' $(ECO1_DIR)/selftest/fill/finish.log
+	@echo "ECO1 FILL SELFTEST PASS: the database with one fill cell taken out was rejected"

@@ -8,10 +8,16 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_PAIR_CORES ?= 7
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-function ci-eco1-function ci-early sources
+.PHONY: ci ci-function ci-eco1-function ci-flow ci-early sources
 
 # the README's test command
-ci: ci-function ci-eco1-function ci-place check-floorplan ci-early xcheck clock-gates head-tag-proof peak-clear-proof
+# The two sign-off runs and the flow go side by side; the ECO's planted
+# faults each simulate the whole bench.
+CI_ECO1_CORES ?= 8
+ci:
+	$(MAKE) -j 3 ci-function ci-eco1-function ci-flow SIGNOFF_CORES=4 CI_ECO1_CORES=$(CI_ECO1_CORES) THREADS=4
+
+ci-flow: ci-place check-floorplan ci-early xcheck clock-gates head-tag-proof peak-clear-proof
 
 # Release 1.1's RTL and bench are locked, so its coverage and mutants stand;
 # the ECO's patched copy is judged whole.
@@ -19,7 +25,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-eco1-function: eco1-src
-	signoff run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-eco1-function
+	signoff run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS) -j $(CI_ECO1_CORES) --out build/signoff/ci-eco1-function
 
 # constraints and taps on the globally placed database
 ci-early: ci-place
