@@ -11,11 +11,11 @@ SIGNOFF_ARGS ?=
 .PHONY: ci ci-function ci-eco1-function ci-flow ci-early sources
 
 # the README's test command
-# The two sign-off runs and the flow go side by side; the ECO's planted
-# faults each simulate the whole bench.
+# The ECO's planted faults each simulate the whole bench, so that run takes
+# more cores. The steps run one after another, since several of them remake
+# the patched copy.
 CI_ECO1_CORES ?= 8
-ci:
-	$(MAKE) -j 3 ci-function ci-eco1-function ci-flow SIGNOFF_CORES=4 CI_ECO1_CORES=$(CI_ECO1_CORES) THREADS=4
+ci: ci-function ci-eco1-function ci-flow
 
 ci-flow: ci-place check-floorplan ci-early xcheck clock-gates head-tag-proof peak-clear-proof
 
