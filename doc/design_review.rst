@@ -341,9 +341,8 @@ every case; the faults below are in the plan and its checks.
      - serious
      - ``[frozen]`` starts from 1.1's final database and keeps ports, pins,
        pin order, outline, placement and the clock tree. The ECO routes its
-       nets on M2 to M5, fixed before the run, and never releases a held net
-       with wires above M5; the generator of the table fails on any new wire
-       above M5. Goals bound cells added, removed and moved and nets
+       nets on M2 to M5, fixed before the run, and the generator of the table
+       fails on any new wire above M5. Goals bound cells added, removed and moved and nets
        rerouted.
      - sign-off ``frozen`` and ``goals`` on the ECO configuration
      - fixed: ``frozen`` passes with 50 listed cells, and the goals bound cells added (133), removed (50), moved (0) and nets rerouted (417). No layer is held: seven rerouted nets of the patch had segments on M6 (one on M7) in 1.1, which the ECO route on M2 to M5 removed

@@ -54,7 +54,8 @@ if not markers:
 # The held net of each marker is released for another round, where the
 # router sees it as a routed net and can move it. Where a marker's nets were
 # all routed already, the signal nets within 0.5 um of it are released. Clock
-# nets and nets with wires above the ECO's top layer are never released.
+# nets are never released. A released net with wires above the ECO's top
+# layer loses them, since the ECO routes on M2 to its top layer only.
 dbu = block.getDbUnitsPerMicron()
 technology = block.getDb().getTech()
 top_level = technology.findLayer(top_layer).getRoutingLevel()
@@ -79,8 +80,7 @@ def net_boxes(net):
 
 
 def releasable(net):
-    return (net is not None and net.getSigType() not in ('POWER', 'GROUND', 'CLOCK')
-            and net.getWire() is not None and not net_boxes(net)[1])
+    return net is not None and net.getSigType() not in ('POWER', 'GROUND', 'CLOCK') and net.getWire() is not None
 
 
 near = set()

@@ -102,23 +102,11 @@ print(f'eco1_route: {len(markers)} markers left')
 if markers:
     dbu = block.getDbUnitsPerMicron()
     reach = 1.0
-    # A net with wires above the ECO's top layer stays held, so those layers
-    # keep every wire.
-    technology = block.getDb().getTech()
-    top_level = technology.findLayer(top_layer).getRoutingLevel()
-    held_layers = {layer.getName() for layer in technology.getLayers() if layer.getRoutingLevel() > top_level}
-
-    def box_layer(box):
-        via = box.getTechVia()
-        return via.getTopLayer().getName() if via is not None else box.getTechLayer().getName()
-
     near = set()
     for net in block.getNets():
         if not net.isSpecial() or net.getSigType() in ('POWER', 'GROUND', 'CLOCK'):
             continue
         boxes = [box for swire in net.getSWires() for box in swire.getWires()]
-        if any(box_layer(box) in held_layers for box in boxes):
-            continue
         for box in boxes:
             x_min, y_min = box.xMin() / dbu, box.yMin() / dbu
             x_max, y_max = box.xMax() / dbu, box.yMax() / dbu
