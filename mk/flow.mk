@@ -240,6 +240,8 @@ $(eval $(call HANDOFF_RULES,$(ECO1_FLOW),$(ECO1_DIR)/handoff,8_eco1))
 handoff: $(ECO1_FLOW)/8_eco1.gds $(ECO1_DIR)/handoff/done
 handoff-1.1: $(FLOW_DIR)/7_eco.gds build/handoff/done
 
+.PHONY: views views-check views-check-selftest
+
 # Committed copies of the views that integration places
 VIEW_FILES = pims.lef pims_feed_points.toml $(foreach corner,$(HANDOFF_CORNERS),pims_$(corner).lib)
 views: $(HANDOFF_DIR)/done
