@@ -40,10 +40,11 @@ figure = "cells_moved"
 max = 0
 
 # The patch netlist changes the pins of 254 nets and removes 50 (304). The
-# router cannot be held beside a pin whose access a held wire covers, so the
-# held signal nets within 1 um of such a marker are released and rerouted:
-# 136 in the trial ECO, of which 113 came back with new wires. The bound
-# allows 146 released nets over the patch's 304.
+# router cannot be held beside a pin whose access a held wire covers, nor does
+# it apply corner spacing against held metal, so the held signal nets at such
+# markers are released and rerouted: 136 in the first trial ECO, and about 170
+# in the route that also checks the spliced result whole. The bound allows
+# 196 released nets over the patch's 304.
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 500
