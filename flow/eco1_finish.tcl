@@ -36,7 +36,7 @@ report_design_area
 # FILL CHECK
 # Every site of every row must still be filled: the placer's filler finds no
 # gap. The database is already written.
-filler_placement -prefix ECO1_GAP_ {FILLERxp5_ASAP7_75t_R}
+filler_placement -prefix ECO1_GAP_ {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 set gaps 0
 foreach inst [$block getInsts] {
   if {[string match ECO1_GAP_* [$inst getName]]} {
