@@ -121,15 +121,16 @@ own:
        database
      - none
      - the ECO's database
-     - none separate; the first patched database had 306 empty sites, which
-       the check would have rejected
+     - ``make eco1-fill-selftest``: one fill cell taken out of the spliced
+       DEF
    * - route check (in ``flow/eco1_check.py``)
      - routing markers of ``drt::check_drc`` on the nets that the ECO routed,
        on the spliced database with every net regular
      - none
      - the spliced DEF
-     - none separate; the first ECO database, routed without it, had 15
-       such markers, which sign-off's routing check also found
+     - none scripted; it was seen to fail on the first ECO database, routed
+       without it, with the 15 markers that sign-off's routing check also
+       found
 
 Gate-level simulation
 ---------------------

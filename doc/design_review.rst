@@ -345,7 +345,7 @@ every case; the faults below are in the plan and its checks.
        fails on any new wire above M5. Goals bound cells added, removed and moved and nets
        rerouted.
      - sign-off ``frozen`` and ``goals`` on the ECO configuration
-     - fixed: ``frozen`` passes with 50 listed cells, and the goals bound cells added (133), removed (50), moved (0) and nets rerouted (417). No layer is held: seven rerouted nets of the patch had segments on M6 (one on M7) in 1.1, which the ECO route on M2 to M5 removed
+     - fixed: ``frozen`` passes with 50 listed cells, and the goals pass: 133 cells added, 50 removed, none moved, 447 nets rerouted (release build). No layer is held: 21 rerouted nets had segments on M6 (two on M7) in 1.1, which the ECO route on M2 to M5 removed
    * - E3
      - The ECO had no bench or reference-model change, and the fault list
        was empty. A root enable without the clear, bit 0 clearing PC1, or a
@@ -368,7 +368,7 @@ every case; the faults below are in the plan and its checks.
        any startpoint, at SS and FF, and sign-off's port budget and skew
        check covers the ``tsv_pc1`` ports.
      - ``make eco1-report``; sign-off ``ports``
-     - as predicted: PC0 gate +392.2 ps, PC1 gate +351.4 ps setup at SS (both from ``core_rst_n_reg``); ``tsv_pc1`` outputs +412.6 ps at SS; sign-off ``ports`` passes
+     - as predicted: the worst new path is +349.2 ps setup at SS into PC1's gate (from ``core_rst_n_reg``, release build); sign-off's port checks pass
    * - E5
      - The specification's clock-gating section still said that no gate
        passes an edge from 260 cycles after the last activity in SB, and its

@@ -954,18 +954,21 @@ cells of the patched netlist's cones into 1.1's final database and swept 50
 gates of the frozen cones. The new cells took the place of 431 fill cells,
 and 413 one-site fill cells refill what the new cells left of those and the
 swept cells' sites. No start cell moved. The route on M2 to M5 held every
-other net for the first round and left three markers where a held wire
-covered a new pin's access; three rounds released 136 held signal nets near
-the markers, and the fourth ended clean. Against 1.1, 417 nets have new or
-changed wires by sign-off's count (133 new, 50 removed, 234 rerouted), and
-all 534 clock nets keep their wires shape for shape. Seven rerouted nets of
-the patch had segments on M6 (one also on M7) in 1.1, so those layers lost
-those segments; nothing was added above M5. The new paths close with
-+351.4 ps of setup at SS (PC1's root-gate enable) and +29.1 ps of hold at
-FF (the peak registers' own loop), with no repair cell. The clock figures
-moved by coupling only: the ``clk`` trunk net beside the root lost 3.1 fF to
-rerouted neighbours, and the latest register is 329.5 ps at SS against
-337.1 ps in 1.1. The figures are in ``runs/release_1_2.rst``.
+other net. It needed seven rounds: the first three released 149 held signal
+nets within 1 um of markers that the router could not clear against held
+metal, and once the router left none, the whole check of the spliced result
+found corner-spacing markers that the router does not apply against fixed
+metal, and the next three rounds released the held net of each (21 in all).
+Against 1.1, 447 nets have new or changed wires by sign-off's count (133 new,
+50 removed), and all 534 clock nets keep their wires shape for shape. 21
+rerouted nets had segments on M6 in 1.1 (two also on M7), which the route on
+M2 to M5 removed; nothing was added above M5. The new paths close with
++349.2 ps of setup at SS (PC1's root-gate enable) and +29.1 ps of hold at FF
+(the peak registers' own loop), so the stage runs no repair. One rerouted
+net, ``net4422``, lost its M6 segment and now reaches ``_42430_/A1`` with
+320.3 ps of slew against the 320 ps limit, which sign-off reports; release
+1.2 is not signed off until that is repaired. The figures are in
+``runs/release_1_2.rst``.
 
 Verification
 ------------
