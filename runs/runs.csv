@@ -16,3 +16,4 @@ signoff_corrected_limits,09adced (RTL f9e1f47),ECO on 6_final: GDS and hand-off 
 release_1_0,29cf129 (RTL f9e1f47),clean rebuild to GDS and hand-off views; sign-off and --release,+112.9 SS extracted,0,+12.1 SS / +5.6 FF extracted,0,0,19083,41858
 release_1_1_first,cc4495b (RTL f9e1f47),clean rebuild to GDS and hand-off views; sign-off and --release,+104.6 SS extracted,0,+25.1 SS / +9.9 FF extracted,0,0,18963,40668
 release_1_1,1bb91d0 (RTL f9e1f47; layout as d0a3e87),clean rebuild to GDS and hand-off views in one make signoff; sign-off and --release,+86.1 SS extracted,0,+16.4 SS / +7.9 FF extracted,0,0,18920,40557
+release_1_2,c163a0e (RTL f9e1f47 with eco/eco1; make signoff started at 675abe7),ECO on release 1.1's database through views; make signoff (no --release),+87.2 SS extracted,0,+14.5 SS / +7.9 FF extracted,0,0,18926,40640
