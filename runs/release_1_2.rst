@@ -26,7 +26,8 @@ to 3.9 ps from the first ECO database's.
 ``make signoff`` ended after its sign-off step, in 118.6 min: SIGNOFF PASS
 on ``signoff/pims.toml`` (release 1.1's database, with the record written,
 equal to the committed rows) and SIGNOFF FAIL on ``signoff/pims_eco1.toml``,
-where 30 checks passed and one item of the electrical check failed (below).
+where 30 checks passed and the electrical check failed on one pin, in its
+four slew items (below).
 ``make checks-eco1`` was then run by hand on the same build. No ``--release``
 run was made.
 

@@ -2,8 +2,8 @@
 
 Release 1.2 (ECO 1, the PEAK clear) is built at commit c163a0e but not
 signed off: on its release build `make signoff` gave SIGNOFF PASS on release
-1.1's configuration and SIGNOFF FAIL on the ECO's, where one item of 31
-fails, a slew 0.3 ps over its limit (Status below, `runs/release_1_2.rst`).
+1.1's configuration and SIGNOFF FAIL on the ECO's, where one check of 31
+fails on one pin, a slew 0.3 ps over its limit (Status below, `runs/release_1_2.rst`).
 The signed-off releases are 1.1 at commit 1bb91d0 (`runs/release_1_1.rst`)
 and 1.0 at commit 29cf129 (`runs/release_1_0.rst`).
 
@@ -43,8 +43,9 @@ commit), then `make signoff SIGNOFF_ARGS=--record` once, started at 675abe7
 (118.6 min at 8 threads). Before its sign-off step the clone moved to
 c163a0e, which changes no stage input (the goal on nets rerouted, two phony
 declarations, and the Liberty views that this build had just written). No
-`--release` run was made. The figures below come from that build; commits
-after c163a0e change only documents and the run record file.
+`--release` run was made. The figures below come from that build. Later commits change
+documents, the run record file, and the filler list of the ECO's fill check
+(aceb155), which finds the same on a database without gaps.
 
 | target | limit | 1.2 | 1.1 | run |
 |---|---|---|---|---|
@@ -71,8 +72,8 @@ after c163a0e change only documents and the run record file.
 
 ## Status
 
-Not signed off. Release 1.2 misses one item of sign-off's electrical check
-on the ECO's database; every other check of both configurations passes, and
+Not signed off. Release 1.2 misses sign-off's electrical check on the ECO's
+database at one pin (its four slew items, SS and FF in both modes); every other check of both configurations passes, and
 so do the project's checks (`make checks-eco1`, run by hand on the same
 build after `make signoff` stopped at the failed configuration).
 
