@@ -265,6 +265,11 @@ What failed or went unchecked
   it at a corner marker and routed it on M2 to M5. The ECO stage has no
   repair step, and its report checks slew only on the new cells' paths, so
   the miss showed first in sign-off. This is the first attempt at the item.
+  A trial on a copy of the database, outside the flow, swapped the net's
+  driver ``place4422`` from ``BUFx6f_ASAP7_75t_L`` to its SLVT flavour of the
+  same layout; sign-off's electrical check then passed 13 of 13 items
+  (``signoff run --only electrical`` on the copy). The fix belongs in the ECO
+  stage as a scripted step, with the whole sign-off run again.
 - The release runs (``--release``) were not made, on either configuration.
 - The build is not one uninterrupted ``make signoff`` from an empty
   ``build/`` at one commit (Build, above).

@@ -81,9 +81,11 @@ Missed:
 - Slew at `_42430_/A1` is 320.3 ps against its 320 ps limit, at SS and FF in
   both modes. Its net, `net4422`, had a segment on M6 in 1.1; the route
   released it at a corner-spacing marker and routed it again on M2 to M5, so
-  the longer low-metal path slows its edge. One attempt so far. The fix is a
-  scripted step after the route: the driver to its SLVT flavour of the same
-  layout, or the net's upper segment kept by routing released nets up to M7.
+  the longer low-metal path slows its edge. One attempt so far. A trial on a copy of the
+  database, outside the flow, swapped the net's driver to its SLVT flavour of
+  the same layout, and sign-off's electrical check then passed; that swap
+  still has to become a scripted step of the ECO stage, with the whole
+  sign-off run again.
   The release runs (`--release`) were not made.
 
 Closed in this release:
