@@ -87,6 +87,7 @@ module pims #(
   logic [1:0]  kernel_running;
   logic [1:0][7:0] credit_count;
   logic [1:0][4:0] peak_occupancy;
+  logic [1:0]  peak_clear;
   logic [1:0][pims_pkg::ERRORS-1:0] error_set;
 
   // RESETS
@@ -146,6 +147,7 @@ module pims #(
     .kernel_running   (kernel_running),
     .credit_count     (credit_count),
     .peak_occupancy   (peak_occupancy),
+    .peak_clear       (peak_clear),
     .error_set        (error_set)
   );
 
@@ -186,6 +188,7 @@ module pims #(
     .kernel_running   (kernel_running[0]),
     .credit_count     (credit_count[0]),
     .peak_occupancy   (peak_occupancy[0]),
+    .peak_clear       (peak_clear[0]),
     .error_set        (error_set[0])
   );
 
@@ -225,6 +228,7 @@ module pims #(
     .kernel_running   (kernel_running[1]),
     .credit_count     (credit_count[1]),
     .peak_occupancy   (peak_occupancy[1]),
+    .peak_clear       (peak_clear[1]),
     .error_set        (error_set[1])
   );
 

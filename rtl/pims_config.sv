@@ -32,6 +32,7 @@ module pims_config
   input  logic [1:0]      kernel_running,
   input  logic [1:0][7:0] credit_count,
   input  logic [1:0][4:0] peak_occupancy,
+  output logic [1:0]      peak_clear,     // a PEAK write with bit 0 (PC0) or bit 8 (PC1) set, in its request cycle
   input  logic [1:0][ERRORS-1:0] error_set
 );
 
@@ -43,6 +44,7 @@ module pims_config
   logic            kernel_select;
   logic            error_write;
   logic            done_write;
+  logic            peak_write;
   logic [3:0]      timing_index;
   logic [3:0]      scalar_index;        // {channel, register}
   logic [2*SCALARS-1:0][15:0] scalar_file;
@@ -64,6 +66,7 @@ module pims_config
   assign kernel_select = request_addr[11:10] == 2'b10;
   assign error_write = write_request & (request_addr == REG_ERROR);
   assign done_write = write_request & (request_addr == REG_KERNEL_DONE);
+  assign peak_write = write_request & (request_addr == REG_PEAK);
   assign timing_index = request_addr[3:0];
   assign scalar_index = request_addr[3:0];
   assign kernel_channel = request_addr[9];
@@ -148,6 +151,12 @@ module pims_config
       kernel_data <= {request_wdata, kernel_low};
     end
   end
+
+  // PEAK CLEAR
+  // Formed from the request registers, like the other gate enables, and
+  // taken by each pseudo-channel's peak register at the request edge.
+  assign peak_clear[0] = peak_write & request_wdata[0];
+  assign peak_clear[1] = peak_write & request_wdata[8];
 
   // PULSES AND STICKY ERRORS
   assign error_clear = error_write ? request_wdata[15:0] : '0;

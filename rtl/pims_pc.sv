@@ -46,6 +46,7 @@ module pims_pc
   output logic         kernel_running,
   output logic [7:0]   credit_count,
   output logic [4:0]   peak_occupancy,
+  input  logic         peak_clear,        // a PEAK write restarts this channel's peak at this edge
   output logic [ERRORS-1:0] error_set     // registered one-cycle pulses, index as ERR_*
 );
 
@@ -156,7 +157,9 @@ module pims_pc
   assign pim_mode = mode == MODE_ABPIM;
   assign in_flight = decoded_valid | queue_occupied | issue_valid | operand_stage_valid | encode_stage_valid;
   assign own_next = block_mode | in_flight;
-  assign root_enable = block_mode | frontend_busy | in_flight | settling | tsv_valid | tsv_opnd_valid | tsv_own | ~rst_n;
+  // A PEAK clear opens the root gate for its own edge, since the peak register
+  // sits behind it.
+  assign root_enable = block_mode | frontend_busy | in_flight | settling | tsv_valid | tsv_opnd_valid | tsv_own | peak_clear | ~rst_n;
   assign kernel_enable = block_mode | kernel_write_next | kernel_write | restart | ~rst_n;
   assign input_enable = cc_cmd_valid | pm_credit | input_active | ~rst_n;
   assign wdata_enable = cc_wdata_valid & wdata_take;
@@ -281,7 +284,8 @@ module pims_pc
     .head_wait  (head_data_wait),
     .occupied   (queue_occupied),
     .overflow   (overflow),
-    .peak       (peak_occupancy)
+    .peak       (peak_occupancy),
+    .peak_clear (peak_clear)
   );
 
   assign error_event[ERR_OVERFLOW] = overflow;

@@ -18,7 +18,8 @@ module pims_uop_queue #(
   output logic             head_wait,
   output logic             occupied,          // a command is queued or at the head
   output logic             overflow,          // push dropped on a full queue
-  output logic [4:0]       peak
+  output logic [4:0]       peak,
+  input  logic             peak_clear         // restart the peak from the occupancy at this edge
 );
 
   localparam int SLOTS = DEPTH - 1;           // storage behind the head register
@@ -86,7 +87,10 @@ module pims_uop_queue #(
       stored <= stored + {4'd0, to_storage} - {4'd0, advance};
       count <= count_next;
       full <= count_next == 5'(DEPTH);
-      if (count > peak) begin
+      // A clear loads the occupancy as of this edge, the value that the peak
+      // would take at this edge if it were lower: a push or pop at the same
+      // edge shows one edge later, as it always does.
+      if (peak_clear || count > peak) begin
         peak <= count;
       end
     end

@@ -117,6 +117,13 @@ package pims_ref_model_pkg;
     longint issue;
   endclass
 
+  // A PEAK write that selects the channel, and the edges it can land on
+  class pims_clear;
+    longint first;
+    longint last;
+    bit optional;                   // may not be performed at all
+  endclass
+
   // A command taken in AB or AB-PIM mode, before its drop decision
   class pims_command;
     longint sample;
@@ -229,6 +236,15 @@ package pims_ref_model_pkg;
     longint allowed_at[int];
     int peak_low;
     int peak_high;
+    int occupancy_low[longint];     // after each edge, commands that surely entered
+    int occupancy_high[longint];
+    int since_reset_low[longint];   // highest of each since the last core reset
+    int since_reset_high[longint];
+    longint peak_floor;             // edge of the last core reset
+    pims_clear clears[$];
+    bit credit_probe;               // an activate held by CREDIT_LIMIT, released by a write in flight
+    longint probe_edge;
+    longint probe_allowed;
     int edge_drops;
     int stale_reads;
     int overtaken;
@@ -298,6 +314,13 @@ package pims_ref_model_pkg;
       pulses.delete();
       peak_low = 0;
       peak_high = 0;
+      occupancy_low.delete();
+      occupancy_high.delete();
+      since_reset_low.delete();
+      since_reset_high.delete();
+      clears.delete();
+      credit_probe = 0;
+      probe_edge = -1;
       edge_drops = 0;
       stale_reads = 0;
       overtaken = 0;
@@ -335,6 +358,7 @@ package pims_ref_model_pkg;
     logic [31:0] hold_low;
     longint now;
     longint accept_from;
+    longint land_offset = -1;       // register writes land this many clk edges after their accepting mc_clk edge
     int depth;
     int banks = 16;
     int lanes = 4;
@@ -369,6 +393,7 @@ package pims_ref_model_pkg;
         error_free[p] = '0;
         ch[p].reset();
         ch[p].epoch = now;
+        ch[p].peak_floor = now;
       end
       hold_low = '0;
     endfunction
@@ -863,7 +888,7 @@ package pims_ref_model_pkg;
       if (n < lower(p, item) + (item.slack ? 2 : 0)) begin
         return 0;
       end
-      if (item.kind == KIND_ACT && c.credit < 4) begin
+      if (item.kind == KIND_ACT && (c.credit < 4 || c.credit_probe)) begin
         return 0;
       end
       if (item.opnd == OPND_WRITE && item.write.staged) begin
@@ -1116,7 +1141,10 @@ package pims_ref_model_pkg;
         end
 
         // credits
-        if (cmd == TSV_ACT && c.credit < 4) begin
+        if (cmd == TSV_ACT && c.credit_probe && c.probe_edge < 0) begin
+          c.probe_edge = n;
+          c.probe_allowed = bound;
+        end else if (cmd == TSV_ACT && c.credit < 4 && !c.credit_probe) begin
           fail($sformatf("PC%0d activate at edge %0d with %0d credits", p, n, c.credit));
         end
 
@@ -1185,9 +1213,81 @@ package pims_ref_model_pkg;
         end
         if (low - 1 > c.peak_low) c.peak_low = low - 1;
         if (high > c.peak_high) c.peak_high = high;
+        c.occupancy_low[at] = low;
+        c.occupancy_high[at] = high;
+        c.since_reset_low[at] = (c.since_reset_low.exists(at - 1) && at - 1 > c.peak_floor) ? c.since_reset_low[at - 1] : 0;
+        c.since_reset_high[at] = (c.since_reset_high.exists(at - 1) && at - 1 > c.peak_floor) ? c.since_reset_high[at - 1] : 0;
+        if (low - 1 > c.since_reset_low[at]) c.since_reset_low[at] = low - 1;
+        if (high > c.since_reset_high[at]) c.since_reset_high[at] = high;
         while (c.slots.size() > 0 && c.slots[0].issue >= 0 && c.slots[0].issue < n - 20) begin
           void'(c.slots.pop_front());
         end
+      end
+    endfunction
+
+    // PEAK CLEAR
+    function void peak_write(logic [31:0] data, longint first, longint last, bit optional);
+      pims_clear clear;
+      for (int p = 0; p < 2; p++) begin
+        if (data[8 * p]) begin
+          clear = new();
+          clear.first = first;
+          clear.last = last;
+          clear.optional = optional;
+          ch[p].clears.push_back(clear);
+        end
+      end
+    endfunction
+
+    function int occupancy(int p, longint at, bit high);
+      if (high) return ch[p].occupancy_high.exists(at) ? ch[p].occupancy_high[at] : 0;
+      return ch[p].occupancy_low.exists(at) ? ch[p].occupancy_low[at] : 0;
+    endfunction
+
+    // PEAK as read at an edge from first to last: the highest occupancy from
+    // the edge before the last clear (or the last core reset) up to two edges
+    // before the read. A clear loads the occupancy before its edge, head
+    // included, so that bound is taken without the head's allowance.
+    function void peak_expected(int p, longint first, longint last, output int low, output int high);
+      pims_channel c;
+      longint floor_edge;
+      longint starts[$];
+      c = ch[p];
+      low = 1000;
+      high = 0;
+      if (first <= c.peak_floor) first = c.peak_floor + 1;
+      floor_edge = c.peak_floor;
+      foreach (c.clears[i]) begin
+        if (!c.clears[i].optional && c.clears[i].last <= first - 1 && c.clears[i].first - 1 > floor_edge) begin
+          floor_edge = c.clears[i].first - 1;
+        end
+      end
+      starts.push_back(floor_edge);
+      foreach (c.clears[i]) begin
+        for (longint w = c.clears[i].first; w <= c.clears[i].last && w <= last - 1; w++) begin
+          if (w - 1 > floor_edge) starts.push_back(w - 1);
+        end
+      end
+      foreach (starts[j]) begin
+        int start_low;
+        int start_high;
+        start_low = occupancy(p, starts[j], 0);
+        start_high = occupancy(p, starts[j], 1);
+        if (starts[j] == c.peak_floor && c.since_reset_high.exists(last - 2)) begin
+          if (c.since_reset_low.exists(first - 2) && c.since_reset_low[first - 2] > start_low) start_low = c.since_reset_low[first - 2];
+          if (c.since_reset_high[last - 2] > start_high) start_high = c.since_reset_high[last - 2];
+          if (start_low < low) low = start_low;
+          if (start_high > high) high = start_high;
+          continue;
+        end
+        for (longint k = starts[j] + 1; k <= last - 2; k++) begin
+          if (k <= first - 2) begin
+            if (occupancy(p, k, 0) - 1 > start_low) start_low = occupancy(p, k, 0) - 1;
+          end
+          if (occupancy(p, k, 1) > start_high) start_high = occupancy(p, k, 1);
+        end
+        if (start_low < low) low = start_low;
+        if (start_high > high) high = start_high;
       end
     endfunction
 
