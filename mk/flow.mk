@@ -197,13 +197,11 @@ eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 
 # HAND-OFF VIEWS
 # One session for each corner's timing view and parasitics, and one for each
-# mode's constraints; the views' SDC is func without set_driving_cell. The
-# views follow the ECO's database (make handoff, in mk/eco1.mk); release 1.1's
-# stay buildable with make handoff-1.1.
+# mode's constraints; the views' SDC is func without set_driving_cell.
 HANDOFF_CORNERS ?= SS TT FF
-HANDOFF_DIR ?= $(ECO1_DIR)/handoff
-VIEWS_FLOW_DIR ?= $(ECO1_FLOW)
-VIEWS_DB ?= 8_eco1
+HANDOFF_DIR ?= build/handoff
+VIEWS_FLOW_DIR ?= $(FLOW_DIR)
+VIEWS_DB ?= 7_eco
 
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -234,11 +232,8 @@ $(2)/done: $(2)/stamps/handoff.inputs
 endef
 
 $(eval $(call HANDOFF_RULES,$(FLOW_DIR),build/handoff,7_eco))
-$(eval $(call HANDOFF_RULES,$(ECO1_FLOW),$(ECO1_DIR)/handoff,8_eco1))
 
-.PHONY: handoff-1.1
-handoff: $(ECO1_FLOW)/8_eco1.gds $(ECO1_DIR)/handoff/done
-handoff-1.1: $(FLOW_DIR)/7_eco.gds build/handoff/done
+handoff: $(FLOW_DIR)/7_eco.gds build/handoff/done
 
 .PHONY: views views-check views-check-selftest
 
@@ -284,12 +279,12 @@ views-check-selftest:
 	if [ -n "$$failed" ]; then echo "VIEWS CHECK SELFTEST FAIL:$$failed"; exit 1; fi
 	@echo "VIEWS CHECK SELFTEST PASS: every damaged view was rejected"
 
-# Routed picture, of the ECO's database
-picture: $(ECO1_FLOW)/8_eco1.gds
-	$(PYTHON_EXE) flow/routed_picture.py --gds $(ECO1_FLOW)/8_eco1.gds --out runs/pims_routed.png
+# Routed picture
+picture: $(FLOW_DIR)/7_eco.gds
+	$(PYTHON_EXE) flow/routed_picture.py --gds $(FLOW_DIR)/7_eco.gds --out runs/pims_routed.png
 
-# Floorplan picture for the README, of the ECO's database
+# Floorplan picture for the README
 .PHONY: floorplan-picture
-floorplan-picture: $(ECO1_FLOW)/8_eco1.def
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(ECO1_FLOW)/8_eco1.def --platform $(FLOW_DIR)/platform \
+floorplan-picture: $(FLOW_DIR)/7_eco.def
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOW_DIR)/7_eco.def --platform $(FLOW_DIR)/platform \
 	  --sources $(FLOW_DIR)/power_sources.toml --out runs/pims_floorplan.png

@@ -14,14 +14,10 @@ module pims_clock_gates;
   localparam int WRITE_TAIL = 16;         // clk cycles watched after mc_ack falls
   localparam int ACK_GUARD = 64;          // mc_clk edges
   localparam int HISTORY = 8192;          // clk edges recorded
-`ifdef PEAK_CLEAR
   localparam int TIME_LIMIT_CYCLES = 12000;
   localparam int REFRESH_CYCLES = 16;     // tRFC while the queue is filled
   localparam int FILL_REFRESHES = 4;
   localparam int FILL_DRAIN = 120;        // cycles for the refreshes to leave the queue
-`else
-  localparam int TIME_LIMIT_CYCLES = 8000;
-`endif
 
   localparam logic [63:0] KERNEL_WORD = {32'h0000_00c3, INSTR_EXIT, 28'h5a5_c3e1};
 
@@ -126,7 +122,6 @@ module pims_clock_gates;
   always @(posedge dut.u_pc0.kernel_clk) kernel_edges[0]++;
   always @(posedge dut.u_pc1.kernel_clk) kernel_edges[1]++;
 
-`ifdef PEAK_CLEAR
   int input_edges [2] = '{0, 0};
   int wdata_edges [2] = '{0, 0};
 
@@ -134,7 +129,6 @@ module pims_clock_gates;
   always @(posedge dut.u_pc1.input_clk) input_edges[1]++;
   always @(posedge dut.u_pc0.wdata_clk) wdata_edges[0]++;
   always @(posedge dut.u_pc1.wdata_clk) wdata_edges[1]++;
-`endif
 
   // Icarus counts a step to x as a rising edge, so an unknown gated clock
   // after reset fails the run.
@@ -363,7 +357,6 @@ module pims_clock_gates;
                       root_count, kernel_count, last - first + 1, kernel_text, landing_text));
   endtask
 
-`ifdef PEAK_CLEAR
   // PEAK CLEAR
   // Refreshes in AB mode fill the queue, since the bench gives no credits for
   // an ACT. A smaller tRFC lets them drain within the quiet wait.
@@ -446,7 +439,6 @@ module pims_clock_gates;
     verdict($sformatf("%0d peak cleared", p), peak_field(word, p) === 5'd0,
             $sformatf("PEAK %h after the clear, expected 0", word));
   endtask
-`endif
 
   // SEQUENCE
   initial begin
@@ -471,10 +463,8 @@ module pims_clock_gates;
       quiet(p, p, "quiet after AB-PIM");
     end
 
-`ifdef PEAK_CLEAR
     register_write(REG_TIMING_BASE + 12'(T_RFC), REFRESH_CYCLES);
     for (int p = 0; p < 2; p++) peak_clear_case(p);
-`endif
 
     if (unknown_clocks != 0) begin
       $display("FAIL gated clocks: %0d unknown values after reset", unknown_clocks);
