@@ -13,7 +13,7 @@ module pims_bank_scoreboard (
   input  logic       precharge,
   input  logic       read,
   input  logic       write,
-  input  logic       close,            // banks were closed on the standard path
+  input  logic       close,            // mark the bank closed, over an activate at the same edge
 
   // READINESS
   output logic       open,
@@ -47,7 +47,7 @@ module pims_bank_scoreboard (
     return start ? (cycles <= 8'd1) : (count <= 8'd1);
   endfunction
 
-  assign open_next = activate | (open & ~precharge & ~close);
+  assign open_next = ~close & (activate | (open & ~precharge));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,10 +68,9 @@ module pims_bank_scoreboard (
       wr_count <= count_next(write, t_wr, wr_count);
       rtp_count <= count_next(read, t_rtp, rtp_count);
       column_ready <= open_next & done_next(activate, t_rcd, rcd_count);
-      precharge_ready <= ~open_next
-                       | (done_next(activate, t_ras, ras_count)
-                        & done_next(write, t_wr, wr_count)
-                        & done_next(read, t_rtp, rtp_count));
+      precharge_ready <= done_next(activate, t_ras, ras_count)
+                       & done_next(write, t_wr, wr_count)
+                       & done_next(read, t_rtp, rtp_count);
       activate_ready <= ~open_next & done_next(precharge, t_rp, rp_count);
     end
   end

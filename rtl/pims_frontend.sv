@@ -18,8 +18,9 @@ module pims_frontend
   input  logic [255:0] cc_wdata,
   input  logic         pm_credit,
 
-  input  logic         kernel_valid,
+  input  logic         kernel_valid_next, // kernel-valid as of this edge
   input  logic [1:0]   staged_pending,    // a queued micro-op still reads a staged operand from the half
+  input  logic         overflow,          // the decoded command is dropped at this edge
 
   // GATE TERMS
   output logic         input_active,      // a command or credit input register is set
@@ -31,7 +32,7 @@ module pims_frontend
   output logic [1:0]   mode,
   output logic         pim_mode_next,     // AB-PIM after the next edge
   output logic         restart,           // one cycle, after the configuration write's decode
-  output logic         bank_close,        // one cycle, after an accepted entry from SB
+  output logic         close_pending,     // an accepted entry from SB waits for the next queued command
 
   // DECODED COMMAND
   output logic         decoded_valid,
@@ -42,16 +43,16 @@ module pims_frontend
   output logic [1:0]   decoded_source,    // operand of a command that is not a micro-op
   output logic         decoded_half,      // staging half and entry read at issue
   output logic [7:0]   decoded_addr,
-  output logic         decoded_data_wait, // an earlier WR still expects its data
-  output logic [3:0]   decoded_data_tag,  // pairing place of the last earlier WR
+  output logic         decoded_data_wait, // write data that the command waits for is still to come
+  output logic [3:0]   decoded_data_tag,  // pairing place of that data
 
   // STAGING
-  output logic         write_landing,     // a beat is written at the next edge
+  output logic         write_landing,     // a beat pairs at this edge
   output logic [3:0]   write_landing_tag, // pairing place of its WR
-  output logic [1:0]   half_written,      // one-hot, the half is written at the next edge
+  output logic         write_staged,      // the beat goes to staging
+  output logic         write_half,
   output logic [7:0]   write_addr,
   output logic [255:0] write_data,
-  output logic [RING_SLOTS-1:0] ring_ready,
   output logic [RING_SLOTS-1:0] ring_stale, // the ring entry holds AB-mode data
 
   // ERRORS
@@ -86,17 +87,25 @@ module pims_frontend
   logic         is_write;
   logic         ring_write;
   logic [3:0]   tsv_cmd;
+  logic         entry_taken;
+  logic         ring_take;
+  logic [4:0]   ring_slot_next;
   logic [15:0]  open_map;
   logic [15:0]  bank_bit;
   logic         fill_half;
 
   // pairing
   logic [9:0]   pair_list [PAIR_DEPTH];   // {ring, half, entry}
+  logic [PAIR_DEPTH-1:0] pair_dropped;    // the place's AB-mode WR was dropped from the queue
   logic [3:0]   pair_head;
   logic [3:0]   pair_tail;
   logic [4:0]   pair_count;
   logic         pair_push;
   logic         pair_pop;
+  logic         pair_waiting;             // a WR still waits for data after this edge
+  logic         pair_drop;
+  logic         decoded_ring;             // the decoded WR has a place and a ring slot to come
+  logic         decoded_first;            // and that place is the first in the list
   logic [9:0]   pair_new;
   logic [9:0]   pair_first;
   logic         pop_half;
@@ -155,7 +164,7 @@ module pims_frontend
 
   assign pim_mode_next = mode_next == MODE_ABPIM;
   assign error_mode_entry = entry_refused;
-  assign error_no_kernel = (mode_next == MODE_ABPIM) & (mode != MODE_ABPIM) & ~kernel_valid;
+  assign error_no_kernel = (mode_next == MODE_ABPIM) & (mode != MODE_ABPIM) & ~kernel_valid_next;
 
   assign block_command = cmd_valid_q
                        & ~in_sb
@@ -185,11 +194,9 @@ module pims_frontend
       open_map <= '0;
       fill_half <= 1'b0;
       restart <= 1'b0;
-      bank_close <= 1'b0;
     end else begin
       mode <= mode_next;
       restart <= config_write & cmd_row_q[2];
-      bank_close <= entry_request & ~entry_refused;
       if (config_write && cmd_row_q[3]) begin
         fill_half <= ~fill_half;
       end
@@ -201,6 +208,22 @@ module pims_frontend
           default: open_map <= open_map;
         endcase
       end
+    end
+  end
+
+  // CLOSED BANKS
+  // An accepted entry from SB marks every bank closed, but only when the next
+  // command that enters the queue reaches its head, so that commands queued
+  // before the entry still see the banks as they were.
+  assign entry_taken = entry_request & ~entry_refused;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      close_pending <= 1'b0;
+    end else if (entry_taken) begin
+      close_pending <= 1'b1;
+    end else if (decoded_valid && !overflow) begin
+      close_pending <= 1'b0;
     end
   end
 
@@ -221,17 +244,38 @@ module pims_frontend
     decoded_row <= is_activate ? cmd_row_q : 14'd0;
     decoded_col <= is_column ? cmd_col_q : 5'd0;
     decoded_source <= ring_write ? SOURCE_RING : SRC_NONE;
-    decoded_half <= ring_write ? ring_slot[0] : ~fill_half;
-    decoded_addr <= ring_write ? {4'b1111, ring_slot[4:1]} : {cmd_bank_q[2:0], cmd_col_q};
+    decoded_half <= ring_write ? ring_slot_next[0] : ~fill_half;
+    decoded_addr <= ring_write ? {4'b1111, ring_slot_next[4:1]} : {cmd_bank_q[2:0], cmd_col_q};
   end
 
-  // EARLIER WRITE DATA
-  // A command records whether any WR taken before it still waits for data
-  // after this edge, and the pairing place of the last such WR. The queue
-  // clears the wait when that place is popped, so later WRs never extend it.
+  // AWAITED WRITE DATA
+  // An AB-mode WR waits for its own data. Any other command records whether a
+  // WR taken before it still waits for data after this edge, and the pairing
+  // place of the last such WR. The queue clears the wait when that place is
+  // popped, so later WRs never extend it.
+  assign pair_waiting = pair_count != {4'd0, pair_pop};
+
   always_ff @(posedge gclk) begin
-    decoded_data_wait <= pair_count != {4'd0, pair_pop};
-    decoded_data_tag <= pair_tail - 4'd1;
+    if (ring_write) begin
+      decoded_data_wait <= pair_push;
+    end else begin
+      decoded_data_wait <= pair_waiting;
+    end
+    if (ring_write && pair_push) begin
+      decoded_data_tag <= pair_tail;
+    end else begin
+      decoded_data_tag <= pair_tail - 4'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      decoded_ring <= 1'b0;
+      decoded_first <= 1'b0;
+    end else begin
+      decoded_ring <= ring_write & pair_push;
+      decoded_first <= ring_write & pair_push & ~pair_waiting;
+    end
   end
 
   // WRITE-DATA PAIRING
@@ -240,7 +284,7 @@ module pims_frontend
   assign pair_pop = wdata_valid_q & (pair_count != 5'd0);
   assign pair_push = is_write & ((pair_count != 5'(PAIR_DEPTH)) | pair_pop);
   assign error_pairing = is_write & ~pair_push;
-  assign pair_new = ring_write ? {1'b1, ring_slot[0], 4'b1111, ring_slot[4:1]}
+  assign pair_new = ring_write ? {1'b1, ring_slot_next[0], 4'b1111, ring_slot_next[4:1]}
                                : {1'b0, fill_half, cmd_bank_q[2:0], cmd_col_q};
   assign pair_first = pair_list[pair_head];
   assign pop_half = pair_first[8];
@@ -250,8 +294,6 @@ module pims_frontend
       pair_head <= '0;
       pair_tail <= '0;
       pair_count <= '0;
-      ring_slot <= '0;
-      ring_ready <= '0;
     end else begin
       if (pair_push) begin
         pair_tail <= pair_tail + 4'd1;
@@ -260,14 +302,6 @@ module pims_frontend
         pair_head <= pair_head + 4'd1;
       end
       pair_count <= pair_count + {4'd0, pair_push} - {4'd0, pair_pop};
-
-      if (pair_pop && pair_first[9]) begin
-        ring_ready[{pair_first[3:0], pair_first[8]}] <= 1'b1;
-      end
-      if (ring_write) begin
-        ring_slot <= ring_slot + 5'd1;
-        ring_ready[ring_slot] <= ~pair_push;
-      end
     end
   end
 
@@ -276,6 +310,35 @@ module pims_frontend
       pair_list[pair_tail] <= pair_new;
     end
   end
+
+  // RING SLOTS
+  // An AB-mode WR takes its slot only when the queue accepts it. A WR in
+  // decode already gets the slot that follows the one taken at this edge.
+  assign ring_take = decoded_valid & (decoded_source == SOURCE_RING) & ~overflow;
+  assign ring_slot_next = ring_slot + {4'd0, ring_take};
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ring_slot <= '0;
+    end else begin
+      ring_slot <= ring_slot_next;
+    end
+  end
+
+  // DROPPED AB-MODE WRS
+  // The drop is known one edge after the WR's place is pushed. A beat that
+  // pairs with that place at the same edge takes the drop directly.
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < PAIR_DEPTH; i++) begin
+      if (pair_push && pair_tail == 4'(i)) begin
+        pair_dropped[i] <= 1'b0;
+      end else if (decoded_ring && overflow && decoded_data_tag == 4'(i)) begin
+        pair_dropped[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign pair_drop = pair_dropped[pair_head] | (decoded_first & overflow);
 
   // OVERWRITTEN OPERANDS
   // After a swap the fill half is the one that older micro-ops still read,
@@ -286,29 +349,29 @@ module pims_frontend
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       ring_stale <= '0;
-    end else if (pair_pop && pair_first[7:4] == 4'b1111) begin
+    end else if (write_staged && pair_first[7:4] == 4'b1111) begin
       ring_stale[{pair_first[3:0], pair_first[8]}] <= pair_first[9];
     end
   end
 
   // STAGING WRITE
-  // The input register writes the SRAM directly at the pairing edge, so that
-  // an AB-mode WR whose data follows it by one cycle still leaves without a
-  // wait.
-  assign half_written = {pair_pop & pop_half, pair_pop & ~pop_half};
+  // The input register offers the beat to staging at the pairing edge, so
+  // that an AB-mode WR whose data follows it by one cycle still leaves
+  // without a wait.
   assign write_landing = pair_pop;
   assign write_landing_tag = pair_head;
+  assign write_staged = pair_pop & ~pair_drop;
+  assign write_half = pop_half;
   assign write_addr = pair_first[7:0];
   assign write_data = wdata_q;
 
   // BUSY
   // A configuration write counts from its decode, so that the root gate
-  // passes the edges of its restart and scoreboard close.
+  // passes the edges of its restart and closed marking.
   assign busy = decoded_valid
               | (pair_count != 5'd0)
               | wdata_valid_q
               | config_write
-              | restart
-              | bank_close;
+              | restart;
 
 endmodule

@@ -17,8 +17,7 @@ module pims_issue
   input  logic [1:0]   head_source,
   input  logic [2:0]   head_scalar,
   input  logic         head_half,
-  input  logic [4:0]   head_slot,         // ring slot of an AB-mode WR
-  input  logic         head_data_wait,    // an earlier WR still expects its data
+  input  logic         head_data_wait,    // write data that the head waits for is still to come
 
   // BANKS
   input  logic [15:0]  bank_open,
@@ -26,9 +25,7 @@ module pims_issue
   input  logic [15:0]  precharge_ready,
   input  logic [15:0]  activate_ready,
 
-  // STAGING HAZARDS
-  input  logic [1:0]   half_written,      // the half is written at the next edge
-  input  logic [31:0]  ring_ready,
+  input  logic [1:0]   half_blocked,      // the half can't be read at this edge
 
   // DECISION
   output logic         pop,
@@ -127,9 +124,8 @@ module pims_issue
 
   always_comb begin
     case (head_source)
-      SRC_STAGED:  staging_ready = ~head_data_wait & ~half_written[head_half];
-      SOURCE_RING: staging_ready = ring_ready[head_slot] & ~half_written[head_half];
-      default:     staging_ready = 1'b1;
+      SRC_STAGED, SOURCE_RING: staging_ready = ~head_data_wait & ~half_blocked[head_half];
+      default:                 staging_ready = 1'b1;
     endcase
   end
 

@@ -50,7 +50,7 @@ module pims_pc
   output logic [ERRORS-1:0] error_set     // registered one-cycle pulses, index as ERR_*
 );
 
-  localparam int ENTRY_BITS = 55;         // {cmd, payload, col, source, scalar, half, addr}
+  localparam int ENTRY_BITS = 56;         // {close, cmd, payload, col, source, scalar, half, addr}
 
   logic         root_clk;
   logic         kernel_clk;
@@ -64,7 +64,7 @@ module pims_pc
   logic         credit_pulse;
   logic         pim_mode_next;
   logic         restart;
-  logic         bank_close;
+  logic         close_pending;
   logic         decoded_valid;
   logic         decoded_step;
   logic [3:0]   decoded_cmd;
@@ -77,20 +77,26 @@ module pims_pc
   logic [3:0]   decoded_data_tag;
   logic         write_landing;
   logic [3:0]   write_landing_tag;
-  logic [1:0]   half_written;
+  logic         write_staged;
+  logic         write_half;
   logic [7:0]   write_addr;
   logic [255:0] write_data;
-  logic [31:0]  ring_ready;
+  logic [1:0]   half_blocked;
+  logic         staging_busy;
   logic [31:0]  ring_stale;
 
   // sequencer and queue
+  logic         kernel_valid_next;
   logic [31:0]  uop_instr;
   logic [1:0]   uop_source;
   logic [2:0]   uop_scalar;
   logic [ENTRY_BITS-1:0] push_entry;
-  logic [ENTRY_BITS-1:0] head_entry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ENTRY_BITS-1:0] head_entry;      // the close bit acts as the head is loaded
+  // verilator lint_on UNUSEDSIGNAL
   logic         head_valid;
   logic         head_data_wait;
+  logic         bank_close;
   logic         queue_occupied;
   logic         overflow;
 
@@ -159,7 +165,7 @@ module pims_pc
   assign own_next = block_mode | in_flight;
   // A PEAK clear opens the root gate for its own edge, since the peak register
   // sits behind it.
-  assign root_enable = block_mode | frontend_busy | in_flight | settling | tsv_valid | tsv_opnd_valid | tsv_own | peak_clear | ~rst_n;
+  assign root_enable = block_mode | frontend_busy | staging_busy | in_flight | settling | tsv_valid | tsv_opnd_valid | tsv_own | peak_clear | ~rst_n;
   assign kernel_enable = block_mode | kernel_write_next | kernel_write | restart | ~rst_n;
   assign input_enable = cc_cmd_valid | pm_credit | input_active | ~rst_n;
   assign wdata_enable = cc_wdata_valid & wdata_take;
@@ -207,8 +213,9 @@ module pims_pc
     .cc_wdata_valid   (cc_wdata_valid),
     .cc_wdata         (cc_wdata),
     .pm_credit        (pm_credit),
-    .kernel_valid     (kernel_valid),
+    .kernel_valid_next(kernel_valid_next),
     .staged_pending   (staged_pending),
+    .overflow         (overflow),
     .input_active     (input_active),
     .wdata_take       (wdata_take),
     .busy             (frontend_busy),
@@ -216,7 +223,7 @@ module pims_pc
     .mode             (mode),
     .pim_mode_next    (pim_mode_next),
     .restart          (restart),
-    .bank_close       (bank_close),
+    .close_pending    (close_pending),
     .decoded_valid    (decoded_valid),
     .decoded_step     (decoded_step),
     .decoded_cmd      (decoded_cmd),
@@ -229,10 +236,10 @@ module pims_pc
     .decoded_data_tag (decoded_data_tag),
     .write_landing    (write_landing),
     .write_landing_tag(write_landing_tag),
-    .half_written     (half_written),
+    .write_staged     (write_staged),
+    .write_half       (write_half),
     .write_addr       (write_addr),
     .write_data       (write_data),
-    .ring_ready       (ring_ready),
     .ring_stale       (ring_stale),
     .error_mode_entry (error_event[ERR_MODE_ENTRY]),
     .error_no_kernel  (error_event[ERR_NO_KERNEL]),
@@ -257,14 +264,17 @@ module pims_pc
     .uop_source        (uop_source),
     .uop_scalar        (uop_scalar),
     .kernel_valid      (kernel_valid),
+    .kernel_valid_next (kernel_valid_next),
     .running           (kernel_running),
     .error_kernel_write(error_event[ERR_KERNEL_WRITE]),
     .error_loop_full   (error_event[ERR_LOOP_FULL])
   );
 
   // QUEUE
-  assign push_entry = decoded_step ? {decoded_cmd, uop_instr, decoded_col, uop_source, uop_scalar, decoded_half, decoded_addr}
-                                   : {decoded_cmd, 18'd0, decoded_row, decoded_col, decoded_source, 3'd0, decoded_half, decoded_addr};
+  // The first command queued after an entry from SB closes every bank as it
+  // reaches the head.
+  assign push_entry = decoded_step ? {close_pending, decoded_cmd, uop_instr, decoded_col, uop_source, uop_scalar, decoded_half, decoded_addr}
+                                   : {close_pending, decoded_cmd, 18'd0, decoded_row, decoded_col, decoded_source, 3'd0, decoded_half, decoded_addr};
 
   pims_uop_queue #(
     .DEPTH(UOP_QUEUE_DEPTH),
@@ -282,6 +292,7 @@ module pims_pc
     .head_valid (head_valid),
     .head_entry (head_entry),
     .head_wait  (head_data_wait),
+    .head_mark  (bank_close),
     .occupied   (queue_occupied),
     .overflow   (overflow),
     .peak       (peak_occupancy),
@@ -307,14 +318,12 @@ module pims_pc
     .head_source    (head_entry[13:12]),
     .head_scalar    (head_entry[11:9]),
     .head_half      (head_entry[8]),
-    .head_slot      (head_slot),
     .head_data_wait (head_data_wait),
     .bank_open      (bank_open),
     .column_ready   (column_ready),
     .precharge_ready(precharge_ready),
     .activate_ready (activate_ready),
-    .half_written   (half_written),
-    .ring_ready     (ring_ready),
+    .half_blocked   (half_blocked),
     .pop            (pop),
     .discard        (discard),
     .bank_activate  (bank_activate),
@@ -395,7 +404,9 @@ module pims_pc
   // STAGING AND OPERAND
   pims_staging u_staging (
     .clk           (root_clk),
-    .write_half    (half_written),
+    .rst_n         (rst_n),
+    .write         (write_staged),
+    .write_half    (write_half),
     .write_addr    (write_addr),
     .write_data    (write_data),
     .read          (staging_read),
@@ -405,6 +416,8 @@ module pims_pc
     .operand_half  (issue_half),
     .operand_scalar(issue_scalar),
     .scalar        (scalar),
+    .half_blocked  (half_blocked),
+    .busy          (staging_busy),
     .operand       (operand)
   );
 

@@ -23,6 +23,7 @@ module pims_sequencer
   output logic [2:0]   uop_scalar,
 
   output logic         kernel_valid,
+  output logic         kernel_valid_next, // the value kernel_valid takes at this edge
   output logic         running,
   output logic         error_kernel_write,
   output logic         error_loop_full
@@ -208,17 +209,31 @@ module pims_sequencer
   // KERNEL_DONE counts only for a load that began at word 0 since the last
   // reset, so a done that the register port repeats after a core reset, or
   // one that follows a dropped write, leaves the kernel invalid.
+  always_comb begin
+    kernel_valid_next = kernel_valid;
+    if (load && load_first) begin
+      kernel_valid_next = 1'b0;
+    end else if (kernel_done && load_open && !error_kernel_write) begin
+      kernel_valid_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kernel_valid <= 1'b0;
+    end else begin
+      kernel_valid <= kernel_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       load_open <= 1'b0;
     end else if (load && load_first) begin
-      kernel_valid <= 1'b0;
       load_open <= 1'b1;
     end else if (error_kernel_write) begin
       load_open <= 1'b0;
     end else if (kernel_done && load_open) begin
-      kernel_valid <= 1'b1;
       load_open <= 1'b0;
     end
   end

@@ -16,6 +16,7 @@ module pims_uop_queue #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_entry,
   output logic             head_wait,
+  output logic             head_mark,         // the head is loaded at this edge with an entry whose top bit is set
   output logic             occupied,          // a command is queued or at the head
   output logic             overflow,          // push dropped on a full queue
   output logic [4:0]       peak,
@@ -41,6 +42,8 @@ module pims_uop_queue #(
   logic                    accept;
   logic                    to_storage;
   logic                    advance;
+  logic                    head_load;
+  logic [WIDTH-1:0]        head_next;
   logic [4:0]              count_next;
 
   initial begin
@@ -62,6 +65,7 @@ module pims_uop_queue #(
   assign to_storage = accept & head_valid;
   assign advance = pop & ((stored != 5'd0) | to_storage);
   assign count_next = count + {4'd0, accept} - {4'd0, pop};
+  assign head_load = head_valid ? pop & ((stored != 5'd0) | accept) : accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,12 +101,15 @@ module pims_uop_queue #(
   end
 
   // ENTRIES
+  assign head_next = (head_valid && stored != 5'd0) ? storage[read_pointer] : push_entry;
+  assign head_mark = head_load & head_next[WIDTH-1];
+
   always_ff @(posedge clk) begin
     if (to_storage) begin
       storage[write_pointer] <= push_entry;
     end
     if (!head_valid || pop) begin
-      head_entry <= (head_valid && stored != 5'd0) ? storage[read_pointer] : push_entry;
+      head_entry <= head_next;
     end
   end
 
