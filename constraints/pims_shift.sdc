@@ -14,8 +14,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Shift: scan enable is held high by the tester.
-set_case_analysis 1 [get_ports scan_en]
 # Shift: the core reset is held inactive by the tester.
 set_case_analysis 1 [get_ports rst_n]
 # Shift: the register-port reset is held inactive by the tester.
@@ -56,6 +54,10 @@ set_output_delay {*}$mc_edge -max 2250 $register_outputs
 # SCAN
 # The tester's scan pins have 30% of the shift period on each side: they reach
 # the west edge over long base-die wires, and the chains need only one flop hop.
+# scan_en is left free rather than held high, so that its tree into the SE pins
+# and the clock gates' test enables is timed against this budget. Held high, it
+# would also stop every rising clock edge at the clock gates in OpenSTA, which
+# leaves the gated registers untimed.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set_input_delay {*}$clk_edge -max 3000 $scan_inputs

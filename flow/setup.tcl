@@ -48,12 +48,18 @@ proc read_platform_lefs {} {
 }
 
 # Names that match nothing are errors here, not warnings, so that a stale constraint stops the flow.
-proc read_constraints {{sdc_file ""}} {
+# The flow reads the func constraints with scan_en free. With scan_free 0 a
+# mode is read as sign-off reads it, with no variable of the flow set.
+proc read_constraints {{sdc_file ""} {scan_free 1}} {
   global repo_dir
   if {$sdc_file eq ""} {
     set sdc_file $repo_dir/constraints/pims_func.sdc
   }
-  set ::pims_scan_free 1
+  if {$scan_free} {
+    set ::pims_scan_free 1
+  } else {
+    unset -nocomplain ::pims_scan_free
+  }
   foreach command {get_cells get_pins get_ports get_nets get_clocks get_lib_cells} {
     rename ::$command ::pims_quiet_$command
     proc ::$command {args} [string map [list COMMAND $command] {
@@ -75,11 +81,12 @@ proc read_constraints {{sdc_file ""}} {
 }
 
 # The flow times the shift paths in the func constraints, with scan_en free.
-# Two kinds of them only matter at the 10 ns shift clock, where sign-off's
-# shift mode times them: scan_en into the mc_clk flops (setup), and the chain's
-# step from the mc_clk flops through the lockup latch into the clk flops (hold).
+# Two kinds of them get a clock relation there that only func has, and
+# sign-off's shift mode, which leaves scan_en free, times both at 10 ns.
 proc set_flow_exceptions {} {
+  # Func gives scan_en into the mc_clk flops one clk period, where shift leaves 7000 ps after its input delay.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks mc_clk]
+  # The chain's step from the mc_clk flops through the lockup latch into the clk flops has its hold timed in shift.
   set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks clk]
 }
 

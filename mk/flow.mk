@@ -245,10 +245,12 @@ views: $(HANDOFF_DIR)/done
 
 # RECEIPT CHECK OF THE VIEWS
 # Ports of the LEF, Liberty and netlist, the outline and pin sides, the feed
-# points on the grid and the supply pins, and each corner's Liberty view timed
-# against the flat netlist with that corner's SPEF.
+# points on the grid and the supply pins, each corner's Liberty view timed
+# against the flat netlist with that corner's SPEF, and each mode's SDC against
+# the constraints that sign-off reads for that mode.
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF_DIR) --flow-dir $(VIEWS_FLOW_DIR) \
-  --def $(VIEWS_FLOW_DIR)/$(VIEWS_DB).def --corners $(HANDOFF_CORNERS)
+  --def $(VIEWS_FLOW_DIR)/$(VIEWS_DB).def --odb $(VIEWS_FLOW_DIR)/$(VIEWS_DB).odb --signoff signoff/pims.toml \
+  --corners $(HANDOFF_CORNERS)
 VIEWS_SELFTEST = $(HANDOFF_DIR)/selftest
 
 views-check:
@@ -257,7 +259,8 @@ views-check:
 # Every damaged copy must fail on the check it names, with the other views intact.
 VIEWS_DAMAGE = lef_side.lef:sides:--lef lef_size.lef:outline:--lef lef_supply.lef:feed:--lef \
   netlist_port.v:ports:--netlist feed_off_grid.toml:feed:--feed-points \
-  $(foreach corner,$(HANDOFF_CORNERS),lib_port_$(corner).lib:ports:--lib lib_arc_$(corner).lib:timing_$(corner):--lib)
+  $(foreach corner,$(HANDOFF_CORNERS),lib_port_$(corner).lib:ports:--lib lib_arc_$(corner).lib:timing_$(corner):--lib) \
+  sdc_case_func.sdc:sdc_func:--sdc sdc_exception_shift.sdc:sdc_shift:--sdc sdc_command_shift.sdc:sdc_shift:--sdc
 
 views-check-selftest:
 	$(FLOW_LOG) $(PYTHON_EXE) scripts/damage_views.py --handoff $(HANDOFF_DIR) --out $(VIEWS_SELFTEST) \
@@ -266,7 +269,7 @@ views-check-selftest:
 	for entry in $(VIEWS_DAMAGE); do \
 	  IFS=: read file check option <<< "$$entry"; \
 	  name=$${file%.*}; corner=$${name##*_}; \
-	  value=$(VIEWS_SELFTEST)/$$file; [ $$option = --lib ] && value=$$corner=$$value; \
+	  value=$(VIEWS_SELFTEST)/$$file; [ $$option = --lib -o $$option = --sdc ] && value=$$corner=$$value; \
 	  corners="$(HANDOFF_CORNERS)"; [ $${check#timing_} != $$check ] && corners=$$corner; \
 	  if $(VIEWS_CHECK) --checks $${check%_*} --corners $$corners --work $(VIEWS_SELFTEST)/work_$$name \
 	    $$option $$value > $(VIEWS_SELFTEST)/$$name.log 2>&1; then result="passed"; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -8,7 +9,7 @@ import sys
 import tomllib
 
 CORNERS = ["SS", "TT", "FF"]
-CHECKS = ["ports", "outline", "sides", "feed", "timing"]
+CHECKS = ["ports", "outline", "sides", "feed", "timing", "sdc"]
 
 # Pin sides of the specification, by name
 SIDES = [
@@ -59,6 +60,10 @@ parser.add_argument("--checks", default=",".join(CHECKS))
 # and the driver's effective load, about 1 ps.
 parser.add_argument("--check-tolerance-ps", type=float, default=15.0)
 parser.add_argument("--output-tolerance-ps", type=float, default=3.0)
+parser.add_argument("--odb", default=None, help="database that the mode constraints are read on")
+parser.add_argument("--signoff", default=None, help="sign-off configuration whose [[mode]] entries are compared")
+parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                    help="constraints of one mode, instead of the one in --handoff")
 parser.add_argument("--work", default=None)
 parser.add_argument("--jobs", type=int, default=4)
 args = parser.parse_args()
@@ -68,11 +73,17 @@ lef_path = args.lef or os.path.join(args.handoff, "pims.lef")
 netlist_path = args.netlist or os.path.join(args.handoff, "pims.v")
 feed_path = args.feed_points or os.path.join(args.handoff, "pims_feed_points.toml")
 def_path = args.def_file or os.path.join(args.flow_dir, "7_eco.def")
+odb_path = args.odb or os.path.splitext(def_path)[0] + ".odb"
+signoff_path = args.signoff or os.path.join(repo_dir, "signoff/pims.toml")
 work_dir = args.work or os.path.join(args.handoff, "views_check")
 lib_paths = {corner: os.path.join(args.handoff, f"pims_{corner}.lib") for corner in args.corners}
 for item in args.lib:
     corner, _, path = item.partition("=")
     lib_paths[corner] = path
+sdc_paths = {}
+for item in args.sdc:
+    mode, _, path = item.partition("=")
+    sdc_paths[mode] = path
 checks = args.checks.split(",")
 results = []
 
@@ -343,6 +354,100 @@ def write_wrapper(ports, path):
         handle.write(f"  pims block (\n    {connections});\nendmodule\n")
 
 
+# CONSTRAINTS
+SDC_SECTIONS = {
+    "clocks": ["create_clock", "create_generated_clock", "set_propagated_clock", "set_clock_uncertainty",
+               "set_clock_latency", "set_clock_transition", "set_clock_groups", "set_clock_sense", "set_sense"],
+    "case analysis": ["set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc"],
+    "port delays": ["set_input_delay", "set_output_delay"],
+    "exceptions": ["set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_disable_timing",
+                   "set_data_check"],
+    "electrical": ["set_driving_cell", "set_drive", "set_load", "set_input_transition", "set_fanout_load",
+                   "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_port_fanout_number"],
+    "derates": ["set_timing_derate"],
+    "design": ["current_design", "set_operating_conditions", "set_wire_load_model", "set_wire_load_mode",
+               "set_max_time_borrow", "set_min_pulse_width", "set_ideal_network", "set_ideal_latency",
+               "set_ideal_transition", "set_units", "set_max_area"],
+}
+SECTION_OF = {command: section for section, commands in SDC_SECTIONS.items() for command in commands}
+# Every mode of this block has these
+SDC_REQUIRED = ["clocks", "port delays", "exceptions", "electrical", "derates"]
+# Corner of the session that writes the hand-off SDC, where the port budgets pick their reference pins
+SDC_CORNER = "SS"
+
+
+def sdc_commands(path):
+    """(line number, command) pairs of a written SDC, with continued lines joined."""
+    commands, pending, start = [], "", None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not pending and (not line.strip() or line.lstrip().startswith("#")):
+                continue
+            start = start or number
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            commands.append((start, " ".join((pending + line).split())))
+            pending, start = "", None
+    if pending:
+        raise ValueError(f"{path}: ends inside a continued line")
+    return commands
+
+
+def sdc_sections(path):
+    """{section: Counter of commands} and the lines of no known command."""
+    sections = {section: collections.Counter() for section in SDC_SECTIONS}
+    unparsed = []
+    for number, command in sdc_commands(path):
+        section = SECTION_OF.get(command.split()[0])
+        if section is None:
+            unparsed.append(f"{os.path.basename(path)}:{number}: {command[:120]}")
+        else:
+            sections[section][command] += 1
+    return sections, unparsed
+
+
+def signoff_modes(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    modes = config.get("mode")
+    if not modes:
+        raise ValueError(f"{path}: no [[mode]]")
+    return [(mode["name"], mode["sdc"], {name: str(value) for name, value in mode.get("vars", {}).items()})
+            for mode in modes]
+
+
+def read_mode(mode, role, files, variables):
+    """One openroad session: the SDC files on the database, written back by write_sdc."""
+    out = os.path.join(work_dir, f"sdc_{mode}_{role}.sdc")
+    log = os.path.join(work_dir, f"sdc_{mode}_{role}.log")
+    environment = {name: value for name, value in os.environ.items() if name != "CORNERS"}
+    environment.update(FLOW_DIR=os.path.abspath(args.flow_dir), THREADS="1", ODB=os.path.abspath(odb_path),
+                       CORNER=SDC_CORNER,
+                       SDC_FILES=" ".join(files), SDC_VARS=" ".join(variables), SDC_OUT=os.path.abspath(out),
+                       **variables)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+               os.path.join(repo_dir, "scripts/check_views_timing.tcl")]
+    with open(log, "w") as handle:
+        status = subprocess.run(command, cwd=repo_dir, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=1800).returncode
+    cases, warnings, done = {}, [], False
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("CASE "):
+                _, port, value = line.split()
+                cases[port] = value
+            elif line.startswith("CONSTRAINTS READ"):
+                done = True
+            elif "[WARNING" in line or "[ERROR" in line or line.startswith("Error"):
+                warnings.append(line.strip())
+    if status or not done or not cases:
+        raise RuntimeError(f"openroad ended with status {status} before the constraints were written, see {log}")
+    sections, unparsed = sdc_sections(out)
+    return sections, unparsed, cases, warnings
+
+
 # READ THE VIEWS
 views = {}
 failures = {}
@@ -527,6 +632,74 @@ if "timing" in checks:
             report(name, problems == 0 and len(flat) == 2 * len(SAMPLE_INPUTS) + len(SAMPLE_OUTPUTS),
                    text + (f", {problems} off" if problems else ""),
                    sorted(lines, key=lambda line: not line.endswith("FAIL")))
+
+# E. CONSTRAINTS OF EACH MODE
+# The hand-off SDC of each mode and the committed constraints of that mode are
+# each read on the final database, the committed ones as sign-off reads them,
+# and both are written back by write_sdc. The two must agree command for
+# command, and in the case value of every port.
+if "sdc" in checks:
+    os.makedirs(work_dir, exist_ok=True)
+    try:
+        modes = signoff_modes(signoff_path)
+    except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+        report("sdc", False, str(error))
+        modes = []
+    handoff_sdc = {mode: os.path.abspath(sdc_paths.get(mode, os.path.join(args.handoff, f"pims_{mode}.sdc")))
+                   for mode, _, _ in modes}
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for mode, files, variables in modes:
+            jobs[mode] = (pool.submit(read_mode, mode, "signoff", files, variables),
+                          pool.submit(read_mode, mode, "handoff", [handoff_sdc[mode]], {}))
+        for mode, files, variables in modes:
+            name = f"sdc_{mode}"
+            problems = []
+            try:
+                _, unparsed = sdc_sections(handoff_sdc[mode])
+                problems += [f"unparsed: {line}" for line in unparsed]
+                (reference, reference_unparsed, reference_cases, reference_warnings), \
+                    (handoff, handoff_unparsed, handoff_cases, handoff_warnings) = (job.result() for job in jobs[mode])
+            except (OSError, RuntimeError, ValueError, subprocess.TimeoutExpired) as error:
+                report(name, False, str(error))
+                continue
+            problems += [f"unparsed after reading back: {line}" for line in reference_unparsed + handoff_unparsed]
+            differing = [f"unparsed {len(problems)}"] if problems else []
+            warned = [f"while reading the hand-off: {line}" for line in handoff_warnings if line not in reference_warnings]
+            if warned:
+                differing.append(f"warnings {len(warned)}")
+                problems += warned
+            empty = [f"{section}: none in sign-off's constraints" for section in SDC_REQUIRED if not reference[section]]
+            if empty:
+                differing.append(f"empty sections {len(empty)}")
+                problems += empty
+            cases = [f"case value of {port}: sign-off's {reference_cases.get(port, 'none')}, "
+                     f"hand-off {handoff_cases.get(port, 'none')}"
+                     for port in sorted(set(reference_cases) | set(handoff_cases))
+                     if reference_cases.get(port) != handoff_cases.get(port)]
+            if cases:
+                differing.append(f"case values {len(cases)}")
+                problems += cases[:4] + ([f"case values: {len(cases) - 4} more"] if len(cases) > 4 else [])
+            for section in SDC_SECTIONS:
+                expected, found = reference[section], handoff[section]
+                if expected and not found:
+                    problems.append(f"{section}: missing from the hand-off ({sum(expected.values())} in sign-off's)")
+                    differing.append(section)
+                    continue
+                only = [f"{section}: only in sign-off's: {command[:220]}" for command in sorted((expected - found).elements())]
+                only += [f"{section}: only in the hand-off: {command[:220]}" for command in sorted((found - expected).elements())]
+                if only:
+                    differing.append(f"{section} {len(only)}")
+                    problems += only[:4] + ([f"{section}: {len(only) - 4} more"] if len(only) > 4 else [])
+            held = ", ".join(f"{port} {value}" for port, value in sorted(reference_cases.items()) if value != "X")
+            counts = ", ".join(f"{section} {sum(reference[section].values())}" for section in SDC_SECTIONS
+                               if section != "design")
+            text = (f"{os.path.basename(handoff_sdc[mode])} against {' '.join(files)} as sign-off reads it on "
+                    f"{os.path.basename(odb_path)}, commands by section: {counts}; held by case analysis: "
+                    f"{held or 'none'}")
+            report(name, not problems,
+                   text + (f"; differ: {', '.join(differing)}" if problems else "; all agree"),
+                   problems[:20])
 
 failed = [name for name, passed in results if not passed]
 if failed or not results:

@@ -1,11 +1,34 @@
 # Run by sta with CORNER, FLOW_DIR, SAMPLE_INPUTS and SAMPLE_OUTPUTS, and with
 # either MODEL and WRAPPER (the Liberty view in a one-instance wrapper) or
-# NETLIST and SPEF (the flat block).
+# NETLIST and SPEF (the flat block). Run by openroad with ODB, SDC_FILES,
+# SDC_VARS and SDC_OUT, it writes back one mode's constraints instead.
 
 # flow/setup.tcl is written for openroad, so sta gets its two settings here.
-proc set_thread_count {count} {}
-proc suppress_message {tool id} { suppress_msg $id }
+if {[info commands read_db] eq ""} {
+  proc set_thread_count {count} {}
+  proc suppress_message {tool id} { suppress_msg $id }
+}
 source [file dirname [info script]]/../flow/setup.tcl
+
+# MODE CONSTRAINTS
+# As sign-off reads them: on the database, from the project's root, with
+# clock_tree_built and the mode's own variables set, and nothing else.
+if {[info exists ::env(SDC_FILES)]} {
+  read_db $::env(ODB)
+  set ::clock_tree_built 1
+  foreach name $::env(SDC_VARS) {
+    set ::$name $::env($name)
+  }
+  foreach file $::env(SDC_FILES) {
+    read_sdc $file
+  }
+  write_sdc -no_timestamp $::env(SDC_OUT)
+  foreach port [get_ports *] {
+    puts "CASE [get_full_name $port] [sta::pin_case_logic_value [sta::get_port_pin $port]]"
+  }
+  puts "CONSTRAINTS READ"
+  exit
+}
 
 if {[info exists ::env(MODEL)]} {
   read_liberty $::env(MODEL)

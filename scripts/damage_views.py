@@ -78,3 +78,13 @@ for corner in args.corners:
                      lambda match: 'values("' + ", ".join(f"{float(value) + 50.0:.5f}" for value in match[1].split(",")) + '")',
                      library[setup:close])
     write(f"lib_arc_{corner}.lib", library, library[:setup] + shifted + library[close:])
+
+# CONSTRAINTS
+# func without the case analysis that holds scan_en low, shift without its
+# first false path, and shift with a command that is no constraint.
+func_sdc = read("pims_func.sdc")
+write("sdc_case_func.sdc", func_sdc, re.sub(r"^set_case_analysis 0 \[get_ports \{scan_en\}\]\n", "", func_sdc,
+                                            count=1, flags=re.M))
+shift_sdc = read("pims_shift.sdc")
+write("sdc_exception_shift.sdc", shift_sdc, re.sub(r"^set_false_path (?:.*\\\n)*.*\n", "", shift_sdc, count=1, flags=re.M))
+write("sdc_command_shift.sdc", shift_sdc, shift_sdc + "puts \"shift constraints read\"\n")

@@ -35,7 +35,7 @@ modes = ["func"]
 output_ns = [0.0, 0.625]
 
 # In shift every port keeps its functional budget, and scan ports get 30% of
-# the 10 ns shift period.
+# the 10 ns shift period. scan_en is timed in shift only; func holds it low.
 [[timing.port]]
 name = ["cc_*"]
 modes = ["shift"]
@@ -62,7 +62,7 @@ modes = ["shift"]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_en", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
