@@ -343,15 +343,14 @@ queue's wait output differs at step 4, and the tag rule fails at step 3.
 PEAK clear proof
 ----------------
 
-ECO 1 lets a register-port write to PEAK restart the peak of each
-pseudo-channel whose bit is set (bit 0 for PC0, bit 8 for PC1). The clear is
-taken at the request edge and loads the queue's occupancy from before that
-edge. The testbench can't aim a register write at a chosen clk edge, so the
-cases where a push, a pop or a new maximum falls on the clear's edge are
-proved instead. ``make peak-clear-proof`` makes the patched copy
-(``make eco1-src``) and runs ``tests/formal/peak_clear/peak_clear.sby`` with
-k-induction (smtbmc and yices) on it. The output is in
-``build/eco1/formal/peak_clear``.
+A register-port write to PEAK restarts the peak of each pseudo-channel whose
+bit is set (bit 0 for PC0, bit 8 for PC1). The clear is taken at the request
+edge and loads the queue's occupancy from before that edge. The testbench
+can't aim a register write at a chosen clk edge, so the cases where a push, a
+pop or a new maximum falls on the clear's edge are proved instead.
+``make peak-clear-proof`` runs ``tests/formal/peak_clear/peak_clear.sby`` on
+the RTL with k-induction (smtbmc and yices). The output is in
+``$(FORMAL_OUT)/peak_clear``, by default ``build/formal/peak_clear``.
 
 .. list-table::
    :header-rows: 1
@@ -361,24 +360,23 @@ k-induction (smtbmc and yices) on it. The output is in
      - design
      - result
    * - ``queue``
-     - the patched ``pims_uop_queue`` against release 1.1's queue (a sed copy
+     - ``pims_uop_queue`` against its copy without the clear (a sed copy
        renamed ``pims_uop_queue_frozen``), same inputs, with ``push``,
        ``pop``, ``landing`` and ``peak_clear`` free
-     - proved at depth 6, 56 s
+     - proved at depth 6, under a minute
    * - ``queue_cover``
      - a clear at the same edge as a push, a pop, both, a count above the
        peak, and a count below it
      - reached at steps 2 to 3
    * - ``pc``
-     - the patched ``pims_pc`` with every input and the clock free
-       (``multiclock on``)
-     - proved at depth 8, 64 s
+     - ``pims_pc`` with every input and the clock free (``multiclock on``)
+     - proved at depth 8, under a minute
    * - ``pc_cover``
      - the extra edge, and each group of data registers reloaded at it
      - reached at step 5
 
-The queue task asserts these properties. The peak must behave as in release
-1.1 at every edge without a clear, so the two copies are compared through
+The queue task asserts these properties. Apart from the clear, the peak must
+behave as in the copy at every edge, so the two copies are compared through
 the whole run and not only up to the first clear.
 
 .. list-table::
@@ -400,28 +398,28 @@ the whole run and not only up to the first clear.
      - with ``rst_n`` high and ``peak_clear`` low, the peak is the larger of
        ``count`` and the peak from before the edge
    * - ``peak_equal_until_clear``
-     - the peak equals release 1.1's peak until the first clear after reset
-   * - ``head_valid_equal``, ``head_wait_equal``, ``occupied_equal``,
-       ``overflow_equal``, ``head_entry_equal``
-     - every other output equals release 1.1's, the head entry from the
-       second edge after reset because it has no reset
+     - the peak equals the copy's peak until the first clear after reset
+   * - ``head_valid_equal``, ``head_wait_equal``, ``head_mark_equal``,
+       ``occupied_equal``, ``overflow_equal``, ``head_entry_equal``
+     - every other output equals the copy's, the head entry from the second
+       edge after reset because it has no reset
 
-As in the head-tag proof, a pop is assumed only with a valid head, which is
-how ``pims_issue`` forms it. Without that rule the count wraps below zero and
-the storage overruns, in both copies alike. The queue state is compared slot
-by slot to make the induction close. Only the design's queue depth of 16 is
-proved.
+A pop is assumed only with a valid head, which is how ``pims_issue`` forms
+it. Without that rule the count wraps below zero and the storage overruns, in
+both copies alike. The queue state is compared slot by slot to make the
+induction close. Only the design's queue depth of 16 is proved.
 
 Extra root edge
 ~~~~~~~~~~~~~~~
 
 A clear also opens the root gate of its pseudo-channel for one edge, because
 the peak register sits behind it. The ``pc`` task checks what that edge does
-to a channel whose root gate is closed. We call an edge extra when release
-1.1's root enable (the patched enable without ``peak_clear``) and
-``scan_en`` are low and ``peak_clear`` is high before it. The wrapper
-``peak_clear_pc.sv`` records the state at every clk edge and compares it
-after the edge.
+to a channel whose root gate is otherwise closed. We call an edge extra when
+the root enable without the clear and ``scan_en`` are low and ``peak_clear``
+is high before it. The enable without the clear is every other term of
+``root_enable``, including ``staging_busy``, the write buffer's valid. The
+wrapper ``peak_clear_pc.sv`` records the state at every clk edge and compares
+it after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -430,54 +428,67 @@ after the edge.
    * - property
      - statement
    * - ``root_enable_adds_clear``
-     - the patched root enable is release 1.1's enable or ``peak_clear``
+     - ``root_enable`` is the enable without the clear or ``peak_clear``
    * - ``clear_opens_root_gate``
      - ``root_clk`` rises at every extra edge
    * - ``gate_closed_without_clear``
      - ``root_clk`` does not rise when both enables are low
    * - ``frontend_holds``, ``queue_holds``, ``issue_holds``,
-       ``pipeline_holds``, ``bank_holds``
-     - every control register of the root clock holds across an extra edge:
-       the front end's valids, pairing list pointers and count, ring flags
-       and ``decoded_data_wait`` and ``decoded_data_tag``, the queue's head
-       valid, pointers, counts and wait bits, the issue timers, group and
-       settling count, the staged counts and stage valids, and the 16 bank
-       scoreboards
+       ``pipeline_holds``, ``staging_holds``, ``bank_holds``
+     - every control register of the root clock holds across an extra edge
+       (see the list below)
    * - ``tsv_outputs_hold``
      - every TSV output holds across an extra edge
    * - ``memories_hold``
      - no write enable of the pairing list, the queue storage or the staging
-       SRAMs is set before an extra edge
+       SRAMs (``u_staging.u_half[h].write_enable``) is set before an extra
+       edge
    * - ``peak_cleared``
      - the occupancy before an extra edge is 0 and the peak after it is 0
 
+The control registers are these:
+
+- in the front end, ``wdata_valid_q``, ``close_pending``, the decoded valid,
+  step, wait and tag, ``decoded_ring`` and ``decoded_first``, the pairing
+  list's head, tail, count and drop bits, ``ring_slot`` and ``ring_stale``
+- in the queue, the head valid, pointers, counts, ``full`` and the storage
+  wait bits
+- in issue, the timers and their ready flags, the group, the settling count
+  and ``out_valid``
+- the staged counts and the operand and encode stage valids
+- the staging write buffer's valid, half, entry and data
+- the 16 bank scoreboards
+
 These properties apply after a reset of at least two edges, which the reset
 synchronizer always gives, so that every register without a reset has been
-loaded. The induction needs helper invariants: the queue's count, pointers
-and storage agree, the pairing list's pointers agree with its count, the
-decoded tag is the pairing tail less one while no command is decoded, and no
-issue or bank timer outlasts the settling count, whose ready flags mean a
-timer at zero. We checked the register lists once against the flops and
-memories that yosys finds on ``root_clk``.
+loaded. The induction needs helper invariants. The queue's count, pointers and
+storage agree, and so do the pairing list's pointers and count. The decoded
+tag is the pairing tail less one while no command is decoded. The two ring
+flags are set only with a decoded command. After a reset edge the command
+register is clear and the mode is SB, so the next edge can't set the decoded
+wait. No issue or bank timer outlasts the settling count. A ready flag means
+its timers at zero, and a bank's precharge ready is its tRAS, tWR and tRTP
+timers at zero whether or not the bank is open. We checked the register lists
+against the flops and memories that yosys finds on ``root_clk``.
 
 The extra edge does not leave every other register unchanged. Registers that
 are copied at every root edge and read only under their valid reload at it:
 the decoded command fields (read with ``decoded_valid``), the head entry,
 head wait and head tag (with ``head_valid``), the issue register's fields
 (with ``out_valid``), the operand and encode stages' fields, the operand and
-encoded words and the staging SRAMs' read data (with the stage valids). The
-covers ``decoded_reloaded``, ``head_entry_reloaded``, ``issue_data_reloaded``,
-``stage_data_reloaded`` and ``operand_reloaded`` reach this at step 5.
-Release 1.1 reloads the same registers at every open edge of an idle
-channel, for instance while it settles. That they are read only under their
-valid is taken from the RTL and is not proved here. The status outputs
-(mode, kernel valid and running, credit count and error pulses) are not
-clocked by ``root_clk`` and are outside the task.
+encoded words, the staging SRAMs' read data and the forward select (with the
+stage valids). The covers ``decoded_reloaded``, ``head_entry_reloaded``,
+``issue_data_reloaded``, ``stage_data_reloaded`` and ``operand_reloaded``
+reach this at step 5. The channel reloads the same registers at every open
+edge while it is idle, for instance while it settles. That they are read only
+under their valid is taken from the RTL and is not proved here. The status
+outputs (mode, kernel valid and running, credit count and error pulses) are
+not clocked by ``root_clk`` and are outside the task.
 
 ``make peak-clear-proof-selftest`` runs the same tasks on broken copies made
-by sed from the patched RTL, each changing one line. Every copy must end in a
+by sed from the RTL, each changing one line. Every copy must end in a
 counterexample, and a bounded run (``queue_bmc`` or ``pc_bmc``) must name the
-property below. The self-test takes about 4.5 minutes.
+property below. The self-test takes about 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +507,7 @@ property below. The self-test takes about 4.5 minutes.
      - the clear loads the count after the edge (``count_next``)
      - ``clear_loads_count``, step 2
    * - ``pc_gate``
-     - the root enable without ``peak_clear``
+     - ``root_enable`` without ``peak_clear``
      - ``root_enable_adds_clear`` at step 0, ``clear_opens_root_gate`` at
        step 5
    * - ``pc_push``

@@ -1,6 +1,6 @@
 module head_tag_miter #(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 55
+  parameter int WIDTH = 56
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -10,7 +10,8 @@ module head_tag_miter #(
   input logic [3:0]       push_tag,
   input logic             landing,
   input logic [3:0]       landing_tag,
-  input logic             pop
+  input logic             pop,
+  input logic             peak_clear
 );
 
   localparam int SLOTS = DEPTH - 1;
@@ -18,12 +19,14 @@ module head_tag_miter #(
   logic             real_head_valid;
   logic [WIDTH-1:0] real_head_entry;
   logic             real_head_wait;
+  logic             real_head_mark;
   logic             real_occupied;
   logic             real_overflow;
   logic [4:0]       real_peak;
   logic             mutant_head_valid;
   logic [WIDTH-1:0] mutant_head_entry;
   logic             mutant_head_wait;
+  logic             mutant_head_mark;
   logic             mutant_occupied;
   logic             mutant_overflow;
   logic [4:0]       mutant_peak;
@@ -45,9 +48,11 @@ module head_tag_miter #(
     .head_valid (real_head_valid),
     .head_entry (real_head_entry),
     .head_wait  (real_head_wait),
+    .head_mark  (real_head_mark),
     .occupied   (real_occupied),
     .overflow   (real_overflow),
-    .peak       (real_peak)
+    .peak       (real_peak),
+    .peak_clear (peak_clear)
   );
 
   pims_uop_queue_mutant #(
@@ -66,9 +71,11 @@ module head_tag_miter #(
     .head_valid (mutant_head_valid),
     .head_entry (mutant_head_entry),
     .head_wait  (mutant_head_wait),
+    .head_mark  (mutant_head_mark),
     .occupied   (mutant_occupied),
     .overflow   (mutant_overflow),
-    .peak       (mutant_peak)
+    .peak       (mutant_peak),
+    .peak_clear (peak_clear)
   );
 
   head_tag_env #(
@@ -94,6 +101,7 @@ module head_tag_miter #(
     if (u_env.reset_seen) begin
       head_valid_equal: assert (mutant_head_valid == real_head_valid);
       head_wait_equal: assert (mutant_head_wait == real_head_wait);
+      head_mark_equal: assert (mutant_head_mark == real_head_mark);
       occupied_equal: assert (mutant_occupied == real_occupied);
       overflow_equal: assert (mutant_overflow == real_overflow);
       peak_equal: assert (mutant_peak == real_peak);

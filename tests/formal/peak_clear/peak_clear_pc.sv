@@ -77,11 +77,11 @@ module peak_clear_pc
     .error_set        (error_set)
   );
 
-  // ROOT ENABLE OF RELEASE 1.1
+  // ROOT ENABLE WITHOUT THE CLEAR
   logic frozen_root_enable;
 
-  assign frozen_root_enable = u_pc.block_mode | u_pc.frontend_busy | u_pc.in_flight | u_pc.settling
-                            | tsv_valid | tsv_opnd_valid | tsv_own | ~rst_n;
+  assign frozen_root_enable = u_pc.block_mode | u_pc.frontend_busy | u_pc.staging_busy | u_pc.in_flight
+                            | u_pc.settling | tsv_valid | tsv_opnd_valid | tsv_own | ~rst_n;
 
   always_comb begin
     root_enable_adds_clear: assert (u_pc.root_enable == (frozen_root_enable | peak_clear));
@@ -107,18 +107,21 @@ module peak_clear_pc
                             u_pc.u_bank[b].u_scoreboard.rtp_count};
   end
 
-  assign memory_writes = {u_pc.u_frontend.pair_push, u_pc.u_queue.to_storage, u_pc.half_written};
+  assign memory_writes = {u_pc.u_frontend.pair_push, u_pc.u_queue.to_storage,
+                          u_pc.u_staging.u_half[1].write_enable, u_pc.u_staging.u_half[0].write_enable};
 
-  logic [89:0]  frontend_state;
+  logic [76:0]  frontend_state;
   logic [34:0]  queue_state;
   logic [55:0]  issue_state;
   logic [13:0]  pipeline_state;
+  logic [265:0] staging_state;
   logic [361:0] tsv_state;
 
-  assign frontend_state = {u_pc.u_frontend.wdata_valid_q, u_pc.decoded_valid, u_pc.decoded_step,
-                           u_pc.decoded_data_wait, u_pc.decoded_data_tag, u_pc.u_frontend.pair_head,
-                           u_pc.u_frontend.pair_tail, u_pc.u_frontend.pair_count, u_pc.u_frontend.ring_slot,
-                           u_pc.ring_ready, u_pc.ring_stale};
+  assign frontend_state = {u_pc.u_frontend.wdata_valid_q, u_pc.close_pending, u_pc.decoded_valid, u_pc.decoded_step,
+                           u_pc.decoded_data_wait, u_pc.decoded_data_tag, u_pc.u_frontend.decoded_ring,
+                           u_pc.u_frontend.decoded_first, u_pc.u_frontend.pair_head, u_pc.u_frontend.pair_tail,
+                           u_pc.u_frontend.pair_count, u_pc.u_frontend.pair_dropped, u_pc.u_frontend.ring_slot,
+                           u_pc.ring_stale};
   assign queue_state = {u_pc.head_valid, u_pc.u_queue.read_pointer,
                         u_pc.u_queue.write_pointer, u_pc.u_queue.count, u_pc.u_queue.stored, u_pc.u_queue.full,
                         u_pc.u_queue.storage_wait};
@@ -128,15 +131,18 @@ module peak_clear_pc
                         u_pc.u_issue.faw_ready, u_pc.u_issue.settle_count, u_pc.issue_valid};
   assign pipeline_state = {u_pc.staged_count, u_pc.operand_stage_valid, u_pc.operand_stage_operand,
                            u_pc.encode_stage_valid, u_pc.encode_stage_operand};
+  assign staging_state = {u_pc.u_staging.buffer_valid, u_pc.u_staging.buffer_half, u_pc.u_staging.buffer_addr,
+                          u_pc.u_staging.buffer_data};
   assign tsv_state = {tsv_valid, tsv_own, tsv_cmd, tsv_uop, tsv_bank_mask, tsv_row, tsv_col, tsv_opnd_valid, tsv_opnd};
 
   // DATA REGISTERS
-  // Copied at every root edge and read only while their valid is set.
+  // Copied at every root edge and read only while their valid is set. The
+  // forward select only picks the operand register's source.
   logic [33:0]  decoded_data;
-  logic [59:0]  head_data;
+  logic [60:0]  head_data;
   logic [48:0]  issue_data;
   logic [85:0]  stage_data;
-  logic [1055:0] operand_data;
+  logic [1056:0] operand_data;
 
   assign decoded_data = {u_pc.decoded_cmd, u_pc.decoded_row, u_pc.decoded_col, u_pc.decoded_source,
                          u_pc.decoded_half, u_pc.decoded_addr};
@@ -146,7 +152,7 @@ module peak_clear_pc
   assign stage_data = {u_pc.operand_stage_cmd, u_pc.operand_stage_group, u_pc.operand_stage_payload,
                        u_pc.operand_stage_col, u_pc.encode_stage_cmd, u_pc.encode_stage_group,
                        u_pc.encode_stage_payload, u_pc.encode_stage_col};
-  assign operand_data = {u_pc.operand, u_pc.encoded, u_pc.u_staging.read_data};
+  assign operand_data = {u_pc.u_staging.forward, u_pc.operand, u_pc.encoded, u_pc.u_staging.read_data};
 
   // EDGE HISTORY
   // The reset synchronizer holds the core reset for at least two edges, so a
@@ -159,18 +165,19 @@ module peak_clear_pc
   logic root_toggle = 1'b0;
   logic root_toggle_before = 1'b0;
 
-  logic [89:0]  frontend_before;
+  logic [76:0]  frontend_before;
   logic [34:0]  queue_before;
   logic [55:0]  issue_before;
   logic [13:0]  pipeline_before;
+  logic [265:0] staging_before;
   logic [361:0] tsv_before;
   logic [3:0]   memory_writes_before;
   logic [BANK_BITS-1:0] bank_before [BANKS];
   logic [33:0]  decoded_before;
-  logic [59:0]  head_before;
+  logic [60:0]  head_before;
   logic [48:0]  issue_data_before;
   logic [85:0]  stage_before;
-  logic [1055:0] operand_before;
+  logic [1056:0] operand_before;
   logic [4:0]   count_before;
 
   always_ff @(posedge u_pc.root_clk) begin
@@ -187,6 +194,7 @@ module peak_clear_pc
     queue_before <= queue_state;
     issue_before <= issue_state;
     pipeline_before <= pipeline_state;
+    staging_before <= staging_state;
     tsv_before <= tsv_state;
     memory_writes_before <= memory_writes;
     bank_before <= bank_state;
@@ -209,6 +217,7 @@ module peak_clear_pc
       queue_holds: assert (queue_state == queue_before);
       issue_holds: assert (issue_state == issue_before);
       pipeline_holds: assert (pipeline_state == pipeline_before);
+      staging_holds: assert (staging_state == staging_before);
       tsv_outputs_hold: assert (tsv_state == tsv_before);
       memories_hold: assert (memory_writes_before == 4'd0);
       peak_cleared: assert (peak_occupancy == 5'd0 && count_before == 5'd0);
@@ -236,6 +245,10 @@ module peak_clear_pc
       assert (u_pc.u_queue.read_pointer < 4'd15);
       assert (u_pc.u_queue.write_pointer == 4'((u_pc.u_queue.read_pointer + u_pc.u_queue.stored) % 15));
       assert (!u_pc.decoded_step || u_pc.decoded_valid);
+      // The ring flags come only with a decoded AB-mode WR, so a closed gate
+      // finds them clear and the extra edge reloads them with 0.
+      assert (!u_pc.u_frontend.decoded_ring || u_pc.decoded_valid);
+      assert (!u_pc.u_frontend.decoded_first || u_pc.u_frontend.decoded_ring);
       assert (u_pc.u_frontend.pair_count <= 5'(PAIR_DEPTH));
       assert (u_pc.u_frontend.pair_tail == u_pc.u_frontend.pair_head + 4'(u_pc.u_frontend.pair_count));
       assert (!u_pc.decoded_data_wait || u_pc.u_frontend.pair_count != 5'd0);
@@ -245,9 +258,12 @@ module peak_clear_pc
     if (clean && !u_pc.decoded_valid) begin
       assert (u_pc.decoded_data_tag == u_pc.u_frontend.pair_tail - 4'd1);
     end
+    // A reset edge also clears the command register and the mode, so the
+    // next edge decodes no AB-mode WR that would set the wait.
     if (!previous_reset_n) begin
       assert (u_pc.u_frontend.pair_head == 4'd0 && u_pc.u_frontend.pair_tail == 4'd0);
       assert (u_pc.u_frontend.pair_count == 5'd0 && !u_pc.decoded_valid);
+      assert (!u_pc.u_frontend.cmd_valid_q && mode == MODE_SB);
     end
     if (clean && !previous_reset_n) begin
       assert (!u_pc.decoded_data_wait);
@@ -295,14 +311,14 @@ module peak_clear_pc
         assert (u_pc.u_issue.settle_count >= wr_count);
         assert (u_pc.u_issue.settle_count >= rtp_count);
         assert (u_pc.column_ready[b] == (open && rcd_count == 8'd0));
-        assert (u_pc.precharge_ready[b] == (!open || (ras_count == 8'd0 && wr_count == 8'd0 && rtp_count == 8'd0)));
+        assert (u_pc.precharge_ready[b] == (ras_count == 8'd0 && wr_count == 8'd0 && rtp_count == 8'd0));
         assert (u_pc.activate_ready[b] == (!open && rp_count == 8'd0));
       end
     end
   end
 
   // The data registers do reload at the extra edge, as at every open edge
-  // of an idle channel in release 1.1.
+  // of an idle channel.
   always_comb begin
     if (clean && extra_edge) begin
       extra_edge_reached: cover (1'b1);

@@ -1,6 +1,6 @@
 module peak_clear_queue #(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 55
+  parameter int WIDTH = 56
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -19,12 +19,14 @@ module peak_clear_queue #(
   logic             head_valid;
   logic [WIDTH-1:0] head_entry;
   logic             head_wait;
+  logic             head_mark;
   logic             occupied;
   logic             overflow;
   logic [4:0]       peak;
   logic             frozen_head_valid;
   logic [WIDTH-1:0] frozen_head_entry;
   logic             frozen_head_wait;
+  logic             frozen_head_mark;
   logic             frozen_occupied;
   logic             frozen_overflow;
   logic [4:0]       frozen_peak;
@@ -45,6 +47,7 @@ module peak_clear_queue #(
     .head_valid (head_valid),
     .head_entry (head_entry),
     .head_wait  (head_wait),
+    .head_mark  (head_mark),
     .occupied   (occupied),
     .overflow   (overflow),
     .peak       (peak),
@@ -67,6 +70,7 @@ module peak_clear_queue #(
     .head_valid (frozen_head_valid),
     .head_entry (frozen_head_entry),
     .head_wait  (frozen_head_wait),
+    .head_mark  (frozen_head_mark),
     .occupied   (frozen_occupied),
     .overflow   (frozen_overflow),
     .peak       (frozen_peak)
@@ -129,6 +133,7 @@ module peak_clear_queue #(
     if (reset_seen) begin
       head_valid_equal: assert (head_valid == frozen_head_valid);
       head_wait_equal: assert (head_wait == frozen_head_wait);
+      head_mark_equal: assert (head_mark == frozen_head_mark);
       occupied_equal: assert (occupied == frozen_occupied);
       overflow_equal: assert (overflow == frozen_overflow);
     end
