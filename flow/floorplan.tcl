@@ -35,9 +35,6 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-set utilization $::env(UTILIZATION)
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-
 # Width is twice the height. Rows are 0.27 um and the M4 pitch is 0.048 um, so
 # heights snap to 2.16 um. Sites are 0.054 um and the M5 pitch 0.048 um, so
 # macros snap to 0.432 um and widths to twice that, which keeps the centre line
@@ -45,8 +42,15 @@ set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set row_height 0.27
 set y_grid 2.16
 set x_grid 0.432
-set core_height [snap [expr {sqrt($core_area / 2.0)}] $y_grid]
+
+# The core height is the frozen outline's, and the utilization is what the
+# netlist gives in it.
+set core_height [snap $::env(CORE_HEIGHT) $y_grid]
+if {abs($core_height - $::env(CORE_HEIGHT)) > 1e-6} {
+  error "floorplan: core height $::env(CORE_HEIGHT) um is off the 2.16 um grid"
+}
 set core_width [snap [expr {2.0 * $core_height}] [expr {2 * $x_grid}]]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

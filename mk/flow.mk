@@ -8,7 +8,9 @@ CLOCK_PERIOD_PS ?= 1250
 PYTHON_EXE ?= python3
 
 # floorplan
-UTILIZATION ?= 0.53
+# The outline is frozen: release 1.0 sized the core for 53% of its area after
+# scan insertion, and integration places the block by it.
+CORE_HEIGHT ?= 131.76
 MACRO_CHANNEL ?= 20
 
 # power grid
@@ -21,7 +23,7 @@ PDN_M7_PITCH ?= 4.0
 PLACE_DENSITY ?= 0.60
 MAX_ROUTING_LAYER ?= M7
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) UTILIZATION=$(UTILIZATION) \
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CORE_HEIGHT=$(CORE_HEIGHT) \
   MACRO_CHANNEL=$(MACRO_CHANNEL) PDN_M6_WIDTH=$(PDN_M6_WIDTH) PDN_M6_PITCH=$(PDN_M6_PITCH) \
   PDN_M7_WIDTH=$(PDN_M7_WIDTH) PDN_M7_PITCH=$(PDN_M7_PITCH) PLACE_DENSITY=$(PLACE_DENSITY) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
@@ -61,7 +63,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # STAGE 2, FLOORPLAN AND SCAN FLOPS
 $(FLOW_DIR)/stamps/floorplan.inputs: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/platform/done FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/pims_func.sdc $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/stamps/platform.inputs,util=$(UTILIZATION) channel=$(MACRO_CHANNEL))
+	$(call FLOW_HASH,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/pims_func.sdc $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/stamps/platform.inputs,core_height=$(CORE_HEIGHT) channel=$(MACRO_CHANNEL))
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.inputs
 	$(FLOW_LOG) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 floorplan: $(FLOW_DIR)/2_floorplan.odb

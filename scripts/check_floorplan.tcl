@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 verdict utilization [expr {abs($utilization - 53.0) <= 2.0}] \
   [format "%.2f%% of the core after scan swap, target 53 +- 2" $utilization]
-verdict utilization_setting [expr {abs($::env(UTILIZATION) - 0.53) < 1e-9}] "flow setting $::env(UTILIZATION)"
+verdict outline [expr {abs([um [$core dy]] - 131.76) < 1e-6 && abs([um [$core dx]] - 263.52) < 1e-6}] \
+  [format "core %.3f x %.3f um, frozen 263.520 x 131.760" [um [$core dx]] [um [$core dy]]]
 
 # PLACED DESIGN
 read_db $flow_dir/3_3_place_gp.odb
