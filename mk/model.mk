@@ -6,10 +6,11 @@ MODEL_TIME_LIMIT ?= 300
 MODELS := command issue
 
 # rule choices that must each reproduce a counterexample when set to false
-MODEL_FAULTS := command:DATA_WHILE_PENDING command:SCOREBOARD_FROM_MAP \
-                command:ENTRY_AFTER_STANDARD command:OTHER_MRW_IN_SB_ONLY \
-                issue:HOST_PRE_AFTER_GROUPS issue:HOST_ACT_AFTER_GROUPS issue:READ_WAITS_FOR_EARLIER \
-                issue:AB_WR_WAITS_FOR_WRITE
+MODEL_FAULTS := command:DATA_WHILE_PENDING command:CLOSE_ON_ENTRY command:CLOSE_IN_COMMAND_ORDER \
+                command:SLOT_AT_QUEUE_ENTRY command:ENTRY_AFTER_STANDARD command:OTHER_MRW_IN_SB_ONLY \
+                issue:HOST_PRE_AFTER_GROUPS issue:HOST_ACT_AFTER_GROUPS issue:HOST_WR_AFTER_SWAP \
+                issue:HOST_AB_WR_AFTER_STAGED issue:HOST_PIM_WR_AFTER_AB issue:READ_WAITS_FOR_EARLIER \
+                issue:WRITE_BUFFER
 
 .PHONY: model model-faults model-tool
 

@@ -12,7 +12,9 @@ const
   -- Rule choices. The committed values are the rules that pass; each false
   -- value reproduces a counterexample listed in doc/models.rst.
   DATA_WHILE_PENDING: true;     -- write data is taken while a block WR waits for it, in any mode
-  SCOREBOARD_FROM_MAP: true;    -- an entering write loads the bank scoreboard from the open-bank map
+  CLOSE_ON_ENTRY: true;         -- an accepted entry from SB marks every bank closed
+  CLOSE_IN_COMMAND_ORDER: true; -- the marking acts as the next queued command reaches the head
+  SLOT_AT_QUEUE_ENTRY: true;    -- an AB WR takes its ring slot only when the queue accepts it
   ENTRY_AFTER_STANDARD: true;   -- host sends an entering write only after its SB commands have reached the banks
   OTHER_MRW_IN_SB_ONLY: true;   -- host sends MRWs to other mode registers only in SB mode
 
@@ -32,6 +34,8 @@ type
     pim: boolean;               -- decoded in AB-PIM mode
     slot: slot_t;               -- AB WR only
     data: bit_t;                -- WR only, value the host will send
+    waits: boolean;             -- AB WR only, its beat is still to be paired
+    close: boolean;             -- marks every bank closed as it reaches the head
   end;
 
   wire_t: record                -- one command on the TSV bus
@@ -50,7 +54,9 @@ type
 
   pair_t: record
     ring: boolean;
+    dropped: boolean;           -- AB WR dropped with OVERFLOW, its beat is discarded
     slot: slot_t;
+    owner: tag_t;               -- queued AB WR that waits for this place
     data: bit_t;
   end;
 
@@ -72,9 +78,9 @@ var
   pair_count: 0..PAIR_DEPTH;
   ring_next: slot_t;
   ring_busy: array [slot_t] of boolean;
-  ring_ready: array [slot_t] of boolean;
   staging: array [slot_t] of bit_t;   -- ring entries only, AB-PIM entries are not read here
   score_open: mask_t;
+  close_pending: boolean;       -- an accepted entry waits for the next queued command
   out: wire_t;
   out_valid: boolean;
   own: boolean;
@@ -176,7 +182,17 @@ end;
 
 -- HOST SENDS A COMMAND, BLOCK TAKES IT
 
-procedure take(c: command_t);
+procedure load_head();
+begin
+  if queue_count > 0 then
+    if queue[0].close then
+      for b: bank_t do score_open[b] := false; end;
+      queue[0].close := false;
+    end;
+  end;
+end;
+
+procedure take(c: command_t; drop: boolean);
 var w: wire_t;
     p: pair_t;
 begin
@@ -214,99 +230,148 @@ begin
     if c.op = WR then
       owe(c.data, false);
     end;
-  else
-    -- micro-op queue
-    queue[queue_count] := c;
-    queue[queue_count].pim := (mode = ABPIM);
-    if c.op = WR then
-      assert pair_count < PAIR_DEPTH "PAIRING: WR taken while the pairing list is full";
-      p.data := c.data;
-      if mode = ABPIM then
-        p.ring := false;
-        undefine p.slot;
-      else
-        assert !ring_busy[ring_next] "ring slot given while still in use";
-        p.ring := true;
-        p.slot := ring_next;
-        queue[queue_count].slot := ring_next;
+    return;
+  end;
+
+  -- pairing place, pushed at decode
+  if c.op = WR then
+    assert pair_count < PAIR_DEPTH "PAIRING: WR taken while the pairing list is full";
+    p.data := c.data;
+    p.ring := (mode = AB);
+    p.dropped := drop;
+    undefine p.slot;
+    undefine p.owner;
+    if mode = AB & (!drop | !SLOT_AT_QUEUE_ENTRY) then
+      assert !ring_busy[ring_next] "ring slot given while still in use";
+      p.slot := ring_next;
+      if !drop then
+        p.owner := c.tag;
         ring_busy[ring_next] := true;
-        ring_ready[ring_next] := false;
-        ring_next := (ring_next + 1) % RING_SLOTS;
       end;
-      pairs[pair_count] := p;
-      pair_count := pair_count + 1;
-      owe(c.data, true);
+      ring_next := (ring_next + 1) % RING_SLOTS;
     end;
-    if c.op != WR | mode = ABPIM then
-      undefine queue[queue_count].slot;
-    end;
-    if c.op != WR then
-      undefine queue[queue_count].data;
-    end;
-    queue_count := queue_count + 1;
+    pairs[pair_count] := p;
+    pair_count := pair_count + 1;
+    owe(c.data, true);
+  end;
+  if drop then
+    return;
+  end;
+
+  -- micro-op queue
+  queue[queue_count] := c;
+  queue[queue_count].pim := (mode = ABPIM);
+  queue[queue_count].close := close_pending;
+  close_pending := false;
+  if c.op = WR & mode = AB then
+    queue[queue_count].slot := p.slot;
+    queue[queue_count].waits := true;
+  else
+    undefine queue[queue_count].slot;
+    undefine queue[queue_count].waits;
+  end;
+  if c.op != WR then
+    undefine queue[queue_count].data;
+  end;
+  queue_count := queue_count + 1;
+  if queue_count = 1 then
+    load_head();
   end;
 end;
 
-ruleset op: op_t; bank: bank_t; data: bit_t do
-  rule "host sends a command"
-    !host_drain
-    & (op = WR & mode = AB | data = 0)
+function host_may_send(op: op_t; bank: bank_t; data: bit_t): boolean;
+begin
+  return (op = WR & mode = AB | data = 0)
     & (op = ACT | op = PRE | op = RD | op = WR | bank = 0)
     & (mode != SB -> bank = 0)
-    & (mode = SB -> standard_count < STD_DEPTH)
-    & (mode != SB & op != MRW -> queue_count < QUEUE_DEPTH)
-    & (op = MRW -> !OTHER_MRW_IN_SB_ONLY & mode != SB & standard_count < STD_DEPTH)
+    & (mode = SB | op = MRW -> !host_drain & standard_count < STD_DEPTH)
+    & (op = MRW -> !OTHER_MRW_IN_SB_ONLY & mode != SB)
     & (op = ACT -> (mode = SB & !host_open[bank]) | (mode != SB & all_closed(host_open)))
     & (op = RD | op = WR -> (mode = SB & host_open[bank]) | (mode != SB & all_open(host_open)))
     & (op = REF -> all_closed(host_open))
     & (op = WR -> owed_count < OWED_DEPTH)
-    & (op = WR & mode != SB -> !owes_sb_data() & owed_block_beats() < PAIR_DEPTH)
-  ==>
-  var c: command_t;
-  begin
-    c.op := op;
-    c.bank := bank;
+    & (op = WR & mode != SB -> !owes_sb_data() & owed_block_beats() < PAIR_DEPTH);
+end;
+
+procedure host_command(op: op_t; bank: bank_t; data: bit_t; drop: boolean);
+var c: command_t;
+begin
+  c.op := op;
+  c.bank := bank;
+  c.pim := false;
+  c.data := data;
+  undefine c.slot;
+  undefine c.waits;
+  c.close := false;
+  if drop then
+    undefine c.tag;
+  else
     c.tag := host_tag;
-    c.pim := false;
-    c.data := data;
-    undefine c.slot;
     host_tag := (host_tag + 1) % TAGS;
-    switch op
-    case ACT:
-      if mode = SB then
-        host_open[bank] := true;
-      else
-        for b: bank_t do host_open[b] := true; end;
-      end;
-    case PRE:
-      if mode = SB then
-        host_open[bank] := false;
-      else
-        for b: bank_t do host_open[b] := false; end;
-      end;
-    case PREA:
-      for b: bank_t do host_open[b] := false; end;
+  end;
+  switch op
+  case ACT:
+    if mode = SB then
+      host_open[bank] := true;
     else
+      for b: bank_t do host_open[b] := true; end;
     end;
-    take(c);
+  case PRE:
+    if mode = SB then
+      host_open[bank] := false;
+    else
+      for b: bank_t do host_open[b] := false; end;
+    end;
+  case PREA:
+    for b: bank_t do host_open[b] := false; end;
+  else
+  end;
+  take(c, drop);
+end;
+
+ruleset op: op_t; bank: bank_t; data: bit_t do
+  rule "host sends a command"
+    host_may_send(op, bank, data)
+    & (mode != SB & op != MRW -> queue_count < QUEUE_DEPTH)
+  ==>
+  begin
+    host_command(op, bank, data, false);
+  end;
+end;
+
+-- Outside the contract, so that the drop path is covered: an AB WR that
+-- meets a full queue is dropped with OVERFLOW.
+ruleset data: bit_t do
+  rule "host sends an AB WR to a full queue"
+    mode = AB & queue_count = QUEUE_DEPTH
+    & host_may_send(WR, 0, data)
+  ==>
+  begin
+    host_command(WR, 0, data, true);
   end;
 end;
 
 -- CONFIGURATION WRITE
 
+-- A configuration write may follow a leaving one at once, since the drain
+-- wait guards only the standard path.
 ruleset next: mode_t do
   rule "host sends a configuration write"
-    !host_drain
-    & next != mode
+    next != mode
     & (mode = SB -> all_closed(host_open) & (ENTRY_AFTER_STANDARD -> standard_count = 0))
   ==>
   begin
     if mode = SB then
       assert all_closed(open_map) "MODE_ENTRY: entry refused under the host contract";
-      if SCOREBOARD_FROM_MAP then
-        score_open := open_map;
+      if CLOSE_ON_ENTRY then
+        if CLOSE_IN_COMMAND_ORDER then
+          close_pending := true;
+        else
+          for b: bank_t do score_open[b] := false; end;
+        end;
       end;
       own := true;
+      host_drain := false;
     elsif next = SB then
       host_drain := true;
     end;
@@ -338,9 +403,17 @@ begin
   if taken then
     assert beat.block "SB write data paired with a block WR";
     assert pairs[0].data = beat.data "write data paired with another WR";
-    if pairs[0].ring then
+    if pairs[0].ring & !pairs[0].dropped then
       staging[pairs[0].slot] := beat.data;
-      ring_ready[pairs[0].slot] := true;
+      for i: 0..QUEUE_DEPTH-1 do
+        if i < queue_count then
+          if queue[i].op = WR & !queue[i].pim & queue[i].tag = pairs[0].owner then
+            queue[i].waits := false;
+          end;
+        end;
+      end;
+    elsif pairs[0].ring & !SLOT_AT_QUEUE_ENTRY then
+      staging[pairs[0].slot] := beat.data;
     end;
     for i: 0..PAIR_DEPTH-2 do
       pairs[i] := pairs[i + 1];
@@ -361,11 +434,12 @@ begin
   end;
   undefine queue[QUEUE_DEPTH-1];
   queue_count := queue_count - 1;
+  load_head();
 end;
 
 rule "block issues the head"
   queue_count > 0 & !out_valid
-  & (queue[0].op = WR & !queue[0].pim -> ring_ready[queue[0].slot])
+  & (queue[0].op = WR & !queue[0].pim -> !queue[0].waits)
 ==>
 var c: command_t;
 begin
@@ -399,7 +473,6 @@ begin
       out.opnd := staging[c.slot];
       out.data := c.data;
       ring_busy[c.slot] := false;
-      ring_ready[c.slot] := false;
       undefine staging[c.slot];
     end;
     pop();
@@ -458,6 +531,7 @@ begin
     score_open[b] := false;
     bank_open[b] := false;
   end;
+  close_pending := false;
   host_drain := false;
   host_tag := 0;
   undefine owed;
@@ -471,7 +545,6 @@ begin
   ring_next := 0;
   for s: slot_t do
     ring_busy[s] := false;
-    ring_ready[s] := false;
   end;
   undefine staging;
   undefine out;

@@ -4,7 +4,7 @@ const
   BANKS: 2;                     -- one bank per activate group
   QUEUE_DEPTH: 2;
   PAIR_DEPTH: 2;
-  RING_SLOTS: 4;                -- slot S is ring entry 1 + S / 2 of half S % 2
+  RING_SLOTS: 2;                -- slot S is ring entry 1 + S / 2 of half S % 2
   ENTRIES: 1 + RING_SLOTS / 2;  -- entry 0 stands for every AB-PIM entry
   TAGS: 2;
 
@@ -24,18 +24,21 @@ const
   CREDIT_LIMIT: 2;
   CREDIT_USE: 1;                -- credits one activate takes
   WL_MIN: 1;                    -- write data latency the host keeps, in cycles after its WR
-  WL_MAX: 1;
+  WL_MAX: 2;
 
-  -- Host contract lines. The committed values are those under which the
-  -- model passes; each false value reproduces a counterexample listed in
-  -- doc/models.rst.
+  -- Rule choices and host contract lines. The committed values are those
+  -- under which the model passes; each false value reproduces a
+  -- counterexample listed in doc/models.rst.
   HOST_PRE_AFTER_GROUPS: true;  -- PRE at least tRAS + (groups - 1) x tFAW after an AB ACT
   HOST_ACT_AFTER_GROUPS: true;  -- AB ACT at least groups x tFAW after the previous AB ACT
+  HOST_WR_AFTER_SWAP: true;     -- first AB-PIM WR after a swap once the staged reads before it have left
+  HOST_AB_WR_AFTER_STAGED: true; -- first AB WR after AB-PIM once the staged reads have left
+  HOST_PIM_WR_AFTER_AB: true;   -- first AB-PIM WR after AB once the AB WRs have left
   READ_WAITS_FOR_EARLIER: true; -- a staged read waits only for WRs taken before it
-  AB_WR_WAITS_FOR_WRITE: true;  -- an AB WR also waits while its half is written next cycle
+  WRITE_BUFFER: true;           -- a beat that meets a read of its half waits in the write buffer
 
   COLUMN_DELAY: T_RCD + (BANKS - 1) * T_FAW;
-  STALL_LIMIT: WL_MAX + 1;      -- cycles the head may wait under the host contract
+  STALL_LIMIT: WL_MAX;          -- cycles the head may wait under the host contract
 
   -- counters of cycles since an event stop at the largest wait they serve
   ACT_SAT: 2;                   -- tRCD, tRAS, tFAW
@@ -76,15 +79,13 @@ type
     data: bit_t;                -- AB WR
     tag: tag_t;
     snap: bit_t;                -- staged read: last value written to its entry by earlier WRs
-    ahead: 0..PAIR_DEPTH + 1;   -- staged read: earlier writes to its half not yet landed
-    relax: boolean;             -- staged read: a later WR has landed on its entry
+    ahead: 0..PAIR_DEPTH;       -- pairing places still to pop before it may issue
+    relax: boolean;             -- staged read: a later WR has been paired to its entry
   end;
 
   pair_t: record
     half: half_t;
     entry: entry_t;
-    ring: boolean;
-    slot: slot_t;
     data: bit_t;
   end;
 
@@ -96,7 +97,7 @@ type
 
   beat_t: record
     data: bit_t;
-    age: 0..WL_MAX;
+    age: 1..WL_MAX;               -- cycles after its WR at the next edge
   end;
 
 var
@@ -120,11 +121,10 @@ var
   beat_data: bit_t;
   pairs: array [0..PAIR_DEPTH-1] of pair_t;
   pair_count: 0..PAIR_DEPTH;
-  write_valid: boolean;         -- staging write at the next edge, the "half written next cycle" bit
-  write_req: pair_t;
+  buffer_valid: boolean;
+  buffer: pair_t;
   staging: array [half_t] of array [entry_t] of bit_t;
-  ring_busy: array [slot_t] of boolean;    -- given to a WR whose operand is not yet read
-  ring_ready: array [slot_t] of boolean;   -- its data has landed
+  ring_busy: array [slot_t] of boolean;    -- held by a queued WR whose operand is not yet read
   expect: array [half_t] of bit_t;   -- value of the last AB-PIM WR taken to entry 0 of each half
 
   -- ISSUE
@@ -210,6 +210,26 @@ begin
   return !in_valid & !dec_valid & queue_count = 0;
 end;
 
+-- a beat pairs at this edge, for the given half
+function beat_lands(h: half_t): boolean;
+begin
+  if beat_valid & pair_count > 0 then
+    return pairs[0].half = h;
+  end;
+  return false;
+end;
+
+-- a read at this edge sees the buffer and the SRAM as they stand before it
+function staged_value(h: half_t; e: entry_t): bit_t;
+begin
+  if buffer_valid then
+    if buffer.half = h & buffer.entry = e then
+      return buffer.data;
+    end;
+  end;
+  return staging[h][e];
+end;
+
 -- CHECKER
 
 procedure check_output(w: wire_t);
@@ -253,35 +273,34 @@ begin
   end;
 end;
 
--- STAGING WRITE LANDS
+-- PAIRING
 
-procedure land(p: pair_t);
+-- Every waiting command counts the places ahead of it down. A staged read
+-- whose earlier places have all popped is overtaken by a later WR to its entry.
+procedure pop_place(p: pair_t);
 begin
-  staging[p.half][p.entry] := p.data;
-  if p.ring then
-    ring_ready[p.slot] := true;
-  end;
-  -- reads that wait for it, or that it overtakes
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
-      if queue[i].staged & queue[i].half = p.half then
-        if queue[i].ahead > 0 then
-          queue[i].ahead := queue[i].ahead - 1;
-        elsif queue[i].entry = p.entry then
-          queue[i].relax := true;
-        end;
+      if queue[i].ahead > 0 then
+        queue[i].ahead := queue[i].ahead - 1;
+      elsif queue[i].staged & queue[i].half = p.half & queue[i].entry = p.entry then
+        queue[i].relax := true;
       end;
     end;
   end;
   if dec_valid then
-    if dec.staged & dec.half = p.half then
-      if dec.ahead > 0 then
-        dec.ahead := dec.ahead - 1;
-      elsif dec.entry = p.entry then
-        dec.relax := true;
-      end;
+    if dec.ahead > 0 then
+      dec.ahead := dec.ahead - 1;
+    elsif dec.staged & dec.half = p.half & dec.entry = p.entry then
+      dec.relax := true;
     end;
   end;
+end;
+
+procedure write_half(p: pair_t; reading: boolean; read_half: half_t);
+begin
+  assert !(reading & read_half = p.half) "staging half read and written at one edge";
+  staging[p.half][p.entry] := p.data;
 end;
 
 -- ONE CLOCK EDGE
@@ -294,6 +313,8 @@ var head: command_t;
     read_half: half_t;
     reading: boolean;
     p: pair_t;
+    pairing: boolean;
+    keep: boolean;
     n: command_t;
     enter: boolean;
     used: 0..CREDIT_USE;
@@ -317,7 +338,7 @@ begin
     case PRE:
       issue := true;
       for b: bank_t do
-        if bank_open[b] & pre_wait[b] != 0 then issue := false; end;
+        if pre_wait[b] != 0 then issue := false; end;
       end;
       done := issue;
     case RD, WR:
@@ -329,23 +350,27 @@ begin
       if head.op = RD & wtr_wait != 0 then issue := false; end;
       if head.op = WR & rtw_wait != 0 then issue := false; end;
       if head.staged then
-        if READ_WAITS_FOR_EARLIER then
-          if head.ahead > 0 | (write_valid & write_req.half = head.half) then
-            issue := false;
-          end;
-        elsif pending(head.half) | (write_valid & write_req.half = head.half) then
-          issue := false;
-        end;
         reading := true;
         read_half := head.half;
-      end;
-      if head.op = WR & !head.pim then
-        if !ring_ready[head.slot]
-           | (AB_WR_WAITS_FOR_WRITE & write_valid & write_req.half = head.slot % 2) then
+        if READ_WAITS_FOR_EARLIER then
+          if head.ahead > 0 then issue := false; end;
+        elsif pending(head.half) then
           issue := false;
         end;
+      end;
+      if head.op = WR & !head.pim then
         reading := true;
         read_half := head.slot % 2;
+        if head.ahead > 0 then issue := false; end;
+      end;
+      if reading then
+        if WRITE_BUFFER then
+          if buffer_valid & buffer.half = read_half & beat_lands(read_half) then
+            issue := false;
+          end;
+        elsif beat_lands(read_half) then
+          issue := false;
+        end;
       end;
       done := issue;
     case REF:
@@ -359,21 +384,19 @@ begin
       error "MRW in the queue";
     end;
   end;
+  reading := reading & issue;
 
   -- staging read at this edge, and its operand
-  if issue & reading then
-    assert !(write_valid & write_req.half = read_half) "staging half read and written in one cycle";
+  if reading then
     if head.op = WR & !head.pim then
-      assert staging[head.slot % 2][1 + head.slot / 2] = head.data
-        "AB WR reads data of another WR";
+      assert staged_value(read_half, 1 + head.slot / 2) = head.data "AB WR reads data of another WR";
       ring_busy[head.slot] := false;
-      ring_ready[head.slot] := false;
-      undefine staging[head.slot % 2][1 + head.slot / 2];
+      undefine staging[read_half][1 + head.slot / 2];
     end;
     if head.staged then
-      assert head.ahead = 0 "staged read issued before an earlier write landed";
+      assert head.ahead = 0 "staged read issued before an earlier WR was paired";
       if !head.relax & !isundefined(head.snap) then
-        assert staging[head.half][head.entry] = head.snap "staged read misses an earlier write";
+        assert staged_value(head.half, head.entry) = head.snap "staged read misses an earlier write";
       end;
     end;
   end;
@@ -453,23 +476,40 @@ begin
     credits := credits - used;
   end;
 
-  -- staging write from the request register
-  if write_valid then
-    land(write_req);
-  end;
-
   -- pairing: the beat in the input register meets the oldest waiting WR
-  if beat_valid & pair_count > 0 then
-    write_req := pairs[0];
-    write_valid := true;
+  pairing := beat_valid & pair_count > 0;
+  assert pairing | !beat_valid "write data beat ignored";
+  if pairing then
+    p := pairs[0];
+    assert p.data = beat_data "write data paired with another WR";
     for i: 0..PAIR_DEPTH-2 do pairs[i] := pairs[i + 1]; end;
     undefine pairs[PAIR_DEPTH-1];
     pair_count := pair_count - 1;
-  else
-    assert !beat_valid "write data beat ignored";
-    write_valid := false;
-    undefine write_req;
+    pop_place(p);
   end;
+
+  -- staging write: a read keeps its half's port, and the beat that meets it
+  -- waits in the buffer until the half is free
+  if WRITE_BUFFER then
+    keep := buffer_valid & reading & read_half = buffer.half;
+    if buffer_valid & !keep then
+      write_half(buffer, reading, read_half);
+    end;
+    if pairing then
+      if (reading & read_half = p.half) | (buffer_valid & buffer.half = p.half) then
+        assert !keep "two beats wait for one staging half";
+        buffer := p;
+        keep := true;
+      else
+        write_half(p, reading, read_half);
+      end;
+    end;
+    buffer_valid := keep;
+    if !keep then undefine buffer; end;
+  elsif pairing then
+    write_half(p, reading, read_half);
+  end;
+
   if beat then
     beat_valid := true;
     beat_data := owed[0].data;
@@ -478,7 +518,8 @@ begin
     undefine beat_data;
   end;
 
-  -- queue: the head leaves, then the decoded command enters
+  -- queue: the head leaves, then the decoded command enters and an AB WR
+  -- takes its ring slot
   if done then
     for i: 0..QUEUE_DEPTH-2 do queue[i] := queue[i + 1]; end;
     undefine queue[QUEUE_DEPTH-1];
@@ -489,6 +530,11 @@ begin
   end;
   if dec_valid then
     assert queue_count < QUEUE_DEPTH "OVERFLOW under the host contract";
+    if dec.op = WR & !dec.pim then
+      assert !ring_busy[dec.slot] "ring slot given while still in use";
+      ring_busy[dec.slot] := true;
+      ring_next := (ring_next + 1) % RING_SLOTS;
+    end;
     queue[queue_count] := dec;
     queue_count := queue_count + 1;
   end;
@@ -506,6 +552,7 @@ begin
       n.tag := in_reg.tag;
       n.pim := (mode = ABPIM);
       n.staged := (mode = ABPIM) & in_reg.staged;
+      n.ahead := 0;
       if in_reg.op = RD | in_reg.op = WR then
         n.entry := 0;
       end;
@@ -516,36 +563,22 @@ begin
         else
           n.snap := expect[n.half];
         end;
-        n.ahead := 0;
+        n.ahead := pair_count;
         n.relax := false;
-        for i: 0..PAIR_DEPTH-1 do
-          if i < pair_count then
-            if pairs[i].half = n.half then n.ahead := n.ahead + 1; end;
-          end;
-        end;
-        if write_valid then
-          if write_req.half = n.half then n.ahead := n.ahead + 1; end;
-        end;
       end;
       if in_reg.op = WR then
         assert pair_count < PAIR_DEPTH "PAIRING under the host contract";
         p.data := in_reg.data;
         if mode = ABPIM then
-          p.ring := false;
           p.half := fill;
           p.entry := 0;
-          undefine p.slot;
           expect[fill] := in_reg.data;
         else
-          assert !ring_busy[ring_next] "ring slot reused while in use";
-          ring_busy[ring_next] := true;
-          p.ring := true;
-          p.slot := ring_next;
           p.half := ring_next % 2;
           p.entry := 1 + ring_next / 2;
           n.slot := ring_next;
           n.data := in_reg.data;
-          ring_next := (ring_next + 1) % RING_SLOTS;
+          n.ahead := pair_count + 1;
         end;
         pairs[pair_count] := p;
         pair_count := pair_count + 1;
@@ -563,7 +596,7 @@ begin
     undefine in_reg;
   end;
 
-  -- host bookkeeping
+  -- host bookkeeping, counted as cycles before the next edge
   host_act := up(host_act, HOST_ACT_SAT);
   host_pre := up(host_pre, PRE_SAT);
   host_rd := up(host_rd, RD_SAT);
@@ -584,19 +617,19 @@ begin
     switch c.op
     case ACT:
       host_open := true;
-      host_act := 0;
+      host_act := 1;
     case PRE:
       host_open := false;
-      host_pre := 0;
+      host_pre := 1;
     case RD:
-      host_rd := 0;
+      host_rd := 1;
     case WR:
-      host_wr := 0;
+      host_wr := 1;
       owed[owed_count].data := c.data;
-      owed[owed_count].age := 0;
+      owed[owed_count].age := 1;
       owed_count := owed_count + 1;
     case REF:
-      host_ref := 0;
+      host_ref := 1;
     else
     end;
   end;
@@ -618,6 +651,64 @@ begin
   return mode;
 end;
 
+function host_fill(): half_t;
+begin
+  if in_valid then
+    if in_reg.op = MRW & in_reg.swap then return 1 - fill; end;
+  end;
+  return fill;
+end;
+
+-- Decoded and queued commands that a new WR must let go first. A command in
+-- the input register was sent in the host's present mode and fill half, so
+-- it never counts.
+function staged_in_flight(any_half: boolean; h: half_t): boolean;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].staged & (any_half | queue[i].half = h) then return true; end;
+    end;
+  end;
+  if dec_valid then
+    if dec.staged & (any_half | dec.half = h) then return true; end;
+  end;
+  return false;
+end;
+
+function ab_write_in_flight(): boolean;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].op = WR & !queue[i].pim then return true; end;
+    end;
+  end;
+  if dec_valid then
+    if dec.op = WR & !dec.pim then return true; end;
+  end;
+  return false;
+end;
+
+-- credits that AB ACTs already sent still have to take
+function credits_owed(): 0..4 * BANKS * CREDIT_USE;
+var n: 0..4 * BANKS * CREDIT_USE;
+begin
+  n := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].op = ACT then
+        if i = 0 then n := n + (BANKS - group) * CREDIT_USE; else n := n + BANKS * CREDIT_USE; end;
+      end;
+    end;
+  end;
+  if dec_valid then
+    if dec.op = ACT then n := n + BANKS * CREDIT_USE; end;
+  end;
+  if in_valid then
+    if in_reg.op = ACT then n := n + BANKS * CREDIT_USE; end;
+  end;
+  return n;
+end;
+
 function host_allows(op: op_t): boolean;
 var col: count_t;
 begin
@@ -625,7 +716,7 @@ begin
   if host_rd < host_wr then col := host_rd; else col := host_wr; end;
   switch op
   case ACT:
-    return !host_open & host_pre >= T_RP & credits >= BANKS * CREDIT_USE
+    return !host_open & host_pre >= T_RP & credits >= BANKS * CREDIT_USE + credits_owed()
            & (HOST_ACT_AFTER_GROUPS -> host_act >= BANKS * T_FAW);
   case PRE:
     return host_act >= T_RAS & host_wr >= T_WR & host_rd >= T_RTP
@@ -633,6 +724,12 @@ begin
   case RD:
     return host_open & host_act >= COLUMN_DELAY & col >= T_CCD & host_wr >= T_WTR;
   case WR:
+    if host_mode() = ABPIM then
+      if HOST_WR_AFTER_SWAP & staged_in_flight(false, host_fill()) then return false; end;
+      if HOST_PIM_WR_AFTER_AB & ab_write_in_flight() then return false; end;
+    elsif HOST_AB_WR_AFTER_STAGED & staged_in_flight(true, 0) then
+      return false;
+    end;
     return host_open & host_act >= COLUMN_DELAY & col >= T_CCD & host_rd >= T_RTW
            & owed_count < PAIR_DEPTH;
   case REF:
@@ -649,7 +746,7 @@ ruleset op: op_t; staged: boolean; data: bit_t; next: mode_t; swap: boolean;
     & (op = WR | data = 0)
     & (op = MRW -> next != host_mode() | swap)
     & (op != MRW -> next = AB & !swap)
-    & (staged -> op = RD | op = WR)
+    & (staged -> (op = RD | op = WR) & host_mode() = ABPIM)
     & (beat -> owed_count > 0 & owed[0].age >= WL_MIN)
     & (!beat & owed_count > 0 -> owed[0].age < WL_MAX)
   ==>
@@ -701,12 +798,11 @@ begin
   undefine beat_data;
   undefine pairs;
   pair_count := 0;
-  write_valid := false;
-  undefine write_req;
+  buffer_valid := false;
+  undefine buffer;
   undefine staging;
   for s: slot_t do
     ring_busy[s] := false;
-    ring_ready[s] := false;
   end;
   undefine expect;
   for b: bank_t do
@@ -737,4 +833,3 @@ begin
   undefine owed;
   owed_count := 0;
 end;
-
