@@ -200,7 +200,10 @@ stream of each pseudo-channel the block guarantees, in every mode:
      - REF to the next command of any kind
 
 "A to B at least N" means that B appears on the TSV outputs at least N cycles
-after A. Column commands are RD, WR, PIM_RD and PIM_WR. A command that waits
+after A. Column commands are RD, WR, PIM_RD and PIM_WR. A core reset clears
+every bank state and timer, so the rules hold between TSV commands that no
+core reset separates; across a reset the channel controller keeps them, as it
+does for the standard path. A command that waits
 at the head of the queue leaves in the first cycle in which every rule,
 credit and staging condition below allows it.
 
@@ -270,6 +273,33 @@ The actions of one configuration write are applied in command order: every
 command taken before it is handled under the old settings, and every command
 taken after it under the new ones.
 
+TSV commands
+------------
+
+``tsv_pcP_cmd`` carries one of these codes in a cycle in which
+``tsv_pcP_valid`` is high. No other code is driven, and the output is zero
+after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+   * - 1
+     - ACT
+   * - 2
+     - PRE
+   * - 3
+     - RD
+   * - 4
+     - WR
+   * - 5
+     - REF
+   * - 8
+     - PIM_RD
+   * - 9
+     - PIM_WR
+
 Modes
 -----
 
@@ -312,9 +342,19 @@ would enter AB or AB-PIM from SB while any bit is set leaves the mode
 unchanged and sets the error bit MODE_ENTRY; its restart and swap bits still
 act. Changes between AB and AB-PIM, and from either to SB, are always taken.
 Entry to AB-PIM (from SB or from AB) while the kernel is not valid sets the
-error bit NO_KERNEL and is taken; a refused entry does not set it. On entry
-from SB every bank is taken as closed, since the open-bank map is then all
-zero, and the bank timers keep running.
+error bit NO_KERNEL and is taken; a refused entry does not set it. The kernel
+is judged by its kernel-valid bit as it stands after the edge that decodes the
+configuration write (edge 1 below), so a KERNEL_DONE or a write to word 0
+that acts at that edge counts.
+
+An accepted entry from SB marks every bank closed, since the open-bank map is
+then all zero. The marking is applied in command order: it goes with the
+first command taken after the configuration write that enters the queue (a
+command dropped with OVERFLOW passes it on), and it acts at the edge at which
+that command reaches the head of the queue. By then every command taken
+before the write has left, and the marking also closes a group that a TSV
+activate opens at that same edge. If no command follows, the marking waits
+for one. The bank timers keep running.
 
 **Bus ownership.** ``tsv_pcP_own`` is a register that is loaded at every edge
 with (mode is not SB) or (a command of this pseudo-channel is in the queue or
@@ -328,9 +368,11 @@ edge 2 if none is in flight. It is high in every cycle in which
 
 **Drain time.** After a configuration write that leaves AB or AB-PIM, the host
 must wait until ``tsv_pcP_own`` has fallen before it relies on the standard
-path. Under the host contract below no command is held, and ``own`` falls at
-most 8 cycles after the write is sampled. Each command held in the queue ahead
-of the write adds its wait.
+path. The wait guards only the standard path: a configuration write may
+follow a leaving one at once. When no command ahead of the write is held,
+``own`` falls at most 8 cycles after the write is sampled. Each command held
+in the queue ahead of the write adds its wait, such as an AB WR that waits
+for late data under the host contract.
 
 Pipeline and latency
 --------------------
@@ -346,9 +388,8 @@ Bank rules
 ----------
 
 The block keeps the state of every bank (closed or open, and its timers) from
-the TSV commands that it issues, except that a configuration write that
-enters AB or AB-PIM from SB marks every bank closed (the entry needs an empty
-open-bank map). A rule "A to B at least N" is kept by a counter that is loaded
+the TSV commands that it issues, except that an accepted entry from SB marks
+every bank closed (see `Modes`_). A rule "A to B at least N" is kept by a counter that is loaded
 with N - 1 at the edge at which A issues and counts down at every later edge;
 B may issue at an edge at which it reads zero. Issued commands pass edges 4
 to 6 without stalling, so every command reaches the TSV outputs three cycles
@@ -361,13 +402,13 @@ after it issues. Configuration writes never reach the TSV outputs. At the head o
 - An ACT waits until its next group of four banks is closed and tRP, tRFC,
   tFAW and the credit rule hold. If any of the 16 banks is open when the ACT
   reaches the head, the whole ACT is discarded with PROTOCOL set.
-- A PRE or PREA waits for tRAS, tWR, tRTP and tRFC of every open bank. A PRE
-  to closed banks is allowed.
+- A PRE or PREA waits for tRAS, tWR and tRTP of every bank, open or marked
+  closed, and for tRFC. A PRE to closed banks is then allowed.
 - A REF waits for tRP and tRFC. If any bank is open when it reaches the head,
   it is discarded with PROTOCOL set.
 
 A discarded command still counts as taken for the kernel step and for write
-data pairing.
+data pairing. It reads no staging entry, so it does not take a half's port.
 
 Credits
 -------
@@ -427,7 +468,10 @@ when the kernel restarts and again each time the jump falls through.
 **Kernel state.** The sequencer is either running or stopped. After reset, and
 after a write to word 0, it is stopped. A configuration write with restart set
 sets the program counter to 0, reloads every loop counter, and makes the
-sequencer run if the kernel is valid (stopped otherwise).
+sequencer run if the kernel is valid (stopped otherwise). Counting the edge
+that samples the configuration write as edge 0, the restart acts at edge 2,
+where the STATUS running bit changes. It judges the kernel-valid bit as it
+stands after edge 1, the same value that NO_KERNEL is judged by.
 
 **Steps.** In AB-PIM mode every RD and WR takes one step. Every issued word
 takes its operand by its source field, whatever its opcode, EXIT included:
@@ -445,7 +489,7 @@ takes its operand by its source field, whatever its opcode, EXIT included:
 
 The program counter wraps from 255 to 0. Commands in AB mode and SB mode take
 no step. A JUMP that is recorded while the kernel runs loads its counter at
-once. A restart and a write to word 0 in the same cycle leave the sequencer
+once. A restart and a word-0 write at the same edge leave the sequencer
 stopped.
 
 **Operands of micro-ops.** The source field of the word chooses the operand:
@@ -458,10 +502,19 @@ the edge after the micro-op issues; a SCALAR write that lands near a micro-op
 that uses that register gives either value (order free).
 
 **Kernel writes.** The microkernel memory is written only while its
-pseudo-channel is not in AB-PIM mode. A kernel write that arrives while the
-mode is AB-PIM is dropped and sets KERNEL_WRITE. A write takes effect at the
-next restart: with the sequencer running in AB or SB mode, whether the running
-kernel sees a newly written word before the next restart is free.
+pseudo-channel is not in AB-PIM mode. Only the write of a word's high half is
+a kernel write. The low half loads the holding register of the port in every
+mode and never sets KERNEL_WRITE. A kernel word is written two edges after
+the register port performs the high-half access, and a KERNEL_DONE acts one
+edge after the port performs it. A kernel write that arrives while the mode
+is AB-PIM is dropped and sets KERNEL_WRITE: a kernel write is judged by the
+mode in the cycle before the edge at which its word would be written, and a
+word-0 write clears kernel-valid at that edge. A word written at or before the
+edge that decodes a configuration write entering AB-PIM (edge 1) is seen by
+the restart's first fetch, and a later one is dropped. With the sequencer
+running in AB or SB mode, whether the running kernel sees a newly written
+word before the next restart is free. A running kernel sees a new word from
+the next restart.
 
 **Kernel-valid bit.** A write to word 0 clears the kernel-valid bit and opens
 a load. A KERNEL_DONE write sets kernel-valid and closes the load only while
@@ -485,29 +538,47 @@ write data still to come and to micro-ops still queued.
 **Write data.** Write data is taken while the pseudo-channel is in AB or
 AB-PIM mode, and also in SB mode while WRs taken in those modes still wait for
 their data. It is paired in order with the WRs taken in AB and AB-PIM mode. Beats
-that arrive with no WR waiting are ignored. A beat and a WR sampled at the
-same edge never pair with each other: the beat pairs with an earlier WR. A WR's data must arrive at least
-one cycle after the WR, and at most 16 WRs may wait for data; a WR taken while
-16 already wait sets PAIRING and its data is not staged (the WR itself is still
-issued; in AB mode it leaves with whatever its ring slot holds).
+that arrive with no WR waiting are ignored. A beat sampled at edge E is paired
+at edge E + 1 and written into staging at that edge, or later through the
+write buffer below. A beat and a WR sampled at the same edge never pair with
+each other: the beat pairs with an earlier WR. A WR's data must arrive at
+least one cycle after the WR, and at most 16 WRs may wait for data; a WR
+taken while 16 already wait sets PAIRING and its data is not staged (the WR
+itself is still issued; in AB mode it leaves with whatever its ring slot
+holds). When a beat and a WR are sampled at the same edge with 16 WRs
+waiting, the beat pairs first, so the WR is taken and PAIRING is not set.
 
 - In AB-PIM mode a WR's data is written to entry ``{bank[2:0], col[4:0]}`` of
   the fill half.
-- In AB mode each WR gets the next of 32 ring slots when it is decoded. Slot S
-  is entry ``{4'b1111, S[4:1]}`` of half ``S[0]``. The WR waits at the head of
-  the queue until its data has been written, and for one cycle when write data
-  will be written to its half in the next cycle. Its operand is read back when
-  it issues. AB-mode writes therefore overwrite entries 240 to 255 of both
+- In AB mode each WR that enters the queue gets the next of 32 ring slots at
+  that edge, slot 0 first after reset. Slot S is entry
+  ``{4'b1111, S[4:1]}`` of half ``S[0]``. A WR
+  dropped with OVERFLOW gets no slot, and its data is paired in order and
+  discarded. The WR waits at the head of the queue until its own data has
+  been paired, and leaves with it, so a WR whose data is sampled at edge E
+  issues at edge E + 2 at the earliest. Its operand is read back when it
+  issues. AB-mode writes therefore overwrite entries 240 to 255 of both
   halves.
+
+**Reads and writes of a half.** Each half has a single port, and a read never
+waits for a write. A staged read, or an AB WR's read of its slot, takes the
+port at the edge at which its command issues. A beat whose half is read at
+the edge at which it is paired is held in a write buffer of one beat, and is
+written at the next edge at which its half is not read. A later beat of the
+same half takes the buffer's place as the buffer drains, so order is kept. A
+read returns every beat paired before the edge of the read, from the buffer
+while the beat is still held there, and never a beat paired at that same
+edge. The head waits for one edge in one case only: the buffer holds a beat
+of the half that the head would read, and another beat of that half is
+paired at that edge. The host contract rules this case out.
 
 **Staged reads.** A micro-op that reads a staged operand waits at the head of
 the queue while any WR taken before it (in AB or AB-PIM mode, to either half)
-still expects its write data, and for one cycle when write data will be
-written to its half in the next cycle. WRs taken after it never hold it, so a
-stream of later writes cannot starve it. It thus sees every write to its entry
-from the commands taken before it. A write from a command taken after it can land
-before it issues, and the read then sees that data. The host contract rules
-this out after a swap, and the block reports a break of it (below).
+still expects its write data. WRs taken after it never hold it. It thus sees
+every write to its entry from the commands taken before it. A beat of a WR
+taken after it can be paired before it issues, and the read then sees that
+data. The host contract rules this out after a swap and after a change from
+AB-PIM to AB, and the block reports a break of it (below).
 
 **Overwritten operands.** The block sets the error bit STAGING when a staged
 operand can have been overwritten before its read, in two cases:
@@ -519,8 +590,9 @@ operand can have been overwritten before its read, in two cases:
   for a WR refused with PAIRING, whose data is not written.
 - A micro-op reads a staged operand from an entry that AB-mode write data was
   written to after the last AB-PIM write data for that entry. The block keeps
-  a bit for each of the 32 ring entries: AB-mode data written to the entry
-  sets it, AB-PIM data written to it clears it, and ``rst_n`` clears all.
+  a bit for each of the 32 ring entries: AB-mode data paired for the entry
+  sets it, AB-PIM data paired for it clears it (at the pairing edge, also
+  when the beat then waits in the write buffer), and ``rst_n`` clears all.
   The micro-op issues with the entry's contents, the AB-mode data.
 
 A host that uses entries 240 to 255 of a half after AB-mode writes must
@@ -552,7 +624,7 @@ highest such count. It follows the count one edge behind: at each edge the
 peak takes the count as it stood before that edge, if that is higher.
 Configuration writes do not occupy the queue.
 
-From release 1.2 a write to PEAK restarts the peak of each pseudo-channel
+A write to PEAK restarts the peak of each pseudo-channel
 whose bit is set in the write data, bit 0 for PC0 and bit 8 for PC1. The other
 bits are ignored, and a write with neither bit set changes nothing. At the
 edge that performs the write, the peak of a selected pseudo-channel takes the
@@ -573,10 +645,14 @@ Host contract
 Under these rules no command waits in the queue for longer than its own DRAM
 timing, and the queue never overflows:
 
+- The channel controller keeps the rules of `Timing rules`_ between its own
+  commands, counted between the edges at which the block samples them, as
+  it would on the standard path.
 - The first column command after an AB activate comes at least
   tRCD + 3 x tFAW cycles after the ACT (62 cycles at the reset values), because
   the block spreads the 16 bank activates over four tFAW windows.
-- The credit count holds at least 16 when an AB activate arrives.
+- When an AB activate arrives, the credit count holds at least 16 beyond the
+  credits that earlier AB activates still have to take.
 - Write data comes at least one cycle after its WR, with at most 16 WRs
   waiting for data, and no AB or AB-PIM WR is sent while write data for an
   earlier SB WR is still to come.
@@ -590,15 +666,23 @@ timing, and the queue never overflows:
   gap of 8 cycles is enough for a stream without holds, and each cycle that
   it waits for earlier write data or a bus timer adds one. A WR that comes
   earlier would overwrite the operand that the held micro-op still reads,
-  and sets STAGING. Writes also take the staging half first, so a stream of
-  beats into that half would hold such a micro-op for as long as the stream
-  lasts.
+  and sets STAGING.
+- After a configuration write that leaves AB-PIM mode, the first AB WR, in
+  AB mode reached directly or through SB, comes only once every micro-op
+  taken before the write that reads a staged operand has left the queue, as
+  after a swap. After a configuration write that leaves AB mode, the first
+  AB-PIM WR, in AB-PIM mode reached directly or through SB, comes only once
+  every AB WR taken before the write has left the queue. Otherwise AB-mode
+  data and AB-PIM data meet in entries 240 to 255 before the reads that
+  expect the other, and a run of such beats into one half can fill the write
+  buffer and hold the head.
 - A PRE comes at least tRAS + 3 x tFAW cycles after an AB activate, and an AB
   activate at least 4 x tFAW cycles after the previous one, since the last
   of the four TSV activates leaves 3 x tFAW after the first.
 - After a configuration write that leaves AB or AB-PIM mode, the host waits
-  for the drain time above. ``own`` can fall while write data of an AB-PIM WR
-  is still to come; that data is still taken and staged.
+  for the drain time above before it uses the standard path. Another
+  configuration write may follow at once. ``own`` can fall while write data
+  of an AB-PIM WR is still to come; that data is still taken and staged.
 - Before a configuration write that enters AB or AB-PIM mode, the standard
   path must have put its last command on the TSV bus by the edge at which
   ``own`` rises (edge 2 after the write). The block path (7 cycles) is never
@@ -608,8 +692,10 @@ timing, and the queue never overflows:
   since the standard path carries them.
 - Reset is held low for at least four cycles of its clock.
 
-A host that breaks the contract can lose commands (OVERFLOW) or see commands
-discarded (PROTOCOL). The block never breaks the timing rules on the TSV
+A host that breaks the contract can lose commands (OVERFLOW), see commands
+discarded (PROTOCOL), or find a staged operand or an AB WR's ring slot
+written by a later beat before its read (STAGING where the block can tell,
+see `Operand staging`_). The block never breaks the timing rules on the TSV
 stream.
 
 Register port
@@ -629,7 +715,13 @@ handshake on ``mc_clk``:
 
 A request crosses into ``clk`` through a two-flop synchronizer and the
 completion crosses back the same way, so one access takes about 4 cycles of
-``mc_clk`` plus 3 of ``clk``.
+``mc_clk`` plus 3 of ``clk``. Where this document names the edge at which
+the block performs a request, it is edge S + 2, with S the first ``clk`` edge
+at which the synchronizer's output shows the request. S follows the
+``mc_clk`` edge that takes the request by two or three ``clk`` edges,
+depending on the phase of the two clocks, so a controller that must place a
+request against a channel command to the edge finds S from an effect of an
+earlier request (a CREDIT_LIMIT write against credit pulses, for example).
 
 Registers
 ~~~~~~~~~
@@ -674,7 +766,7 @@ as zero and ignore writes. Bits not listed read as zero.
      - RW
      - [4:0] PC0 and [12:8] PC1 highest queue occupancy since reset or
        since the last restart; writing 1 to bit 0 or bit 8 restarts PC0's or
-       PC1's peak (from release 1.2, see `Queue and overflow`_)
+       PC1's peak (see `Queue and overflow`_)
    * - 0x010 + i
      - TIMING
      - RW
@@ -690,48 +782,58 @@ as zero and ignore writes. Bits not listed read as zero.
      - half H of word W of PCP's microkernel (H = 0 for bits 31:0, 1 for bits
        63:32); reads as zero
 
-Error bits, at bit 8P + index:
+Error bits, at bit 8P + index. Each is set one edge after the edge of its
+event, given in the table with a command's edges counted from the edge that
+samples it (edge 0). A clear performed at the edge that sets a bit loses:
+setting wins.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 16 44 32
 
    * - index
      - name
      - set when
+     - event edge
    * - 0
      - OVERFLOW
      - a command is dropped because the queue is full
+     - edge 2, at which it would enter the queue
    * - 1
      - KERNEL_WRITE
      - a kernel write arrives in AB-PIM mode
+     - the edge at which its word would be written
    * - 2
      - LOOP_FULL
      - a ninth live JUMP is written
+     - the edge at which the word is written
    * - 3
      - NO_KERNEL
      - AB-PIM is entered while the kernel is not valid
+     - edge 1 of the configuration write
    * - 4
      - MODE_ENTRY
      - entry to AB or AB-PIM is refused because a bank is open
+     - edge 1 of the configuration write
    * - 5
      - PROTOCOL
      - a command is discarded at the head of the queue
+     - the edge at which it is discarded
    * - 6
      - PAIRING
      - a WR is taken while 16 WRs already wait for data
+     - edge 1 of the WR
    * - 7
      - STAGING
      - a staged operand can have been overwritten before its read (see
        `Operand staging`_)
+     - edge 1 of the WR, or the edge at which the read issues
 
 A kernel word is written in two accesses: the low half is held in a register
 of the port, and the write of the high half writes the 64-bit word of the
 named pseudo-channel with the held low half. A high-half write without a
 preceding low-half write uses whatever the holding register contains (zero
 after reset).
-
-A write to the error register in the same cycle as a new error sets the bit:
-setting wins.
 
 Resets
 ------
@@ -747,7 +849,9 @@ credit pulses are ignored, and all state of the ``clk`` domain returns to its
 reset value: modes SB, queues, pipelines, bank states, pairing and ring
 pointers, credits, timing parameters, credit limit, scalar registers, error
 bits, peak occupancy, kernel-valid bits, loop tables, and staging halves (half
-0 fills). The microkernel and staging memories keep their contents. A
+0 fills). The microkernel and staging memories keep their contents. A beat of
+write data sampled before the first edge at which the reset acts is still
+written into staging. A
 register-port request that is pending or arrives during the reset waits with
 ``mc_ack`` low until ``clk`` leaves reset and is then performed. A request
 that was performed just before the reset can therefore be performed again.
@@ -761,7 +865,9 @@ repeated high-half kernel write uses the low-half holding register, which
 flight must therefore load its kernel again.
 
 **Register-port reset alone** (``mc_rst_n`` low). ``mc_ack`` and ``mc_rdata``
-are zero, and the ``clk`` domain sees no request. A request that was in
+are zero from the first ``mc_clk`` edge at which the reset acts, and the
+``clk`` domain sees no request. Until ``mc_clk`` has run, they keep their
+power-up values. A request that was in
 progress when the reset came may or may not be performed. The first request
 taken is one whose ``mc_req`` is high at the third rising edge of ``mc_clk``
 at which ``mc_rst_n`` is high. Traffic on the channel side goes on unaffected.
@@ -777,16 +883,18 @@ Collisions
      - outcome
    * - Kernel write against kernel fetch
      - Fetch runs only in AB-PIM mode, where kernel writes are dropped with
-       KERNEL_WRITE. A write that takes effect in the same cycle as the
-       decode of a configuration write that enters AB-PIM is performed before
-       the restart's first fetch.
+       KERNEL_WRITE. A word written at or before the edge that decodes a
+       configuration write entering AB-PIM is seen by the restart's first
+       fetch (see `Microkernel`_).
    * - Swap against write data still to come
      - The data goes to the half tagged at its WR's decode, which is the fill
        half before the swap.
    * - Staged read against a write to the same half
-     - The write goes first. The read waits for earlier WRs' data and for the
-       cycle of the write. Data of a later WR that lands first is read, and
-       STAGING is set at that WR (see `Operand staging`_).
+     - The read goes first and the beat waits in the write buffer. The read
+       waits for earlier WRs' data, and for one edge when the buffer is full
+       (see `Operand staging`_). Data of a later WR that is paired
+       before the read's edge is read, and STAGING is set at that WR (see
+       `Operand staging`_).
    * - AB-mode write against a staged operand in entries 240 to 255
      - The AB-mode data replaces the operand. A micro-op that reads the entry
        before it is written again in AB-PIM mode gets the AB-mode data and
@@ -796,13 +904,15 @@ Collisions
        stays invalid until it is loaded again from word 0.
    * - Mode change against queued commands
      - Queued commands leave as they were decoded, in order, and ``own`` stays
-       high until the last has left.
+       high until the last has left. The closed marking of an entry from SB
+       acts only after every command taken before it has left.
    * - Credit pulse against credit use
      - Both count in the same cycle.
    * - Command against a full queue
      - The command is dropped and OVERFLOW is set. A dropped column command in
-       AB-PIM mode still takes its kernel step, and a dropped WR's data is
-       still paired and staged.
+       AB-PIM mode still takes its kernel step, and a dropped AB-PIM WR's data
+       is still paired and staged. A dropped AB WR takes no ring slot, and its
+       data is paired and discarded.
    * - Error set against error clear
      - Set wins.
    * - PEAK write against a push, a pop or a new maximum

@@ -14,15 +14,19 @@ SIM_RUNS := workload sb_peak kernel_load mode_switch staging_swap ab_write overf
             core_reset mc_reset regport errors random
 SIM_ARGS_random := +seed=1
 
-.PHONY: sim sim-build
+# queue depths other than the design's 16, for the write_buffer case alone
+SIM_DEPTHS ?= 8 4
+
+SIM_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) --top-module pims_tb -o pims_tb
+
+.PHONY: sim sim-build sim-depths
 
 sim-build: $(SIM_BIN)
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 	@mkdir -p $(SIM_OUT)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
-	  --top-module pims_tb --Mdir $(SIM_OUT)/obj -o pims_tb \
+	$(SIM_VERILATE) --Mdir $(SIM_OUT)/obj \
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_OUT)/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_OUT)/build.log; exit 1; }
 
@@ -39,3 +43,24 @@ sim: $(SIM_BIN)
 	  printf '%-18s %-5s %6.2f s  %s\n' $$run $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
+
+# The bench passes its depth to pims only with PIMS_TB_DEPTH defined, so the
+# design keeps its own parameters in every other build.
+$(SIM_OUT)/depth%/obj/pims_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
+	@mkdir -p $(SIM_OUT)/depth$*
+	$(SIM_VERILATE) --Mdir $(SIM_OUT)/depth$*/obj -GQUEUE_DEPTH=$* +define+PIMS_TB_DEPTH \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_OUT)/depth$*/build.log 2>&1 \
+	  || { tail -n 40 $(SIM_OUT)/depth$*/build.log; exit 1; }
+
+sim-depths: $(foreach depth,$(SIM_DEPTHS),$(SIM_OUT)/depth$(depth)/obj/pims_tb)
+	@failed=""; \
+	for depth in $(SIM_DEPTHS); do \
+	  log=$(SIM_OUT)/depth$$depth/write_buffer.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_OUT)/depth$$depth/obj/pims_tb +test=write_buffer +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    status=pass; else status=FAIL; failed="$$failed $$depth"; fi; \
+	  printf 'write_buffer depth %-3s %-5s %6.2f s  %s\n' $$depth $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed depths:$$failed"; exit 1; fi

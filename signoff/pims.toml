@@ -149,3 +149,23 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/peak_read_clears.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/closed_marking_at_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/precharge_open_banks_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_slot_on_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/staging_read_waits_for_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_kernel_before_decode.patch"
+fails = "bench"

@@ -11,11 +11,9 @@ package pims_ref_model_pkg;
   localparam int KIND_REF     = 2;
   localparam int KIND_COLUMN  = 3;
   localparam int KIND_DISCARD = 4;
-  localparam int KIND_ENTRY   = 5;
 
-  // A beat sampled at edge W is written to staging two edges later, like a
-  // command that is decoded at edge 1 and queued at edge 2, so a micro-op
-  // that waits for it can reach the TSV outputs from edge W + 6.
+  // A beat sampled at edge W is paired at W + 1 and seen by a read at W + 2
+  // at the earliest, which reaches the TSV outputs at W + 6.
   localparam int BEAT_TO_TSV = 6;
 
   // EXPECTED OPERANDS
@@ -105,6 +103,8 @@ package pims_ref_model_pkg;
     int half;
     int entry;
     bit ring;                       // AB-mode WR, data to a ring slot
+    bit placed;                     // ring slot known, or AB-PIM
+    bit dropped;                    // AB WR dropped with OVERFLOW, data discarded
     bit staged;
     bit arrived;
     longint arrival;
@@ -171,6 +171,7 @@ package pims_ref_model_pkg;
     int fill;
     int ring;
     int taken;
+    bit closing;                    // closed marking waiting for the next queued command
     bit kernel_valid;
     bit load_open;
     bit running;
@@ -196,27 +197,47 @@ package pims_ref_model_pkg;
     pims_slot slots[$];
     bit order_open;
     longint own_free_from;
+    longint drop_edges[$];          // queue-entry edges of drops at a full count of exactly depth
 
     // OBSERVED STREAM
     longint last_tsv;
     longint last_act[4];
-    longint last_act_any;
-    longint last_pre;
     longint last_ref;
     longint last_col;
     longint last_rd;
     longint last_wr;
-    bit group_open[4];
-    bit wr_since_pre;
-    bit rd_since_pre;
-    longint written_at[2][$];
-    int written_by[2][$];
+    longint paired_at[$];           // beats by sample edge, with their WR
+    int paired_by[$];
+
+    // BUS AND BANK TIMERS, AS EDGES FROM WHICH THE NEXT COMMAND MAY APPEAR
+    longint rcd_free[4];
+    longint ras_free[4];
+    longint rp_free;
+    longint faw_free;
+    longint rfc_free;
+    longint ccd_free;
+    longint rtw_free;
+    longint wtr_free;
+    longint wr_free;
+    longint rtp_free;
+
+    // STAGING WRITE BUFFER, STEPPED AT ISSUE EDGES
+    bit buffer_valid;
+    int buffer_half;
+    int land_half[longint];         // half that a kept beat is written to, by pairing edge
+    int buffered;
+    int buffer_holds;
 
     // PER-BANK RULE HISTORY
     longint bank_act[16];
     longint bank_pre[16];
     longint bank_wr[16];
     longint bank_rd[16];
+    int bank_rcd[16];               // rule values in force at those commands
+    int bank_ras[16];
+    int bank_rp[16];
+    int bank_twr[16];
+    int bank_rtp[16];
     bit bank_act_next[16];
     bit bank_pre_next[16];
     bit bank_wr_next[16];
@@ -278,30 +299,45 @@ package pims_ref_model_pkg;
       pending.delete();
       stream.delete();
       slots.delete();
+      closing = 0;
       order_open = 0;
       own_free_from = NEVER;
+      drop_edges.delete();
       last_tsv = NEVER;
-      last_act_any = NEVER;
-      last_pre = NEVER;
       last_ref = NEVER;
       last_col = NEVER;
       last_rd = NEVER;
       last_wr = NEVER;
       for (int g = 0; g < 4; g++) begin
         last_act[g] = NEVER;
-        group_open[g] = 0;
+        rcd_free[g] = NEVER;
+        ras_free[g] = NEVER;
       end
-      wr_since_pre = 0;
-      rd_since_pre = 0;
-      written_at[0].delete();
-      written_at[1].delete();
-      written_by[0].delete();
-      written_by[1].delete();
+      rp_free = NEVER;
+      faw_free = NEVER;
+      rfc_free = NEVER;
+      ccd_free = NEVER;
+      rtw_free = NEVER;
+      wtr_free = NEVER;
+      wr_free = NEVER;
+      rtp_free = NEVER;
+      paired_at.delete();
+      paired_by.delete();
+      buffer_valid = 0;
+      buffer_half = 0;
+      land_half.delete();
+      buffered = 0;
+      buffer_holds = 0;
       for (int b = 0; b < 16; b++) begin
         bank_act[b] = NEVER;
         bank_pre[b] = NEVER;
         bank_wr[b] = NEVER;
         bank_rd[b] = NEVER;
+        bank_rcd[b] = 1;
+        bank_ras[b] = 1;
+        bank_rp[b] = 1;
+        bank_twr[b] = 1;
+        bank_rtp[b] = 1;
         bank_act_next[b] = 0;
         bank_pre_next[b] = 0;
         bank_wr_next[b] = 0;
@@ -597,7 +633,7 @@ package pims_ref_model_pkg;
             set_error(p, ERR_NO_KERNEL);
           end
           if (c.mode == MODE_SB) begin
-            // entry from SB takes every bank as closed, in command order
+            // the closed marking goes with the next queued command
             pims_command marker;
             marker = new();
             marker.sample = sample;
@@ -629,25 +665,28 @@ package pims_ref_model_pkg;
       w.arrived = 1;
       w.arrival = sample;
       w.data = data;
-      c.history[w.half * 256 + w.entry].push_back(w);
-      c.written_at[w.half].push_back(sample);
-      c.written_by[w.half].push_back(w.index);
-      while (c.written_at[w.half].size() > 0 && c.written_at[w.half][0] < sample - 16) begin
-        void'(c.written_at[w.half].pop_front());
-        void'(c.written_by[w.half].pop_front());
+      if (w.placed) place(p, w);
+      c.paired_at.push_back(sample);
+      c.paired_by.push_back(w.index);
+      while (c.paired_at.size() > 0 && c.paired_at[0] < sample - 16) begin
+        void'(c.paired_at.pop_front());
+        void'(c.paired_by.pop_front());
       end
     endfunction
 
-    // Whether data other than the item's own was written to the half lately.
-    function bit half_busy(int p, int half, int own_index, longint n);
+    // A kept beat goes into the entry's history in pairing order, and into
+    // the write buffer's view of its pairing edge.
+    function void place(int p, pims_write w);
       pims_channel c;
+      int key;
+      int at;
       c = ch[p];
-      foreach (c.written_at[half][i]) begin
-        if (c.written_by[half][i] != own_index && n - c.written_at[half][i] < BEAT_TO_TSV) begin
-          return 1;
-        end
-      end
-      return 0;
+      if (w.dropped) return;
+      key = w.half * 256 + w.entry;
+      at = c.history[key].size();
+      while (at > 0 && c.history[key][at - 1].arrival > w.arrival) at--;
+      c.history[key].insert(at, w);
+      c.land_half[w.arrival + 1] = w.half;
     endfunction
 
     function void take_command(int p, logic [2:0] op, logic [3:0] bank, logic [13:0] row,
@@ -713,15 +752,18 @@ package pims_ref_model_pkg;
           w.index = command.index;
           w.sample = sample;
           w.arrived = 0;
+          w.dropped = 0;
           if (c.mode == MODE_ABPIM) begin
             w.half = c.fill;
             w.entry = int'({bank[2:0], col});
             w.ring = 0;
+            w.placed = 1;
           end else begin
-            w.half = c.ring % 2;
-            w.entry = 240 + c.ring / 2;
+            // the ring slot is taken when the WR enters the queue
+            w.half = 0;
+            w.entry = 0;
             w.ring = 1;
-            c.ring = (c.ring + 1) % RING_SLOTS;
+            w.placed = 0;
             command.opnd = OPND_WRITE;
             command.write = w;
           end
@@ -748,47 +790,56 @@ package pims_ref_model_pkg;
     endfunction
 
     // DROP AND DISCARD DECISIONS, SIX EDGES AFTER SAMPLING
+    // Called before the TSV outputs of the edge are observed: a drop depends
+    // on the issues up to the edge before the command would enter the queue.
     function void resolve(int p);
       pims_channel c;
       pims_command command;
       pims_item item;
       pims_slot slot;
       int held;
-      int leaving;
       bit discard;
       c = ch[p];
       while (c.pending.size() > 0 && c.pending[0].sample <= now - 6) begin
         command = c.pending.pop_front();
         if (command.op == OP_MRW) begin
-          c.order_open = 0;
-          item = new();
-          item.kind = KIND_ENTRY;
-          item.sample = command.sample;
-          c.stream.push_back(item);
+          c.closing = 1;
           continue;
         end
 
         // the queue as the command is written into it
         held = 0;
-        leaving = 0;
         foreach (c.slots[i]) begin
           if (c.slots[i].issue < 0 || c.slots[i].issue >= command.sample + 2) begin
             held++;
           end
-          if (c.slots[i].issue == command.sample + 2) begin
-            leaving++;
-          end
         end
         // the head counts until the edge at which it issues
         if (held >= depth) begin
-          if (held - leaving < depth) begin
-            c.edge_drops++;
+          if (held == depth) begin
+            c.drop_edges.push_back(command.sample + 2);
+          end
+          if (command.write != null) begin
+            command.write.dropped = 1;
           end
           set_error(p, ERR_OVERFLOW);
           continue;
         end
 
+        // an AB WR takes its ring slot as it enters the queue
+        if (command.write != null && command.write.ring) begin
+          command.write.half = c.ring % 2;
+          command.write.entry = 240 + c.ring / 2;
+          command.write.placed = 1;
+          c.ring = (c.ring + 1) % RING_SLOTS;
+          if (command.write.arrived) place(p, command.write);
+        end
+
         // bank state when the command reaches the head
+        if (c.closing) begin
+          c.order_open = 0;
+          c.closing = 0;
+        end
         discard = 0;
         if (command.op == OP_ACT || command.op == OP_REF) begin
           discard = c.order_open;
@@ -836,42 +887,38 @@ package pims_ref_model_pkg;
     endfunction
 
     // EARLIEST EDGE THE RULES ALLOW
+    // Each timer counts from the value in force when its command issued.
     function longint lower(int p, pims_item item);
       pims_channel c;
       longint bound;
-      bit any_open;
       c = ch[p];
       bound = later(item.sample + 7, c.last_tsv + 1);
-      bound = later(bound, c.last_ref + t(T_RFC));
-      any_open = c.group_open[0] | c.group_open[1] | c.group_open[2] | c.group_open[3];
+      bound = later(bound, c.rfc_free);
       case (item.kind)
         KIND_ACT: begin
-          bound = later(bound, c.last_pre + t(T_RP));
-          bound = later(bound, c.last_act_any + t(T_FAW));
+          bound = later(bound, c.rp_free);
+          bound = later(bound, c.faw_free);
         end
         KIND_PRE: begin
-          if (any_open) begin
-            for (int g = 0; g < 4; g++) begin
-              if (c.group_open[g]) begin
-                bound = later(bound, c.last_act[g] + t(T_RAS));
-              end
-            end
-            if (c.wr_since_pre) bound = later(bound, c.last_wr + t(T_WR));
-            if (c.rd_since_pre) bound = later(bound, c.last_rd + t(T_RTP));
+          // open or marked closed alike
+          for (int g = 0; g < 4; g++) begin
+            bound = later(bound, c.ras_free[g]);
           end
+          bound = later(bound, c.wr_free);
+          bound = later(bound, c.rtp_free);
         end
         KIND_REF: begin
-          bound = later(bound, c.last_pre + t(T_RP));
+          bound = later(bound, c.rp_free);
         end
         KIND_COLUMN: begin
           for (int g = 0; g < 4; g++) begin
-            bound = later(bound, c.last_act[g] + t(T_RCD));
+            bound = later(bound, c.rcd_free[g]);
           end
-          bound = later(bound, c.last_col + t(T_CCD));
+          bound = later(bound, c.ccd_free);
           if (item.cmd == TSV_WR || item.cmd == TSV_PIM_WR) begin
-            bound = later(bound, c.last_rd + t(T_RTW));
+            bound = later(bound, c.rtw_free);
           end else begin
-            bound = later(bound, c.last_wr + t(T_WTR));
+            bound = later(bound, c.wtr_free);
           end
         end
         default: begin
@@ -880,9 +927,41 @@ package pims_ref_model_pkg;
       return bound;
     endfunction
 
+    // Staging half that the item reads as it issues, or -1.
+    function int read_half(pims_item item);
+      if (item.opnd == OPND_STAGED) return item.half;
+      if (item.opnd == OPND_WRITE) return item.write.half;
+      return -1;
+    endfunction
+
+    // The one staging hold: at issue edge n - 4 the buffer still holds a beat
+    // of the half to be read, and another beat of that half is paired.
+    function bit buffer_full(int p, pims_item item, longint n);
+      pims_channel c;
+      int half;
+      c = ch[p];
+      half = read_half(item);
+      return half >= 0 && c.buffer_valid && c.buffer_half == half &&
+             c.land_half.exists(n - 4) && c.land_half[n - 4] == half;
+    endfunction
+
+    // Whether every WR taken before the item has had its beat paired before
+    // the issue edge n - 4.
+    function bit earlier_data_in(int p, pims_item item, longint n);
+      pims_channel c;
+      c = ch[p];
+      foreach (c.waits[i]) begin
+        if (c.waits[i].index < item.index) return 0;
+      end
+      foreach (c.paired_at[i]) begin
+        if (c.paired_by[i] < item.index && n - c.paired_at[i] < BEAT_TO_TSV) return 0;
+      end
+      return 1;
+    endfunction
+
     // Whether the item must have appeared by edge n: the rules allow it and
     // no credit, write-data or staging condition can still hold it.
-    function bit due(int p, pims_item item, longint n);
+    function bit due(int p, pims_item item, longint n, bit buffer = 1);
       pims_channel c;
       c = ch[p];
       if (n < lower(p, item) + (item.slack ? 2 : 0)) begin
@@ -891,23 +970,40 @@ package pims_ref_model_pkg;
       if (item.kind == KIND_ACT && (c.credit < 4 || c.credit_probe)) begin
         return 0;
       end
+      // an AB WR waits for its own beat only; one refused by PAIRING not at all
       if (item.opnd == OPND_WRITE && item.write.staged) begin
         if (!item.write.arrived) return 0;
         if (n < item.write.arrival + BEAT_TO_TSV) return 0;
-        if (half_busy(p, item.write.half, item.index, n)) return 0;
       end
-      if (item.opnd == OPND_STAGED) begin
-        foreach (c.waits[i]) begin
-          if (c.waits[i].index < item.index) return 0;
-        end
-        for (int h = 0; h < 2; h++) begin
-          foreach (c.written_at[h][i]) begin
-            if (c.written_by[h][i] < item.index && n - c.written_at[h][i] < BEAT_TO_TSV) return 0;
-          end
-        end
-        if (half_busy(p, item.half, -1, n)) return 0;
+      if (item.opnd == OPND_STAGED && !earlier_data_in(p, item, n)) begin
+        return 0;
+      end
+      if (buffer && buffer_full(p, item, n)) begin
+        return 0;
       end
       return 1;
+    endfunction
+
+    // Write buffer and staging port at issue edge n - 4, after the TSV
+    // outputs of edge n are known.
+    function void step_buffer(int p, longint n, int half);
+      pims_channel c;
+      int landing;
+      bit drained;
+      c = ch[p];
+      landing = c.land_half.exists(n - 4) ? c.land_half[n - 4] : -1;
+      c.land_half.delete(n - 4);
+      if (half >= 0 && c.buffer_valid && c.buffer_half == half && landing == half) begin
+        fail($sformatf("PC%0d staging half %0d read at issue edge %0d with a beat in the write buffer and another paired",
+                       p, half, n - 4));
+      end
+      drained = c.buffer_valid && c.buffer_half != half;
+      if (drained) c.buffer_valid = 0;
+      if (landing >= 0 && (landing == half || drained && landing == c.buffer_half)) begin
+        c.buffer_valid = 1;
+        c.buffer_half = landing;
+        c.buffered++;
+      end
     endfunction
 
     // PER-BANK TIMING RULES ON THE OBSERVED STREAM
@@ -917,42 +1013,48 @@ package pims_ref_model_pkg;
       int activates;
       c = ch[p];
       column = (cmd == TSV_RD || cmd == TSV_WR || cmd == TSV_PIM_RD || cmd == TSV_PIM_WR);
-      if (n - c.last_ref < t(T_RFC)) begin
+      // each rule with the value in force when its first command issued
+      if (n < c.rfc_free) begin
         fail($sformatf("PC%0d tRFC: command at edge %0d, REF at %0d", p, n, c.last_ref));
       end
       if (column) begin
-        if (n - c.last_col < t(T_CCD)) fail($sformatf("PC%0d tCCD: column at %0d after %0d", p, n, c.last_col));
-        if ((cmd == TSV_WR || cmd == TSV_PIM_WR) && n - c.last_rd < t(T_RTW)) fail($sformatf("PC%0d tRTW: write at %0d after read at %0d", p, n, c.last_rd));
-        if ((cmd == TSV_RD || cmd == TSV_PIM_RD) && n - c.last_wr < t(T_WTR)) fail($sformatf("PC%0d tWTR: read at %0d after write at %0d", p, n, c.last_wr));
+        if (n < c.ccd_free) fail($sformatf("PC%0d tCCD: column at %0d after %0d", p, n, c.last_col));
+        if ((cmd == TSV_WR || cmd == TSV_PIM_WR) && n < c.rtw_free) fail($sformatf("PC%0d tRTW: write at %0d after read at %0d", p, n, c.last_rd));
+        if ((cmd == TSV_RD || cmd == TSV_PIM_RD) && n < c.wtr_free) fail($sformatf("PC%0d tWTR: read at %0d after write at %0d", p, n, c.last_wr));
       end
       for (int b = 0; b < banks; b++) begin
         if (!mask[b]) continue;
         case (cmd)
           TSV_ACT, TSV_REF: begin
-            if (c.bank_pre_next[b] && n - c.bank_pre[b] < t(T_RP)) fail($sformatf("PC%0d tRP: bank %0d at %0d, PRE at %0d", p, b, n, c.bank_pre[b]));
+            if (c.bank_pre_next[b] && n - c.bank_pre[b] < c.bank_rp[b]) fail($sformatf("PC%0d tRP: bank %0d at %0d, PRE at %0d", p, b, n, c.bank_pre[b]));
             c.bank_pre_next[b] = 0;
             if (cmd == TSV_ACT) begin
               c.bank_act[b] = n;
+              c.bank_rcd[b] = t(T_RCD);
+              c.bank_ras[b] = t(T_RAS);
               c.bank_act_next[b] = 1;
             end
           end
           TSV_PRE: begin
-            if (c.bank_act_next[b] && n - c.bank_act[b] < t(T_RAS)) fail($sformatf("PC%0d tRAS: bank %0d PRE at %0d, ACT at %0d", p, b, n, c.bank_act[b]));
-            if (c.bank_wr_next[b] && n - c.bank_wr[b] < t(T_WR)) fail($sformatf("PC%0d tWR: bank %0d PRE at %0d, write at %0d", p, b, n, c.bank_wr[b]));
-            if (c.bank_rd_next[b] && n - c.bank_rd[b] < t(T_RTP)) fail($sformatf("PC%0d tRTP: bank %0d PRE at %0d, read at %0d", p, b, n, c.bank_rd[b]));
+            if (c.bank_act_next[b] && n - c.bank_act[b] < c.bank_ras[b]) fail($sformatf("PC%0d tRAS: bank %0d PRE at %0d, ACT at %0d", p, b, n, c.bank_act[b]));
+            if (c.bank_wr_next[b] && n - c.bank_wr[b] < c.bank_twr[b]) fail($sformatf("PC%0d tWR: bank %0d PRE at %0d, write at %0d", p, b, n, c.bank_wr[b]));
+            if (c.bank_rd_next[b] && n - c.bank_rd[b] < c.bank_rtp[b]) fail($sformatf("PC%0d tRTP: bank %0d PRE at %0d, read at %0d", p, b, n, c.bank_rd[b]));
             c.bank_act_next[b] = 0;
             c.bank_wr_next[b] = 0;
             c.bank_rd_next[b] = 0;
             c.bank_pre[b] = n;
+            c.bank_rp[b] = t(T_RP);
             c.bank_pre_next[b] = 1;
           end
           TSV_RD, TSV_WR, TSV_PIM_RD, TSV_PIM_WR: begin
-            if (n - c.bank_act[b] < t(T_RCD)) fail($sformatf("PC%0d tRCD: bank %0d column at %0d, ACT at %0d", p, b, n, c.bank_act[b]));
+            if (n - c.bank_act[b] < c.bank_rcd[b]) fail($sformatf("PC%0d tRCD: bank %0d column at %0d, ACT at %0d", p, b, n, c.bank_act[b]));
             if (cmd == TSV_WR || cmd == TSV_PIM_WR) begin
               c.bank_wr[b] = n;
+              c.bank_twr[b] = t(T_WR);
               c.bank_wr_next[b] = 1;
             end else begin
               c.bank_rd[b] = n;
+              c.bank_rtp[b] = t(T_RTP);
               c.bank_rd_next[b] = 1;
             end
           end
@@ -1003,17 +1105,32 @@ package pims_ref_model_pkg;
         if (c.pending[i].op != OP_MRW && c.pending[i].index < oldest) oldest = c.pending[i].index;
       end
       foreach (c.stream[i]) begin
-        if (c.stream[i].kind != KIND_ENTRY && c.stream[i].index < oldest) oldest = c.stream[i].index;
+        if (c.stream[i].index < oldest) oldest = c.stream[i].index;
       end
       while (c.fills.size() > 0 && c.fills[0].index <= oldest) begin
         void'(c.fills.pop_front());
       end
     endfunction
 
+    // The last kept beat of a staging entry that a read seen at edge n returns.
+    function pims_write entry_data(int p, int half, int entry, longint n);
+      pims_channel c;
+      pims_write last;
+      int key;
+      c = ch[p];
+      key = half * 256 + entry;
+      last = null;
+      if (c.history.exists(key)) begin
+        foreach (c.history[key][i]) begin
+          if (c.history[key][i].arrival <= n - BEAT_TO_TSV) last = c.history[key][i];
+        end
+      end
+      return last;
+    endfunction
+
     // OPERAND OF A STAGED READ
     function void check_staged(int p, pims_item item, longint n, logic [287:0] opnd);
       pims_channel c;
-      int key;
       pims_write last;
       c = ch[p];
       // every WR taken before it had its data by the issue edge
@@ -1024,30 +1141,16 @@ package pims_ref_model_pkg;
           return;
         end
       end
-      for (int h = 0; h < 2; h++) begin
-        foreach (c.written_at[h][i]) begin
-          if (c.written_by[h][i] < item.index && c.written_at[h][i] > n - BEAT_TO_TSV) begin
-            fail($sformatf("PC%0d staged read of command %0d at edge %0d issued before data of WR %0d (edge %0d) was written",
-                           p, item.index, n, c.written_by[h][i], c.written_at[h][i]));
-            return;
-          end
-          // the read gives way to a write of its half in the cycle of the read
-          if (h == item.half && c.written_at[h][i] == n - BEAT_TO_TSV + 1) begin
-            fail($sformatf("PC%0d staged read of command %0d at edge %0d met the write of WR %0d (edge %0d) to its half",
-                           p, item.index, n, c.written_by[h][i], c.written_at[h][i]));
-            return;
-          end
+      foreach (c.paired_at[i]) begin
+        if (c.paired_by[i] < item.index && c.paired_at[i] > n - BEAT_TO_TSV) begin
+          fail($sformatf("PC%0d staged read of command %0d at edge %0d issued before data of WR %0d (edge %0d) was paired",
+                         p, item.index, n, c.paired_by[i], c.paired_at[i]));
+          return;
         end
       end
 
-      // the last data written to the entry before the read, later WRs included
-      key = item.half * 256 + item.entry;
-      last = null;
-      if (c.history.exists(key)) begin
-        foreach (c.history[key][i]) begin
-          if (c.history[key][i].arrival <= n - BEAT_TO_TSV) last = c.history[key][i];
-        end
-      end
+      // the last beat paired for the entry before the read, later WRs included
+      last = entry_data(p, item.half, item.entry, n);
       if (last != null && last.index > item.index) c.later_reads++;
       if (last != null && opnd[255:0] !== last.data) begin
         fail($sformatf("PC%0d staged operand of command %0d at edge %0d, half %0d entry %0d: expected %h of WR %0d (beat at edge %0d), seen %h",
@@ -1070,13 +1173,11 @@ package pims_ref_model_pkg;
       longint bound;
       bit operand_expected;
       logic [287:0] expected;
+      pims_write last;
+      int half;
       c = ch[p];
-
-      // entry from SB closes the banks of the scoreboard
-      while (c.stream.size() > 0 && c.stream[0].kind == KIND_ENTRY) begin
-        void'(c.stream.pop_front());
-        for (int g = 0; g < 4; g++) c.group_open[g] = 0;
-      end
+      resolve(p);
+      half = -1;
 
       // discards leave without a trace
       while (c.stream.size() > 0 && c.stream[0].kind == KIND_DISCARD &&
@@ -1092,12 +1193,16 @@ package pims_ref_model_pkg;
 
       if (!valid) begin
         if (c.stream.size() > 0 && c.stream[0].kind != KIND_DISCARD && n >= lower(p, c.stream[0])) begin
-          c.stream[0].held = 1;
-        end
-        if (c.stream.size() > 0 && c.stream[0].kind != KIND_DISCARD && due(p, c.stream[0], n)) begin
           item = c.stream[0];
-          fail($sformatf("PC%0d command %0d (TSV cmd %0d, sampled at edge %0d) missing at edge %0d, allowed from edge %0d",
-                         p, item.index, item.cmd, item.sample, n, lower(p, item)));
+          item.held = 1;
+          if (due(p, item, n, 0)) begin
+            if (buffer_full(p, item, n)) begin
+              c.buffer_holds++;
+            end else begin
+              fail($sformatf("PC%0d command %0d (TSV cmd %0d, sampled at edge %0d) missing at edge %0d, allowed from edge %0d",
+                             p, item.index, item.cmd, item.sample, n, lower(p, item)));
+            end
+          end
         end
       end else begin
         if (c.stream.size() == 0 || c.stream[0].kind == KIND_DISCARD) begin
@@ -1128,11 +1233,19 @@ package pims_ref_model_pkg;
           expected = encode(broadcast(scalar[p][item.scalar]));
           if (opnd !== expected) fail($sformatf("PC%0d command %0d at edge %0d: scalar operand %h, expected %h", p, item.index, n, opnd, expected));
         end
+        half = read_half(item);
         if (item.opnd == OPND_WRITE) begin
-          if (item.write.staged && !item.write.arrived) begin
-            fail($sformatf("PC%0d WR %0d left at edge %0d before its data arrived", p, item.index, n));
+          if (item.write.staged && (!item.write.arrived || n < item.write.arrival + BEAT_TO_TSV)) begin
+            fail($sformatf("PC%0d WR %0d left at edge %0d before its data was paired", p, item.index, n));
           end else if (item.write.staged && opnd[255:0] !== item.write.data) begin
             fail($sformatf("PC%0d WR %0d at edge %0d: operand %h, expected %h", p, item.index, n, opnd[255:0], item.write.data));
+          end else if (!item.write.staged) begin
+            // refused by PAIRING: whatever its ring slot holds
+            last = entry_data(p, item.write.half, item.write.entry, n);
+            if (last != null && opnd[255:0] !== last.data) begin
+              fail($sformatf("PC%0d WR %0d at edge %0d refused by PAIRING: operand %h, expected %h of WR %0d in its ring slot",
+                             p, item.index, n, opnd[255:0], last.data, last.index));
+            end
           end
         end
         if (item.opnd == OPND_STAGED) begin
@@ -1161,26 +1274,28 @@ package pims_ref_model_pkg;
         case (item.kind)
           KIND_ACT: begin
             c.last_act[item.group] = n;
-            c.last_act_any = n;
-            c.group_open[item.group] = 1;
+            c.rcd_free[item.group] = n + t(T_RCD);
+            c.ras_free[item.group] = n + t(T_RAS);
+            c.faw_free = n + t(T_FAW);
           end
           KIND_PRE: begin
-            c.last_pre = n;
-            for (int g = 0; g < 4; g++) c.group_open[g] = 0;
-            c.wr_since_pre = 0;
-            c.rd_since_pre = 0;
+            c.rp_free = n + t(T_RP);
           end
           KIND_REF: begin
             c.last_ref = n;
+            c.rfc_free = n + t(T_RFC);
           end
           KIND_COLUMN: begin
             c.last_col = n;
+            c.ccd_free = n + t(T_CCD);
             if (item.cmd == TSV_WR || item.cmd == TSV_PIM_WR) begin
               c.last_wr = n;
-              c.wr_since_pre = 1;
+              c.wtr_free = n + t(T_WTR);
+              c.wr_free = n + t(T_WR);
             end else begin
               c.last_rd = n;
-              c.rd_since_pre = 1;
+              c.rtw_free = n + t(T_RTW);
+              c.rtp_free = n + t(T_RTP);
             end
           end
           default: begin
@@ -1188,6 +1303,19 @@ package pims_ref_model_pkg;
         endcase
         if (item.last) begin
           item.slot.issue = n - 4;
+        end
+      end
+      step_buffer(p, n, half);
+
+      // a drop at a full count is at the edge of a pop when the head left then
+      while (c.drop_edges.size() > 0 && c.drop_edges[0] <= n - 4) begin
+        longint edge_index;
+        edge_index = c.drop_edges.pop_front();
+        foreach (c.slots[i]) begin
+          if (c.slots[i].issue == edge_index) begin
+            c.edge_drops++;
+            break;
+          end
         end
       end
 
@@ -1307,7 +1435,7 @@ package pims_ref_model_pkg;
       uncertain = 0;
       foreach (c.stream[i]) begin
         if (c.stream[i].kind == KIND_DISCARD) uncertain = 1;
-        else if (c.stream[i].kind != KIND_ENTRY) busy = 1;
+        else busy = 1;
       end
       if (busy) return 1;
       if (uncertain || n < c.own_free_from) return -1;
@@ -1323,6 +1451,32 @@ package pims_ref_model_pkg;
       end
       foreach (c.stream[i]) begin
         if (c.stream[i].opnd == OPND_STAGED && c.stream[i].half == c.fill) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Whether an AB WR may still be queued.
+    function bit ring_write_waiting(int p);
+      pims_channel c;
+      c = ch[p];
+      foreach (c.pending[i]) begin
+        if (c.pending[i].op != OP_MRW && c.pending[i].opnd == OPND_WRITE) return 1;
+      end
+      foreach (c.stream[i]) begin
+        if (c.stream[i].opnd == OPND_WRITE) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Whether a staged read of either half may still be queued.
+    function bit staged_read_waiting(int p);
+      pims_channel c;
+      c = ch[p];
+      foreach (c.pending[i]) begin
+        if (c.pending[i].op != OP_MRW && c.pending[i].opnd == OPND_STAGED) return 1;
+      end
+      foreach (c.stream[i]) begin
+        if (c.stream[i].opnd == OPND_STAGED) return 1;
       end
       return 0;
     endfunction

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pims_tb;
+module pims_tb #(
+  parameter int QUEUE_DEPTH = 16      // the design's default, others from make sim-depths
+);
   import pims_pkg::*;
   import pims_ref_model_pkg::*;
 
@@ -52,7 +54,13 @@ module pims_tb;
   logic [4:0]   out0_col, out1_col;
   logic [287:0] out0_opnd, out1_opnd;
 
+  // Only make sim-depths defines PIMS_TB_DEPTH, so every other build keeps
+  // the design's own parameters.
+`ifdef PIMS_TB_DEPTH
+  pims #(.UOP_QUEUE_DEPTH(QUEUE_DEPTH)) dut (
+`else
   pims dut (
+`endif
     .clk                (clk),
     .rst_n              (rst_n),
     .cc_pc0_cmd_valid   (cmd_valid[0]),
@@ -122,8 +130,6 @@ module pims_tb;
     tsv_opnd[1] = out1_opnd;
   end
 
-  // the design's default, since the bench may not override it
-  localparam int QUEUE_DEPTH = 16;
   localparam int LATE_MAX = QUEUE_DEPTH - 2;   // latest write data the host contract allows
 
   pims_ref_model model;
@@ -236,7 +242,6 @@ module pims_tb;
       end
 
       // inputs of this edge, in the order the block pairs them
-      model.resolve(p);
       if (reset_seen && !in_reset) begin
         if (wdata_valid[p]) model.take_data(p, wdata[p], cyc);
         if (cmd_valid[p]) model.take_command(p, cmd_op[p], cmd_bank[p], cmd_row[p], cmd_col[p], cyc);
@@ -323,6 +328,7 @@ module pims_tb;
   // The host spaces its column commands by the rules in force, so none waits for them.
   bit pace_host = 1;
   bit keep_reads = 1;
+  bit keep_ring = 0;
   longint sent_col [2] = '{-1000, -1000};
   longint sent_rd [2] = '{-1000, -1000};
   longint sent_wr [2] = '{-1000, -1000};
@@ -333,6 +339,16 @@ module pims_tb;
     // after a swap the first AB-PIM WR waits until older staged reads have left
     if (pace_host && keep_reads && op == OP_WR && model.ch[p].mode == MODE_ABPIM) begin
       while (model.fill_read_waiting(p)) @(negedge clk);
+    end
+    // after a change from AB-PIM, the first AB WR waits for them too
+    if (pace_host && keep_reads && op == OP_WR && model.ch[p].mode == MODE_AB) begin
+      while (model.staged_read_waiting(p)) @(negedge clk);
+    end
+    // Beyond the contract, the first AB-PIM WR after a change from AB waits
+    // until the AB WRs have left. Their slot reads would otherwise meet its
+    // beats in the fill half and can hold the head.
+    if (pace_host && keep_ring && op == OP_WR && model.ch[p].mode == MODE_ABPIM) begin
+      while (model.ring_write_waiting(p)) @(negedge clk);
     end
     if (pace_host && (op == OP_RD || op == OP_WR)) begin
       while (cyc < sent_col[p] + model.timing[T_CCD] ||
@@ -412,7 +428,9 @@ module pims_tb;
   bit post_check [$];
   int posted = 0;
   int served = 0;
+  event port_done;
   logic [31:0] read_value [int];
+  bit model_later = 0;              // the next write reaches the model from its caller
   longint last_accept = 0;          // clk edges counted at the mc_clk edge that took the last access
   longint last_land_first = 0;      // edges at which it can have been performed
   longint last_land_last = 0;
@@ -438,7 +456,9 @@ module pims_tb;
     post_address.push_back(address);
     post_data.push_back(data);
     post_check.push_back(check);
-    wait (served > ticket);
+    // A wait on the ticket itself would give every call site its own trigger,
+    // which the simulator evaluates at every step; the event is shared.
+    while (served <= ticket) @(port_done);
     value = read_value[ticket];
     read_value.delete(ticket);
     @(negedge clk);
@@ -466,6 +486,7 @@ module pims_tb;
     logic [31:0] value;
     logic [31:0] expected;
     bit good;
+    bit later;
     int guard;
     longint land_first;
     longint land_last;
@@ -475,6 +496,8 @@ module pims_tb;
       address = post_address.pop_front();
       data = post_data.pop_front();
       check = post_check.pop_front();
+      later = model_later;
+      model_later = 0;
       port_busy = 1;
       @(negedge mc_clk);
       mc_we = we;
@@ -494,7 +517,7 @@ module pims_tb;
       last_land_last = land_last;
       if (we) begin
         if (value !== '0) fail($sformatf("write to %h returned mc_rdata %h", address, value));
-        model.reg_write(address, data);
+        if (!later) model.reg_write(address, data);
         if (address == REG_PEAK) model.peak_write(data, land_first, land_last, 0);
       end
       if (check) begin
@@ -546,6 +569,7 @@ module pims_tb;
       end while (mc_ack !== 1'b0);
       port_busy = 0;
       served++;
+      -> port_done;
     end
   end
 
@@ -888,6 +912,9 @@ module pims_tb;
 
     // half-written kernels and KERNEL_DONE without an open load
     run_kernel_valid();
+
+    // KERNEL_DONE next to the decode edge of an entry
+    run_kernel_done_edge();
   endtask
 
   task automatic kernel_flow(int p, int count);
@@ -958,6 +985,9 @@ module pims_tb;
 
     // WR, leaving write and late data back to back
     run_exit_cases();
+
+    // commands queued ahead of an entry
+    run_closed_marking();
   endtask
 
   task automatic credit_flow(int p);
@@ -1169,11 +1199,13 @@ module pims_tb;
 
     // WRs that overtake a queued staged read
     run_overwrite_cases();
+
+    // contract streams that no staging write may hold
+    run_write_buffer();
   endtask
 
   // A staged read held behind the activates while swaps and WRs into its
-  // half follow, with data late; it leaves when tRCD allows, give or take
-  // the one cycle of a write to its half.
+  // half follow, with data late; it leaves when tRCD allows.
   task automatic held_read_flow(int p);
     int read_index;
     mrw(p, MODE_ABPIM, 1);
@@ -1197,7 +1229,7 @@ module pims_tb;
     idle(40);
     if (!model.ch[p].issued_at.exists(read_index)) begin
       fail($sformatf("PC%0d held staged read not seen", p));
-    end else if (model.ch[p].issued_at[read_index] > model.ch[p].allowed_at[read_index] + 1 || model.error[p][ERR_OVERFLOW]) begin
+    end else if (model.ch[p].issued_at[read_index] != model.ch[p].allowed_at[read_index] || model.error[p][ERR_OVERFLOW]) begin
       fail($sformatf("PC%0d held staged read at edge %0d, allowed from %0d, OVERFLOW %0d", p,
                      model.ch[p].issued_at[read_index], model.ch[p].allowed_at[read_index], model.error[p][ERR_OVERFLOW]));
     end
@@ -1310,6 +1342,9 @@ module pims_tb;
 
     // ring entries read as staged operands
     run_ring_stale();
+
+    // dropped AB WRs take no ring slot
+    run_ring_drop();
   endtask
 
   task automatic long_flow(int p);
@@ -1497,6 +1532,9 @@ module pims_tb;
     check_clean();
     reg_write(REG_ERROR, 32'h0000_0101);
     check_clean();
+
+    // precharges to banks marked closed
+    run_closed_precharge();
   endtask
 
   // 8. CORE RESET ALONE
@@ -2131,7 +2169,8 @@ module pims_tb;
   endtask
 
   // A staged read M held behind the data of an earlier WR, a swap, and a WR
-  // B into M's entry whose data lands before M leaves.
+  // B into M's entry. B's beat follows the one M waits for, so it is paired
+  // at the edge at which M issues and M reads the old data.
   task automatic overwrite_late_flow(int p, bit keep);
     logic [255:0] old_data;
     logic [255:0] new_data;
@@ -2152,8 +2191,8 @@ module pims_tb;
     keep_reads = 1;
     idle(30);
     if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
-    if (model.ch[p].later_reads != later + (keep ? 0 : 1)) begin
-      fail($sformatf("bench: PC%0d held read %s the later WR's data", p, keep ? "saw" : "did not see"));
+    if (model.ch[p].later_reads != later) begin
+      fail($sformatf("bench: PC%0d held read saw the later WR's data", p));
     end
     expect_error(p, ERR_STAGING, !keep, keep ? "WR after the read left" : "WR over a held read");
   endtask
@@ -2165,7 +2204,9 @@ module pims_tb;
     read_index = model.ch[p].taken;
     rd(p, 1, 3 + p);
     mrw(p, MODE_AB, 0, 1);
+    keep_reads = 0;
     wr(p, 5, 5, 1);
+    keep_reads = 1;
     idle(30);
     if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
     expect_error(p, ERR_STAGING, 0, "AB WR after the swap");
@@ -2941,6 +2982,501 @@ module pims_tb;
     check_clean();
   endtask
 
+  // 15. CLOSED MARKING IN COMMAND ORDER
+  // A WR waits for data 14 cycles late while a PREA, a leaving and an
+  // entering write follow. The WR leaves with its data and the PREA keeps tWR.
+  task automatic marking_late_write(int p);
+    longint start;
+    int write_index;
+    int pre_index;
+    enter(p, MODE_AB);
+    start = cyc + 1;
+    cmd(p, OP_ACT, 0, 400 + p);
+    until_edge(start + 65);
+    write_index = model.ch[p].taken;
+    wr(p, 3, 7 + p, 14);
+    until_edge(start + 82);
+    pre_index = model.ch[p].taken;
+    cmd(p, OP_PREA);
+    mrw(p, MODE_SB);
+    mrw(p, MODE_AB);
+    idle(60);
+    if (!model.ch[p].issued_at.exists(write_index) || !model.ch[p].issued_at.exists(pre_index)) begin
+      fail($sformatf("PC%0d WR %0d or PREA %0d ahead of an entry not seen", p, write_index, pre_index));
+    end else if (model.ch[p].issued_at[pre_index] - model.ch[p].issued_at[write_index] < 16) begin
+      fail($sformatf("PC%0d PRE at edge %0d, %0d cycles after the WR", p, model.ch[p].issued_at[pre_index],
+                     model.ch[p].issued_at[pre_index] - model.ch[p].issued_at[write_index]));
+    end
+
+    // the marking goes with the next command, an ACT that finds the banks closed
+    open_row(p, 402 + p);
+    rd(p, 0, 1);
+    close_and_leave(p);
+  endtask
+
+  // The same at tWR, tRTP, tWTR and tRTW of 1, with WR, RD and PRE all
+  // queued ahead of the writes and the WR's data 14 cycles late.
+  task automatic marking_short_timers(int p);
+    int first;
+    enter(p, MODE_AB);
+    open_row(p, 404 + p);
+    first = model.ch[p].taken;
+    wr(p, 1, 2, 14);
+    rd(p, 1, 3);
+    cmd(p, OP_PRE, 1);
+    mrw(p, MODE_SB);
+    mrw(p, MODE_AB);
+    idle(40);
+    for (int i = 0; i < 3; i++) begin
+      if (!model.ch[p].issued_at.exists(first + i)) fail($sformatf("PC%0d command %0d ahead of an entry not seen", p, first + i));
+    end
+    expect_error(p, ERR_PROTOCOL, 0, "commands taken before an entry");
+    close_and_leave(p);
+  endtask
+
+  // An ACT held by tRFC while the pseudo-channel leaves, its banks are
+  // closed in SB and it enters twice. The next ACT carries the marking and
+  // reaches the head as the held ACT's last activate issues.
+  task automatic marking_held_activate(int p);
+    int second;
+    enter(p, MODE_AB);
+    cmd(p, OP_REF);
+    cmd(p, OP_ACT, 0, 406 + p);
+    mrw(p, MODE_SB);
+    cmd(p, OP_PREA);
+    mrw(p, MODE_AB);
+    mrw(p, MODE_SB);
+    mrw(p, MODE_AB);
+    idle(4);
+    second = model.ch[p].taken;
+    cmd(p, OP_ACT, 0, 408 + p);
+    idle(model.timing[T_RFC] + 8 * model.timing[T_FAW] + 20);
+    if (!model.ch[p].issued_at.exists(second)) fail($sformatf("PC%0d ACT %0d after the entries not seen", p, second));
+    expect_error(p, ERR_PROTOCOL, 0, "ACT after a held ACT and two entries");
+    rd(p, 2, 2);
+    close_and_leave(p);
+  endtask
+
+  // The same with the queue full behind the held ACT: the first command
+  // after the entries is dropped, and the ACT taken later carries the marking.
+  task automatic marking_after_drop(int p);
+    int second;
+    enter(p, MODE_AB);
+    cmd(p, OP_REF);
+    cmd(p, OP_ACT, 0, 410 + p);
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) rd(p, i % 16, i);
+    mrw(p, MODE_SB);
+    cmd(p, OP_PREA);
+    mrw(p, MODE_AB);
+    rd(p, 5, 5);
+    idle(model.timing[T_RFC] + 3 * model.timing[T_FAW] + model.timing[T_RCD] + QUEUE_DEPTH + 20);
+    second = model.ch[p].taken;
+    cmd(p, OP_ACT, 0, 412 + p);
+    idle(4 * model.timing[T_FAW] + 20);
+    if (!model.ch[p].issued_at.exists(second)) fail($sformatf("PC%0d ACT %0d after a dropped command not seen", p, second));
+    expect_error(p, ERR_OVERFLOW, 1, "RD after the entries");
+    expect_error(p, ERR_PROTOCOL, 0, "ACT after a dropped command");
+    rd(p, 2, 2);
+    close_and_leave(p);
+  endtask
+
+  task automatic run_closed_marking();
+    reset_timings();
+    credit_every = '{2, 2};
+    idle(40);
+    fork
+      marking_late_write(0);
+      marking_late_write(1);
+    join
+    reg_check(REG_ERROR);
+    fork
+      marking_held_activate(0);
+      marking_held_activate(1);
+    join
+    reg_check(REG_ERROR);
+    fork
+      marking_after_drop(0);
+      marking_after_drop(1);
+    join
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    reg_write(REG_TIMING_BASE + T_WR, 1);
+    reg_write(REG_TIMING_BASE + T_RTP, 1);
+    reg_write(REG_TIMING_BASE + T_WTR, 1);
+    reg_write(REG_TIMING_BASE + T_RTW, 1);
+    fork
+      marking_short_timers(0);
+      marking_short_timers(1);
+    join
+    reg_check(REG_ERROR);
+    reset_timings();
+    check_clean();
+  endtask
+
+  // 16. PRECHARGE TIMERS OF CLOSED BANKS
+  // A PREA dropped with OVERFLOW still empties the open-bank map, so the
+  // entry is taken and the PREA after it finds the banks marked closed.
+  task automatic precharge_after_drop(int p);
+    int pre_index;
+    int guard;
+    enter(p, MODE_AB);
+    cmd(p, OP_ACT, 0, 420 + p);
+    for (int i = 0; i < 16; i++) rd(p, i, i);
+    cmd(p, OP_PREA);
+    mrw(p, MODE_SB);
+    guard = 0;
+    while (tsv_own[p] !== 1'b0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 1000) fail($sformatf("PC%0d own stays high", p));
+    end
+    mrw(p, MODE_AB);
+    idle(2);
+    pre_index = model.ch[p].taken;
+    cmd(p, OP_PREA);
+    while (!model.ch[p].issued_at.exists(pre_index)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) fail($sformatf("PC%0d PREA %0d not seen", p, pre_index));
+    end
+    if (model.ch[p].issued_at[pre_index] - model.ch[p].last_act[3] < model.timing[T_RAS]) begin
+      fail($sformatf("PC%0d PRE at edge %0d, last activate at %0d", p, model.ch[p].issued_at[pre_index], model.ch[p].last_act[3]));
+    end
+    note($sformatf("PC%0d PREA to marked-closed banks %0d cycles after the last activate", p,
+                   model.ch[p].issued_at[pre_index] - model.ch[p].last_act[3]));
+    mrw(p, MODE_SB);
+    drain(p);
+  endtask
+
+  // After a WR or RD, a leaving write, PREA on the standard path and an
+  // entry, the next PREA keeps tWR or tRTP of the column command.
+  task automatic precharge_after_entry(int p, bit write);
+    int column;
+    int pre_index;
+    int guard;
+    enter(p, MODE_AB);
+    open_row(p, 422 + p);
+    column = model.ch[p].taken;
+    if (write) wr(p, 2, 2, 1);
+    else rd(p, 2, 2);
+    mrw(p, MODE_SB);
+    guard = 0;
+    while (tsv_own[p] !== 1'b0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 1000) fail($sformatf("PC%0d own stays high", p));
+    end
+    cmd(p, OP_PREA);
+    mrw(p, MODE_AB);
+    pre_index = model.ch[p].taken;
+    cmd(p, OP_PREA);
+    idle(model.timing[write ? T_WR : T_RTP] + 10);
+    if (!model.ch[p].issued_at.exists(pre_index) ||
+        model.ch[p].issued_at[pre_index] - model.ch[p].issued_at[column] < model.timing[write ? T_WR : T_RTP]) begin
+      fail($sformatf("PC%0d PREA %0d after an entry too early or missing", p, pre_index));
+    end
+    mrw(p, MODE_SB);
+    drain(p);
+  endtask
+
+  task automatic run_closed_precharge();
+    reset_timings();
+    credit_every = '{1, 1};
+    idle(40);
+    reg_write(REG_TIMING_BASE + T_RAS, 120);
+    fork
+      precharge_after_drop(0);
+      precharge_after_drop(1);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_OVERFLOW, 1, "PREA behind 16 RDs");
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    reg_write(REG_TIMING_BASE + T_RAS, 34);
+    reg_write(REG_TIMING_BASE + T_WR, 90);
+    fork
+      precharge_after_entry(0, 1);
+      precharge_after_entry(1, 1);
+    join
+    reg_write(REG_TIMING_BASE + T_WR, 16);
+    reg_write(REG_TIMING_BASE + T_RTP, 90);
+    fork
+      precharge_after_entry(0, 0);
+      precharge_after_entry(1, 0);
+    join
+    reset_timings();
+    check_clean();
+  endtask
+
+  // 17. RING SLOTS OF DROPPED AB WRS
+  int ring_first [2];
+
+  // Entries 240 to 255 of both halves written in AB-PIM mode.
+  task automatic ring_drop_fill(int p);
+    mrw(p, MODE_ABPIM, 1);
+    idle(2);
+    open_row(p, 430 + p);
+    for (int half = 0; half < 2; half++) begin
+      for (int col = 16; col < 32; col++) wr(p, 7, col, 2);
+      mrw(p, MODE_KEEP, 0, 1);
+    end
+    idle(20);
+    mrw(p, MODE_AB);
+    idle(20);
+  endtask
+
+  // A RD under tCCD 200, then WR A and 31 more with data one cycle late,
+  // and WR Z with no data. Only A and the 15 behind it enter the queue.
+  task automatic ring_drop_burst(int p);
+    rd(p, 0, 0);
+    ring_first[p] = model.ch[p].taken;
+    for (int i = 0; i < 32; i++) wr(p, i % 16, i, 1);
+    cmd(p, OP_WR, 5, 0, 5);
+  endtask
+
+  task automatic ring_drop_settle(int p);
+    int guard;
+    guard = 0;
+    while (!model.ch[p].issued_at.exists(ring_first[p])) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) fail($sformatf("PC%0d WR A (%0d) not seen", p, ring_first[p]));
+    end
+    if (model.ch[p].issued_at[ring_first[p]] != model.ch[p].allowed_at[ring_first[p]]) begin
+      fail($sformatf("PC%0d WR A at edge %0d, allowed from %0d", p, model.ch[p].issued_at[ring_first[p]], model.ch[p].allowed_at[ring_first[p]]));
+    end
+    idle(40);
+    if (model.ch[p].waits.size() != 1) fail($sformatf("bench: PC%0d %0d WRs wait for data, intended Z alone", p, model.ch[p].waits.size()));
+    beat_at[p][cyc + 2] = random_data();
+    last_beat[p] = cyc + 2;
+    idle(6);
+  endtask
+
+  // Sixteen AB-PIM WRs without data, then an AB WR that PAIRING refuses. It
+  // takes a slot and leaves at once with what the slot holds.
+  task automatic ring_refused_flow(int p);
+    int refused;
+    int guard;
+    mrw(p, MODE_ABPIM);
+    for (int i = 0; i < 16; i++) cmd(p, OP_WR, 3, 0, i);
+    mrw(p, MODE_AB);
+    refused = model.ch[p].taken;
+    cmd(p, OP_WR, 4, 0, 20);
+    guard = 0;
+    while (!model.ch[p].issued_at.exists(refused)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 100) fail($sformatf("PC%0d refused WR %0d not seen", p, refused));
+    end
+    if (model.ch[p].issued_at[refused] != model.ch[p].allowed_at[refused]) begin
+      fail($sformatf("PC%0d refused WR at edge %0d, allowed from %0d", p, model.ch[p].issued_at[refused], model.ch[p].allowed_at[refused]));
+    end
+    for (int i = 0; i < 16; i++) beat_at[p][cyc + 1 + i] = random_data();
+    last_beat[p] = cyc + 16;
+    idle(30);
+  endtask
+
+  // Every ring entry of both halves read as a staged operand.
+  task automatic ring_drop_read(int p);
+    mrw(p, MODE_ABPIM, 1);
+    for (int half = 0; half < 2; half++) begin
+      for (int col = 16; col < 32; col++) rd(p, 7, col);
+      mrw(p, MODE_KEEP, 0, 1);
+      idle(10);
+    end
+    close_and_leave(p);
+  endtask
+
+  task automatic run_ring_drop();
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_NONE);
+    credit_every = '{1, 1};
+    idle(40);
+    fork
+      ring_drop_fill(0);
+      ring_drop_fill(1);
+    join
+    reg_write(REG_TIMING_BASE + T_WTR, 1);
+    reg_write(REG_TIMING_BASE + T_RTW, 1);
+    reg_write(REG_TIMING_BASE + T_WR, 1);
+    reg_write(REG_TIMING_BASE + T_CCD, 200);
+    pace_host = 0;
+    fork
+      ring_drop_burst(0);
+      ring_drop_burst(1);
+    join
+    pace_host = 1;
+    reg_write(REG_TIMING_BASE + T_CCD, 1);
+    fork
+      ring_drop_settle(0);
+      ring_drop_settle(1);
+    join
+    for (int p = 0; p < 2; p++) begin
+      expect_error(p, ERR_OVERFLOW, 1, "32 WRs behind a held one");
+      note($sformatf("PC%0d WR A left %0d cycles after the RD, ring pointer at %0d", p,
+                     model.ch[p].issued_at[ring_first[p]] - model.ch[p].issued_at[ring_first[p] - 1], model.ch[p].ring));
+    end
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    fork
+      ring_refused_flow(0);
+      ring_refused_flow(1);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_PAIRING, 1, "AB WR with sixteen waiting");
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    fork
+      ring_drop_read(0);
+      ring_drop_read(1);
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries");
+    reg_check(REG_ERROR);
+    reset_timings();
+    check_clean();
+  endtask
+
+  // 18. STAGING READS AHEAD OF WRITES
+  // Column commands at minimum spacing under the host contract, write data
+  // 1 to LATE_MAX cycles late and in order, banks 0 to 6 so that no staged
+  // read meets a ring entry. With mixed set, swaps and mode changes too.
+  task automatic buffer_flow(int p, int mode, int count, int read_share, bit mixed);
+    mrw(p, mode, 1);
+    idle(2);
+    open_row(p, 440 + p);
+    for (int i = 0; i < count; i++) begin
+      if (mixed && $urandom_range(0, 29) == 0) mrw(p, MODE_KEEP, 0, 1);
+      if (mixed && $urandom_range(0, 39) == 0) begin
+        mode = 3 - mode;
+        mrw(p, mode, $urandom_range(0, 1));
+      end
+      if ($urandom_range(0, 99) < read_share) rd(p, $urandom_range(0, 6), $urandom_range(0, 31));
+      else wr(p, $urandom_range(0, 6), $urandom_range(0, 31), $urandom_range(1, LATE_MAX));
+    end
+    idle(LATE_MAX + 10);
+    close_and_leave(p);
+  endtask
+
+  task automatic buffer_phase(string name, int ccd, int rtw, int wtr, int count, int read_share, bit mixed);
+    logic [31:0] peak;
+    int buffered [2];
+    buffered = '{model.ch[0].buffered, model.ch[1].buffered};
+    reg_write(REG_TIMING_BASE + T_CCD, ccd);
+    reg_write(REG_TIMING_BASE + T_RTW, rtw);
+    reg_write(REG_TIMING_BASE + T_WTR, wtr);
+    reg_write(REG_PEAK, 32'h0000_0101);
+    fork
+      buffer_flow(0, MODE_AB, count, read_share, mixed);
+      buffer_flow(1, mixed ? MODE_ABPIM : MODE_AB, count, read_share, mixed);
+    join
+    reg_read(REG_PEAK, peak);
+    for (int p = 0; p < 2; p++) begin
+      if (model.error[p] != 0 || model.ch[p].buffer_holds != 0) begin
+        fail($sformatf("PC%0d %s: error bits %h, %0d heads held by the write buffer", p, name, model.error[p], model.ch[p].buffer_holds));
+      end
+      note($sformatf("PC%0d %s at depth %0d, data up to %0d cycles late: PEAK %0d, %0d beats through the write buffer",
+                     p, name, QUEUE_DEPTH, LATE_MAX, peak[8 * p +: 5], model.ch[p].buffered - buffered[p]));
+    end
+    reg_check(REG_ERROR);
+  endtask
+
+  task automatic run_write_buffer();
+    logic [63:0] words [$];
+    reset_timings();
+    credit_every = '{1, 1};
+    words.push_back(word(INSTR_MAC, SRC_STAGED));
+    words.push_back(word(INSTR_MUL, SRC_SCALAR, 2));
+    words.push_back(word(INSTR_FILL, SRC_STAGED));
+    words.push_back(word(INSTR_MOV, SRC_STAGED));
+    words.push_back(word(INSTR_ADD, SRC_NONE));
+    words.push_back(word(INSTR_JUMP, 0, 0, 0, 250));
+    load_kernel(0, words);
+    load_kernel(1, words);
+    idle(40);
+    keep_ring = 1;
+    buffer_phase("AB WRs every second cycle", 2, 2, 1, 300, 10, 0);
+    buffer_phase("AB at tWTR 3", 1, 1, 3, 300, 44, 0);
+    for (int phase = 0; phase < 3; phase++) begin
+      buffer_phase($sformatf("mixed stream %0d", phase), $urandom_range(0, 2), $urandom_range(0, 3), $urandom_range(0, 4),
+                   300, $urandom_range(20, 60), 1);
+    end
+    keep_ring = 0;
+    reset_timings();
+    check_clean();
+  endtask
+
+  // 19. KERNEL_DONE AT THE DECODE EDGE
+  // KERNEL_DONE acts one edge after the port performs it, and is placed
+  // offset edges after the edge that decodes an AB-PIM entry with restart on
+  // both pseudo-channels. The model judges the entry at its sampling edge,
+  // so it takes the write before the command sampled one edge ahead of it.
+  task automatic kernel_done_at(int offset);
+    longint accept;
+    longint act;
+    longint sample;
+    wait (served == posted && !port_busy);
+    model_later = 1;
+    fork
+      reg_write(REG_KERNEL_DONE, 32'h3);
+    join_none
+    wait (mc_req === 1'b1);
+    @(posedge mc_clk);
+    accept = cyc;
+    act = accept + model.land_offset + 1;
+    sample = act - 1 - offset;
+    fork
+      begin
+        while (cyc < act - 2) @(negedge clk);
+        model.reg_write(REG_KERNEL_DONE, 32'h3);
+      end
+      begin
+        until_edge(sample);
+        fork
+          mrw(0, MODE_ABPIM, 1);
+          mrw(1, MODE_ABPIM, 1);
+        join
+      end
+    join
+    wait (served == posted);
+    idle(4);
+    reg_check(REG_STATUS);
+    for (int p = 0; p < 2; p++) begin
+      expect_error(p, ERR_NO_KERNEL, offset > 0, $sformatf("KERNEL_DONE %0d edge(s) after the decode edge", offset));
+      if (model.ch[p].running != (offset <= 0)) fail($sformatf("bench: PC%0d running %0d with KERNEL_DONE at offset %0d", p, model.ch[p].running, offset));
+    end
+    note($sformatf("KERNEL_DONE taken at edge %0d acts at %0d, entry sampled at %0d: NO_KERNEL %0d", accept, act, sample, offset > 0));
+    fork
+      begin
+        open_row(0, 450);
+        for (int i = 0; i < 6; i++) rd(0, i, i);
+        close_and_leave(0);
+      end
+      begin
+        open_row(1, 451);
+        for (int i = 0; i < 6; i++) rd(1, i, i);
+        close_and_leave(1);
+      end
+    join
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+  endtask
+
+  task automatic run_kernel_done_edge();
+    logic [63:0] words [$];
+    reset_timings();
+    credit_every = '{2, 2};
+    idle(20);
+    calibrate_landing(0);
+    words.push_back(word(INSTR_MOV, SRC_NONE));
+    words.push_back(word(INSTR_MUL, SRC_SCALAR, 3));
+    words.push_back(word(INSTR_JUMP, 0, 0, 0, 255));
+    for (int offset = -1; offset <= 1; offset++) begin
+      for (int p = 0; p < 2; p++) load_kernel(p, words, 0);
+      reg_check(REG_STATUS);
+      kernel_done_at(offset);
+    end
+    check_clean();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -2964,6 +3500,11 @@ module pims_tb;
       "peak_clear": run_peak_clear();
       "peak_core_reset": run_peak_core_reset();
       "peak_mc_reset": run_peak_mc_reset();
+      "closed_marking": run_closed_marking();
+      "closed_precharge": run_closed_precharge();
+      "ring_drop": run_ring_drop();
+      "write_buffer": run_write_buffer();
+      "kernel_done_edge": run_kernel_done_edge();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -2984,6 +3525,9 @@ module pims_tb;
     for (int i = 0; i < test.len(); i++) code = code * 31 + int'(test[i]);
     void'($urandom(32'(code) ^ 32'(seed * 7919)));
     mc_phase_ns = 0.317 + 0.001 * real'((code + seed * 389) % 4000) + ((code % 2) ? 0.0 : 0.0007);
+`ifndef PIMS_TB_DEPTH
+    if (QUEUE_DEPTH != 16) fail("bench: QUEUE_DEPTH set without PIMS_TB_DEPTH, so the design keeps 16");
+`endif
     model = new(QUEUE_DEPTH);
     start();
     run_test();
@@ -2991,6 +3535,8 @@ module pims_tb;
     for (int p = 0; p < 2; p++) begin
       note($sformatf("PC%0d staged reads of later WR data %0d, WRs over a waiting read %0d, ring reads with AB-mode data %0d",
                      p, model.ch[p].later_reads, model.ch[p].overtaken, model.ch[p].stale_reads));
+      note($sformatf("PC%0d beats kept in the write buffer %0d, heads held by a full buffer %0d",
+                     p, model.ch[p].buffered, model.ch[p].buffer_holds));
     end
     if (!failed) $display("BENCH PASS");
     $finish;
