@@ -84,13 +84,6 @@ Checks
      - the edges in `Clock gate edges`_
      - RTL
      - PC1's root gate with its test enable inverted; kernel gates tied open
-   * - ``head-tag-proof``
-     - the queue that loads its head tag only at a pop against the real
-       queue, and the rules that the proof assumes, on ``pims_pc`` (sby)
-     - proved
-     - RTL
-     - a queue that keeps its head tag at a pop; a front end whose tag
-       follows the pairing head
 
 The receipt check of the hand-off views (``make views-check``) runs with
 ``make handoff`` and is described in the integration notes.
@@ -219,9 +212,6 @@ database, its netlist and the hand-off's SPEF:
    * - ``clock-gates``
      - 16 items on both pseudo-channels
      - pass
-   * - ``head-tag-proof``
-     - both k-induction proofs and both covers
-     - pass
 
 Weaknesses
 ----------
@@ -290,55 +280,6 @@ root gate passes every edge in functional mode. This costs power only and
 changes no port. Sign-off's bench rules keep the testbench at the ports, so
 survivor 10 remains a survivor there. The first self-test copy is the same
 fault in the RTL, and this check rejects it.
-
-Head-tag proof
---------------
-
-Sign-off's mutant check leaves one survivor in the queue. With ``!head_valid``
-stuck at 0 on line 141 of ``rtl/pims_uop_queue.sv``, the head tag is loaded only
-at a pop. The head tag names the pairing place whose landing ends the head's
-wait for earlier write data. The real queue reloads it from ``push_tag`` in every
-cycle with an empty head, and the mutant keeps the value it took at the last pop.
-
-No stimulus can tell the two apart. The front end writes ``decoded_data_tag`` as
-the pairing tail less one at every edge, so the tag moves only at an edge that
-also takes a push. An empty queue has taken no push since its last pop, so the
-kept tag equals the tag of the next push. The first push after a reset can't
-wait, because no WR has been decoded yet. ``make head-tag-proof`` proves this
-with k-induction (smtbmc and yices, ``tests/formal/head_tag/head_tag.sby``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - task
-     - design
-     - result
-   * - ``miter``
-     - the queue against a sed copy with the mutation, under the three rules
-       below, every output compared from the first reset
-     - proved at depth 4
-   * - ``environment``
-     - the rules asserted at the ports and clock of ``u_queue`` in
-       ``pims_pc``, all inputs and the clock free
-     - proved
-   * - ``miter_cover``, ``environment_cover``
-     - a push that waits enters a queue emptied since reset
-     - reached at step 3, and at step 11 in ``pims_pc``
-
-The rules are these:
-
-- A pop comes only with a valid head (``pims_issue``).
-- ``push_tag`` changes only at an edge that takes a push or follows a reset
-  edge.
-- After a reset, a push waits only behind an earlier push taken since that
-  reset.
-
-The comparison starts at the first reset, because neither the head entry nor
-the head tag has a reset, and it covers the design's queue depth of 16 only.
-``make head-tag-proof-selftest`` runs the same proof on a queue that keeps its
-head tag at a pop, which fails 6 of the 12 bench runs, and on a front end whose
-tag follows the head of the pairing list. Both end in a counterexample. The
-queue's wait output differs at step 4, and the tag rule fails at step 3.
 
 PEAK clear proof
 ----------------

@@ -303,9 +303,10 @@ the registers' mean by 83.1 ps at SS and 46.1 ps at FF, and hold repair took
 ECO 1: PEAK clear
 -----------------
 
-The plan for ECO 1 (specification, `ECO 1: PEAK clear`) was read against the
-requirements in the same way, with the RTL patch, before the ECO's database
-was built. The cases worked through were a clear on an idle channel with its
+The plan for ECO 1 was read against the requirements in the same way, with
+the RTL patch, before the ECO's database was built. Release 1.3 carries the
+PEAK clear in its RTL and is built from RTL, so the ECO stage and its
+configuration are retired; the rows keep the outcome of release 1.2's build. The cases worked through were a clear on an idle channel with its
 root gate stopped, a clear meeting a push, a pop and a new maximum, a clear in
 and after each reset, the new nets' hold at FF, the clock-gating check at the
 root gates, and the frozen items. The RTL patch gave the right outcome in
@@ -384,3 +385,108 @@ every case; the faults below are in the plan and its checks.
      - Both rows added.
      - ``make peak-clear-proof`` (same edge); bench reset runs
      - fixed in the text
+
+Repairs of release 1.3
+----------------------
+
+The repairs of release 1.3 (closed marking in command order, PRE timers of
+closed banks, ring slots for queued WRs, the staging write buffer, one
+kernel-valid value for NO_KERNEL and the restart) were read against the
+requirements with only the changed specification and interface
+specification. The cases worked through were streams that keep the host
+contract at minimum spacing in AB, AB-PIM and across mode changes with
+swaps, data at 1 cycle and at the greatest lateness, leave and re-entry
+with queued, dropped and standard-path commands, ring-slot reuse after
+drops, a core reset near a buffered beat, and KERNEL_DONE and word-0 writes
+around the decode edge. No failing case was found for the closed marking,
+the PRE timers or the kernel-valid value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - D1
+     - Depth 8, data at most 6 cycles late. AB WRs W1 to W4 (ring halves 1,
+       0, 1, 0) wait behind a RD for tRTW after their data has paired, and a
+       change to AB-PIM is followed by AB-PIM WRs whose beats all go to half
+       0. From edge 19 each W on half 0 meets a buffered half-0 beat and a
+       new one, so the head waits at every such edge and OVERFLOW is set
+       near edge 24 (edge 32 at depth 16).
+     - serious
+     - Host contract: after a configuration write that leaves AB (directly
+       or through SB), the first AB-PIM WR comes only once every AB WR taken
+       before the write has left the queue.
+     - contract streams of the bench at depths 16, 8 and 4
+     - fixed in the contract
+   * - D2
+     - Same stream: an AB-PIM WR to bank 7, column 17 (entry 241 of half 0)
+       pairs before W2, whose ring slot is that entry, has issued. W2 leaves
+       with the AB-PIM data and no error is set.
+     - serious
+     - Covered by the rule of D1. Outside the contract the interface now
+       lists a replaced ring slot among the outcomes.
+     - as D1
+     - fixed in the contract
+   * - D3
+     - A core reset acting at the edge at which the buffer drains and a beat
+       of the same half pairs: the beat goes into the buffer, which the
+       reset clears, so a beat sampled before the reset never reaches
+       staging.
+     - minor
+     - In reset no read takes a port, the buffer drains, and its valid bit
+       is loaded as in operation, so the last beat is written one edge
+       later.
+     - ``make xcheck``; bench core-reset run
+     - fixed in the RTL
+   * - D4
+     - The new rule after leaving AB-PIM named only a change to AB, so a path
+       through SB avoided it: staged reads held behind late data, then SB
+       and AB, and AB WRs whose beats meet the reads in the drain half.
+     - minor
+     - The rule covers AB reached directly or through SB.
+     - as D1
+     - fixed in the contract
+   * - D5
+     - AB mode, WR and RD alternating every cycle with data one cycle late:
+       every rule of the contract holds, each RD waits tWTR and each WR tRTW,
+       and the queue overflows near edge 20. The contract never asked the
+       host to keep the timing rules between its own commands.
+     - serious
+     - First contract rule: the channel controller keeps the timing rules
+       between its own commands, counted at the edges at which the block
+       samples them.
+     - contract streams of the bench
+     - fixed in the contract
+   * - D6
+     - An AB WR with data 14 cycles late, then a leaving write: ``own`` falls
+       19 cycles after the write, against "at most 8 cycles under the host
+       contract".
+     - minor
+     - Drain time states 8 cycles with no command held ahead of the write,
+       plus each held command's wait.
+     - bench ``own`` check in every run
+     - fixed in the text
+   * - D7
+     - The plan did not say which clock the kernel-valid bit runs on, so a
+       KERNEL_DONE in SB with the gates stopped, or one at edge 0 of an
+       entering write, seemed to need an edge that no gate passes.
+     - minor
+     - The specification states that kernel-valid and the open-load bit run
+       on the ungated clock.
+     - bench ``kernel_valid`` case
+     - fixed in the text
+
+The reading also found eight rules that a testbench author would have to
+guess, all now stated in the interface specification: the edge at which a
+word-0 write clears kernel-valid, the mode that judges a kernel write, the
+edge at which a request is performed, the event edge of each error bit,
+the buffer-full wait in the collisions table, the timing rules across a core
+reset, the ring pointer after reset, and the pairing edge as the edge that
+sets a ring entry's AB-data bit.
+

@@ -116,7 +116,9 @@ compares them with the views that it rebuilt.
      - parasitics extracted from the routed layout for each corner
      -
    * - SDC (``build/handoff/pims_func.sdc``, ``pims_shift.sdc``)
-     - the constraints of each mode as timed on the final layout
+     - the constraints of each mode as sign-off reads them, written on the
+       final layout: func holds ``scan_en`` low, shift leaves it free and
+       times it at its 3 ns budget
      - clock names equal the port names in both modes
 
 Receipt check
@@ -182,10 +184,19 @@ In each corner the worst setup and hold differences are at ``pm_credit[1]``;
 before the tables the model was optimistic on setup and pessimistic on hold
 there, and with them the signs turn over.
 
+The check also loads each mode's hand-off SDC and the committed constraints
+that sign-off reads for that mode on the final database, writes both back,
+and compares them section by section (clocks, case analysis, port delays,
+exceptions, electrical settings, derates) and the case value of every port.
+An unknown command, a warning that only the hand-off SDC raises, or a
+missing section fails it.
+
 ``make views-check-selftest`` damages one view at a time (a pin moved to the
 wrong side, the LEF size, a VDD strap under a feed point, a netlist port, a
-feed point moved 3 um, and in each Liberty view a port direction and one
-setup arc) and passes only when the check rejects every copy.
+feed point moved 3 um, in each Liberty view a port direction and one setup
+arc, and three SDCs: func without the ``scan_en`` case analysis, shift
+without one false path, shift with a stray command) and passes only when the
+check rejects every copy.
 
 Outline and pins
 ----------------
@@ -236,8 +247,10 @@ Clocks and port budgets
 
 * ``clk`` is 800 MHz (1.25 ns) and enters at the middle of the south edge.
 * ``mc_clk`` is 200 MHz (5 ns) and asynchronous to ``clk``.
-* In scan shift both clocks run at 10 ns with ``scan_en`` high. In
-  functional operation ``scan_en`` must be low, as the Liberty views assume.
+* In scan shift both clocks run at 10 ns, and ``scan_en`` is timed as an
+  input with 3 ns of the shift period outside the block, into every SE pin
+  and clock-gate test enable. In functional operation ``scan_en`` must be
+  low, as the Liberty views and the func SDC assume.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so the block's insertion delay is its own. Every input is timed

@@ -185,6 +185,11 @@ the load is open. A core reset or a dropped kernel write closes it, so a
 KERNEL_DONE that the register port performs again after a core reset cannot
 mark an empty loop table valid.
 
+NO_KERNEL and the restart judge the same kernel-valid value. The front end
+checks an entry to AB-PIM against the value that kernel-valid takes at the
+decode edge, which the sequencer passes to it, and the restart one edge
+later reads the register, which then holds that value.
+
 The kernel SRAM is single-port. Fetch runs only in AB-PIM mode and kernel
 writes are dropped in AB-PIM mode, so the two never meet on the port.
 
@@ -198,6 +203,18 @@ manager's counter. When held commands are released, the tCCD, tRTW, tWTR and
 tRFC timers restore the spacing that the host gave them, so the TSV stream
 keeps DRAM timing in every case (finding R5). Commands leave in arrival
 order, across mode changes too.
+
+The bank scoreboards keep every timer from the block's own TSV commands. A PRE
+waits for tRAS, tWR and tRTP of every bank, also of a bank that is marked
+closed, because the open-bank map that admits an entry is built from decoded
+commands (dropped ones and standard-path ones too) and can be empty while a
+bank that the block opened is still within its tRAS. The closed marking of an
+entry from SB travels as a bit of the first queue entry taken after the
+configuration write. The queue pulses the scoreboards' close input at the
+edge at which that entry is loaded into the head register, so the marking
+falls after every earlier command has left and before the entry is judged.
+The close wins over an activate of the same edge, and the pulse is formed
+from the head-load condition, not from the issue decision's outputs.
 
 ``tsv_pcP_own`` travels down the pipeline with the commands. It rises after
 an entering MRW and falls only when the last command taken before a leaving
@@ -215,10 +232,28 @@ half tag is taken at decode, so a swap applies in command order. In AB mode
 write data goes to a 32-slot ring in entries 240 to 255 and is read back when
 its WR issues.
 
-Write data can't wait, so reads give way. A staged read waits while its half
-still expects write data from an earlier command, and for one cycle when the
-front end's registered "half written next cycle" bit names its half. Both
-bits are inputs of the issue decision.
+Each half's SRAMs have one port. Write data can't wait at the input, and a
+read that waited would delay every later command by a cycle with no idle
+cycle in which the queue could catch up. Reads therefore win: a beat whose
+half is read at its pairing edge goes into a one-beat write buffer (256 data
+bits, half and entry, about 270 flops a pseudo-channel) and is written at the
+next edge at which its half is free, and a read of the buffered entry takes
+the buffer's data through a registered forward select at the operand
+register. Ring slots alternate halves, so AB WRs never read the same half in
+two consecutive cycles, and the buffer drains at the next edge. The write
+data and address selects depend only on registers; only the SRAM enables and
+the read address select see the issue decision. A staged read waits only
+while a WR taken before it still expects data. The head waits for the buffer
+in one case, when it is full and another beat comes for the same half at the
+edge of the read, which the host contract rules out.
+
+In AB mode a WR takes its ring slot when it enters the queue, so a WR dropped
+with OVERFLOW takes none, and a queued WR's slot is never given again before
+it has left (at most 16 entries against 32 slots). Its pairing entry, pushed
+at decode, gets the slot at that edge, or a drop mark that discards its beat.
+An AB WR waits for the landing of its own pairing place through the queue's
+tag compare, the same mechanism that holds a staged read for the last earlier
+WR.
 
 Two cases can still replace a staged operand before its read, and both are
 reported with the sticky bit STAGING. After a swap, the new fill half is the
@@ -246,8 +281,10 @@ gave 32,931 cells at depth 8 and a trial synthesis 37,224 at depth 16, so we
 took 16 (runs/synth_first.rst). The peak-occupancy field of the PEAK register
 has five bits to cover that range.
 The queue only fills while its head waits: behind activates that are being
-staggered, on a staging hazard, on an AB-mode WR whose data has not arrived,
-or on a timer that restores the host's spacing. Under the host contract
+staggered, on an AB-mode WR whose data has not arrived, or on a timer that
+restores the host's spacing. No wait is added by the block itself, so a
+stream that keeps the host contract never gains more than the lateness of
+its data, at most 14 cycles at depth 16. Under the host contract
 (interface specification, section Host contract) the first column command
 after an AB activate comes at least tRCD + 3 x tFAW later, 14 + 3 x 16 = 62
 cycles at the reset values, so the queue does not fill behind the activates.
@@ -330,8 +367,7 @@ root, ahead of the widest fanout:
    * - PIM root gate
      - 1 per PC
      - registered (mode is not SB) or busy, or a TSV valid or ``own`` still
-       set, or reset; from release 1.2 also a PEAK write with this PC's bit
-       set
+       set, or reset, or a PEAK write with this PC's bit set
      - sequencer fetch, queue, issue, scoreboards, staging SRAMs, ECC and
        every TSV output register
    * - kernel gate
@@ -358,15 +394,17 @@ root, ahead of the widest fanout:
      - a register access, or reset
      - configuration registers and the read word
 
-Busy covers a command that is queued or in the pipeline, expected write data
-and a pending MRW action, and it stays set for 255 cycles after the last
+Busy covers a command that is queued or in the pipeline, expected write data,
+a beat in the staging write buffer and a pending MRW action, and it stays set for 255 cycles after the last
 issue so that the bank and bus timers keep real time across a short stay in
 SB. The front end raises the root enable when it decodes an entering MRW, two
 edges before the first gated action, because the MRW's own actions (restart,
 swap, scoreboard start) would otherwise fall on edges that the gate has not
 yet passed (finding R2). A restart or swap written while the mode stays SB
 runs the gates for the same reason. Every enable includes reset, because a
-synchronous reset acts only on an edge that the gate passes.
+synchronous reset acts only on an edge that the gate passes. The kernel-valid and
+open-load bits of each sequencer run on the ungated clock, so a KERNEL_DONE
+acts one edge after the port performs it whatever the gates do.
 
 From SB mode with nothing pending, with edge 0 the edge that samples the MRW,
 an entry to AB or to AB-PIM with restart opens the root gate from edge 1 and
@@ -374,8 +412,8 @@ the kernel gate from edge 2, and both then pass every edge. The high half of
 a kernel word opens only the kernel gate, for exactly two consecutive edges,
 and the word is written to the SRAM at the second. The low half opens neither
 gate. From 260 cycles after the last activity in SB mode, neither gate passes
-an edge, except that from release 1.2 a PEAK write passes exactly one root
-edge to each pseudo-channel whose bit it sets (see `ECO 1: PEAK clear`_).
+an edge, except that a PEAK write passes exactly one root edge to each
+pseudo-channel whose bit it sets (see `PEAK clear`_).
 ``make clock-gates`` checks these edges.
 
 In SB mode only the command input registers, decode and snoop, the mode
@@ -706,6 +744,15 @@ stage reads it (8,056 flops). The die is the outline that integration plans
 holds it, so a change that grows the design fails sign-off rather than
 moving the outline. The core holds 488 rows of 0.27 um.
 
+The outline is now frozen in the flow (``CORE_HEIGHT`` of 131.76 um, width
+twice that), and the floorplan stage reports the utilization that the
+netlist gives in it. Release 1.3's repairs add the two staging write
+buffers and their selects, so its cells after scan are 5,766.8 + 626.4 =
+6,393.2 um2 (8,592 flops), and the core holds them at (6,393.2 + 12,640.3) /
+34,721.4 = 54.8%. At 53% the die would have grown to 272.16 x 138.24 um
+(37,623 um2). The project's floorplan check keeps the starting utilization
+within 53 +- 2%.
+
 PC0 takes the west half and PC1 the east half, mirrored about the centre
 line. Each half is 131.76 x 131.76 um of core and holds, from south to north:
 
@@ -845,24 +892,21 @@ where both are computed on the final netlist with extracted parasitics at
 traffic) and ``workload`` (sustained AB-PIM work). The project's idle-ratio
 script computes and reports the ratio.
 
-ECO 1: PEAK clear
------------------
+PEAK clear
+----------
 
-Release 1.2 makes PEAK writable, so that the management controller can
-measure the queue peak of one kernel run without a reset. The rule is in the
-interface specification, section Queue and overflow. The change comes as a
-functional ECO on the routed database of release 1.1. The RTL and bench of 1.1
-stay as released, and ``eco/eco1/`` holds their patches.
-
-**Cones that change.** Three groups of logic change, and no register is added.
+A write to PEAK restarts the peak of a selected pseudo-channel, so that the
+management controller can measure the queue peak of one kernel run without a
+reset. The rule is in the interface specification, section Queue and
+overflow. No register is added for it:
 
 - The write decode in ``pims_config`` forms ``peak_clear[1:0]`` from the
   request registers (``request``, ``request_write``, ``request_addr``,
-  ``request_wdata[0]`` and ``[8]``), in the request cycle. These are the same
-  registers that every other configuration write decodes.
-- The ten peak registers (``peak_occupancy[9:0]_reg``) load the count when
-  their channel's clear is high, and otherwise keep the 1.1 rule.
-- Each channel's root-gate enable gains its clear. The peak registers sit
+  ``request_wdata[0]`` and ``[8]``), in the request cycle, like every other
+  configuration write.
+- The peak registers load the count when their channel's clear is high, and
+  otherwise rise with the count.
+- Each channel's root-gate enable includes its clear. The peak registers sit
   behind the root gate, which passes no edge from about 260 cycles after the
   last activity in SB, so without this term a clear would not reach an idle
   channel.
@@ -872,103 +916,10 @@ register of the channel holds (valids, counts, pointers, bank state, timers),
 every TSV output holds, and no memory write enable is set. The data registers
 that load at every root edge (decode fields, the empty head entry, the issue,
 operand and encode stage fields, the staging read data) do load again. They
-are read only under their valid, and 1.1 reloads them in the same way at
-every open edge of an idle channel. ``make peak-clear-proof`` proves the
-control registers, outputs and write enables; that the reloaded fields are
-read only under their valid rests on the RTL.
-
-**Distances.** The request registers lie in the south-west corner, beside the
-register-port pins, at about (14 to 35, 12 to 29) um. The peak registers of
-both channels lie near the centre of the die, at (113 to 123, 70 to 78) um,
-next to the status read mux. The root gates lie at (79.0, 68.2) um for PC0 and
-(183.6, 69.8) um for PC1. The clear therefore runs about 110 um to PC0's gate,
-150 um to the peak registers and 215 um to PC1's gate (Manhattan). The copied
-cones are placed near the centre of their pins, so their gates spread along
-these runs and no single net carries the whole distance. No buffer is planned.
-Slew and capacitance of the new nets are checked on the extracted database,
-and a net over its limit gets a buffer from repair, placed and routed like the
-cone cells. The router picks the layers, M2 to M7 as in 1.1, and the run
-record names those used.
-
-**Timing.** Estimated on the placed patch with placement parasitics:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - SS setup
-     - FF setup
-     - SS hold
-     - FF hold
-   * - clear to PC1 root gate (clock-gating check)
-     - +345.4 ps
-     - +764.7 ps
-     - met
-     - met
-   * - clear to PC0 root gate (clock-gating check)
-     - +387.2 ps
-     - +789.6 ps
-     - met
-     - met
-   * - clear and count to peak registers
-     - +569.6 ps
-     - +893.5 ps
-     - +71.5 ps
-     - +29.8 ps
-
-The clock-gating check at the root gate is a setup check of the enable
-against the gate's own clock edge, with the ICG's setup time (43 ps at SS).
-The closest hold is the peak register's loop through its own mux. The sign-off
-figures come from the extracted database and are in the run record.
-
-**Placement.** The changed registers' fan-in cones of the patched netlist,
-synthesized by the unchanged script, are copied into the database under new
-names, with each cone input found by the name of the register that drives it.
-The frozen cones that then drive nothing are swept. Each new cell starts at
-the centre of the pins it connects to and is legalized with every start cell
-locked and every clock wire on M1 and M2 blocked, since the clock nets keep
-their wires and would cover the new cell's pins. The fill is taken out for the
-legalization and goes back under its old names wherever no new cell landed.
-Only the fill that made room is replaced.
-
-**Routing.** Every net whose pins changed is routed again in full. Every other
-net keeps its wires, the clock nets included: for the route they are
-special nets with their shapes as fixed metal, in a session of their own, and
-the new wires are spliced into the patched database. A marker that the router
-cannot clear against held metal releases the held signal nets within 1 um for
-another round. Clock nets are never released, so the tree keeps its routed
-wires and its insertion delay.
-
-**Scan and clock tree.** No register is added or renamed, so the 16 chains and
-their order are unchanged. The root gates keep their cells, places, clocks and
-sinks; only their enable pins change net.
-
-**Frozen items.** Ports, pins, pin order, outline, placement (less the swept
-cells and the fill that made room) and the clock tree are kept, as are the
-metal layers that the routed nets of the patch do not use. ``signoff/pims_eco1.toml``
-states them, with bounds on cells added, removed and moved, and on nets
-rerouted.
-
-**As built.** The ECO stage (``mk/eco1.mk``, ``flow/eco1_*``) copied 133
-cells of the patched netlist's cones into 1.1's final database and swept 50
-gates of the frozen cones. The new cells took the place of 431 fill cells,
-and 413 one-site fill cells refill what the new cells left of those and the
-swept cells' sites. No start cell moved. The route on M2 to M5 held every
-other net. It needed seven rounds: the first three released 149 held signal
-nets within 1 um of markers that the router could not clear against held
-metal, and once the router left none, the whole check of the spliced result
-found corner-spacing markers that the router does not apply against fixed
-metal, and the next three rounds released the held net of each (21 in all).
-Against 1.1, 447 nets have new or changed wires by sign-off's count (133 new,
-50 removed), and all 534 clock nets keep their wires shape for shape. 21
-rerouted nets had segments on M6 in 1.1 (two also on M7), which the route on
-M2 to M5 removed; nothing was added above M5. The new paths close with
-+349.2 ps of setup at SS (PC1's root-gate enable) and +29.1 ps of hold at FF
-(the peak registers' own loop), so the stage runs no repair. One rerouted
-net, ``net4422``, lost its M6 segment and now reaches ``_42430_/A1`` with
-320.3 ps of slew against the 320 ps limit, which sign-off reports; release
-1.2 is not signed off until that is repaired. The figures are in
-``runs/release_1_2.rst``.
+are read only under their valid, and they reload in the same way at every
+open edge of an idle channel. ``make peak-clear-proof`` proves the control
+registers, outputs and write enables; that the reloaded fields are read only
+under their valid rests on the RTL.
 
 Verification
 ------------

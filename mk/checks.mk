@@ -24,7 +24,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_MODELS = tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 CHECKS_CELLS = $(CHECKS_OUT)/cells.v
 CHECKS_RUN = set -o pipefail; mkdir -p $(CHECKS_OUT)/selftest;
-CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates head-tag-proof peak-clear-proof
+CHECKS_LIST := idle-ratio slvt-share track-share utilization clock-tree gds-ceiling scan-shift xcheck clock-gates peak-clear-proof
 CHECKS_SELFTESTS := $(addsuffix -selftest,$(CHECKS_LIST))
 
 .PHONY: checks checks-selftest checks-cells checks-placed $(CHECKS_LIST) $(CHECKS_SELFTESTS)

@@ -11,7 +11,7 @@ SIGNOFF_ARGS ?=
 # The steps run one after another, since several of them share stamps.
 ci: ci-function ci-flow
 
-ci-flow: ci-place check-floorplan ci-early xcheck clock-gates head-tag-proof peak-clear-proof
+ci-flow: ci-place check-floorplan ci-early xcheck clock-gates peak-clear-proof sim-depths
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function

@@ -32,7 +32,10 @@ Three causes were found in the paths and the register latencies:
   chain's step from the mc_clk flops through the lockup latch into the clk
   flops at a 1,250 ps against 5,000 ps relation (-190 ps), and scan_en into
   the mc_clk flops at one clk period (-140 ps). Both only exist at the 10 ns
-  shift clock, which sign-off's shift mode times.
+  shift clock. The lockup-latch step is timed in sign-off's shift mode. The
+  scan_en path was not: shift mode then held scan_en high by case analysis,
+  so no signed-off mode timed it until release 1.3 left scan_en free in
+  shift.
 
 Fixes
 -----

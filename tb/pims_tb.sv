@@ -3251,6 +3251,15 @@ module pims_tb #(
     idle(6);
   endtask
 
+  // WRs at one a cycle against tCCD 3, data one cycle late. Once the queue is
+  // full, one WR in three enters it, so the WRs that enter hold pairing places
+  // of both parities, each next to a dropped WR's place. Every one of them
+  // must leave with its own data, and no dropped WR's beat may reach a slot.
+  task automatic ring_alternate_flow(int p);
+    for (int i = 0; i < 48; i++) wr(p, i % 16, i % 32, 1);
+    idle(200);
+  endtask
+
   // Sixteen AB-PIM WRs without data, then an AB WR that PAIRING refuses. It
   // takes a slot and leaves at once with what the slot holds.
   task automatic ring_refused_flow(int p);
@@ -3315,6 +3324,17 @@ module pims_tb #(
       note($sformatf("PC%0d WR A left %0d cycles after the RD, ring pointer at %0d", p,
                      model.ch[p].issued_at[ring_first[p]] - model.ch[p].issued_at[ring_first[p] - 1], model.ch[p].ring));
     end
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'hffff);
+    reg_write(REG_TIMING_BASE + T_CCD, 3);
+    pace_host = 0;
+    fork
+      ring_alternate_flow(0);
+      ring_alternate_flow(1);
+    join
+    pace_host = 1;
+    reg_write(REG_TIMING_BASE + T_CCD, 1);
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_OVERFLOW, 1, "WRs at one a cycle against tCCD 3");
     reg_check(REG_ERROR);
     reg_write(REG_ERROR, 32'hffff);
     fork
