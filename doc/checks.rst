@@ -11,7 +11,7 @@ file, tool or report section is a FAIL.
 
 Every input is a make variable (``CHECKS_ODB``, ``CHECKS_NETLIST``,
 ``CHECKS_SPEF``, ``CHECKS_GDS``, ``CHECKS_FLOORPLAN_ODB``, ``CHECKS_CTS_ODB``,
-``CHECKS_CHAINS``), and the defaults are the ECO stage's
+``CHECKS_CHAINS``), and the defaults are the final stage's
 ``build/flow/7_eco.*``, ``2_floorplan.odb`` and the hand-off's SPEF. Before the final views exist,
 ``make checks-placed`` writes the netlist and placement-estimated parasitics
 of the detailed placement to ``build/checks/placed/``, and the checks can be
@@ -88,42 +88,11 @@ Checks
 The receipt check of the hand-off views (``make views-check``) runs with
 ``make handoff`` and is described in the integration notes.
 
-For release 1.2, ``make checks-eco1`` runs the same list on the ECO's
-database (``build/eco1/flow/8_eco1.*`` and the views in
-``build/eco1/handoff``), with the patched copy's RTL for the RTL checks and
-the patched bench's runs for the idle ratio. The ECO adds three checks of its
-own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 10 20 26
-
-   * - target
-     - measures
-     - limit
-     - inputs
-     - self-test
-   * - ``eco1-wires``
-     - every net's wires in the ECO's database against 1.1's, shape for
-       shape, and the layers of the new and rerouted wires
-     - every clock net unchanged
-     - 1.1's and the ECO's final databases
-     - one clock net's wires taken off a copy
-   * - fill check (in ``flow/eco1_finish.tcl``)
-     - empty sites in the rows, by the placer's filler on the written
-       database
-     - none
-     - the ECO's database
-     - ``make eco1-fill-selftest``: one fill cell taken out of the spliced
-       DEF
-   * - route check (in ``flow/eco1_check.py``)
-     - routing markers of ``drt::check_drc`` on the nets that the ECO routed,
-       on the spliced database with every net regular
-     - none
-     - the spliced DEF
-     - none scripted; it was seen to fail on the first ECO database, routed
-       without it, with the 15 markers that sign-off's routing check also
-       found
+``make sim-depths`` builds the bench at queue depths 8 and 4 and runs its
+``write_buffer`` case there: contract-keeping streams with data at most
+depth - 2 cycles late, which must keep every error bit clear and never hold
+the head for the write buffer. It runs in CI. It has no self-test of its own;
+the previous RTL fails it at both depths.
 
 Gate-level simulation
 ---------------------
@@ -174,8 +143,9 @@ latch in chain 0 adds neither an edge nor an inversion. An unknown value at
 Results
 -------
 
-``make checks`` on the release build (``runs/release_1_1.rst``), on the ECO
-database, its netlist and the hand-off's SPEF:
+``make checks`` on the build of release 1.3's stage inputs
+(``runs/release_1_3.rst``), on its final database, netlist and the
+hand-off's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -184,21 +154,21 @@ database, its netlist and the hand-off's SPEF:
      - figure
      - verdict
    * - ``idle-ratio``
-     - 5.73% (0.667 mW in ``sb_peak`` against 11.644 mW in ``workload``)
+     - 5.49% (0.688 mW in ``sb_peak`` against 12.525 mW in ``workload``)
      - pass
    * - ``slvt-share``
-     - 2.95%
+     - 3.65%
      - pass
    * - ``track-share``
-     - M6 32.1%, M7 30.2%, beside sign-off's 2.81% drop
+     - M6 32.1%, M7 30.2%, beside sign-off's 2.82% drop
      - reported
    * - ``utilization``
-     - 53.02% at the floorplan
+     - 54.82% at the floorplan
      - pass
    * - ``clock-tree``
-     - ``clk`` registers up to 337.1, 261.8 and 220.7 ps at SS, TT and FF,
-       spread 45.3, 41.9 and 45.6 ps; SRAMs 83.1, 59.9 and 46.1 ps ahead of
-       the registers' mean; ``mc_clk`` up to 69.8 ps at SS, spread 8.9 ps
+     - ``clk`` registers up to 337.1, 266.7 and 229.9 ps at SS, TT and FF,
+       spread 39.7, 44.1 and 48.7 ps; SRAMs 86.7, 64.1 and 51.0 ps ahead of
+       the registers' mean; ``mc_clk`` up to 72.4 ps at SS, spread 13.9 ps
      - reported
    * - ``gds-ceiling``
      - 0 shapes above M7
@@ -210,7 +180,10 @@ database, its netlist and the hand-off's SPEF:
      - 1,542 cycles, no unknown sample, no mismatch
      - pass
    * - ``clock-gates``
-     - 16 items on both pseudo-channels
+     - 36 items on both pseudo-channels
+     - pass
+   * - ``peak-clear-proof``
+     - both k-induction proofs and both covers
      - pass
 
 Weaknesses
@@ -278,7 +251,7 @@ The check stands beside sign-off's mutant check. Survivor 10 of that check
 inverts the test enable at pin SE of ``u_pc1.u_root_gate.u_icg``, so PC1's
 root gate passes every edge in functional mode. This costs power only and
 changes no port. Sign-off's bench rules keep the testbench at the ports, so
-survivor 10 remains a survivor there. The first self-test copy is the same
+survivor 11 (10 in the earlier draw) remains a survivor there. The first self-test copy is the same
 fault in the RTL, and this check rejects it.
 
 PEAK clear proof
@@ -455,15 +428,12 @@ property below. The self-test takes about 4 minutes.
      - the queue takes ``peak_clear`` as a push
      - ``queue_holds``, step 5
 
-Clock gate edges of the patched copy
-------------------------------------
+PEAK clear edges
+----------------
 
-``make clock-gates`` runs the bench twice. The first run is the one described
-above, on the RTL of release 1.1, and it is unchanged. The second run is on
-the patched copy with ``PEAK_CLEAR`` defined, into ``build/eco1/clock_gates``.
-After the 16 items it adds the PEAK clear cases, one pseudo-channel at a
-time, and also counts the edges of the input and write-data clocks
-(``input_clk``, ``wdata_clk``).
+After the 16 items of `Clock gate edges`_, ``make clock-gates`` runs the PEAK
+clear cases, one pseudo-channel at a time, and also counts the edges of the
+input and write-data clocks (``input_clk``, ``wdata_clk``).
 
 We first set tRFC to 16 cycles through the register port. The channel enters
 AB mode and takes four REF commands, since the bench gives no credits that an
@@ -493,8 +463,7 @@ request to 16 cycles after ``mc_ack`` falls.
      - 0
 
 No write may pass a kernel, input or write-data edge on either channel, and
-the TSV outputs of both channels must hold over each write. The patched run
-has 36 items. ``make clock-gates-selftest`` adds a patched copy whose root
-enable lacks ``peak_clear``, under ``build/eco1/clock_gates/selftest``. It
-must fail exactly the six items that expect the clear's root edge or a
+the TSV outputs of both channels must hold over each write. The run has 36
+items. ``make clock-gates-selftest`` adds a copy whose root enable lacks
+``peak_clear``, under ``build/clock_gates/selftest``. It must fail exactly the six items that expect the clear's root edge or a
 cleared peak, and the peak reads back as 3.

@@ -7,37 +7,48 @@ stack, M1 to M7, with the TSV side to the north and the channel controller to
 the south. The behaviour at the ports is in the interface specification, and
 the plan of the block in the specification.
 
-The figures in these notes come from the release run named in the README
-(``runs/release_1_2.rst``). The views have not yet been accepted by the
+The figures in these notes come from the sign-off run named in the README
+(``runs/release_1_3.rst``). The views have not yet been accepted by the
 base-die integration team.
 
 Changes since release 1.1
 -------------------------
 
-Release 1.2 adds one register rule and is built as an ECO on 1.1's routed
-database. For integration the changes are these:
+Release 1.3 is built from RTL. It replaces release 1.2, an ECO on 1.1's
+database that was not signed off, and carries 1.2's register rule. For
+integration the changes are these:
 
-* PEAK (0x005) is now writable: writing 1 to bit 0 or bit 8 restarts the
-  queue peak of PC0 or PC1 from its occupancy at the write, and the other
-  bits are ignored (interface specification, section Queue and overflow).
-  Software that wrote PEAK before, when the register ignored writes, must not
-  set those bits unless it means to restart a peak.
-* The outline, pins, pin order, feed points and the block's abstract are
-  unchanged. The LEF holds the same pins and obstructions as 1.1's, with the
-  supply pins now listed first; the feed-point file is byte-identical.
-* The Liberty views are rebuilt from the ECO's database. The ``clk``
-  insertion that they carry is 5 to 14 ps shorter (SS ``max_clock_tree_path``
-  299.5 / 330.9 ps rise / fall, against 306.7 / 335.9 ps; FF 191.3 /
-  197.8 ps against 203.4 / 211.6 ps), because the ``clk`` trunk beside the
-  root lost coupling to rerouted neighbours; the clock nets keep their wires.
-* Clock-to-output of ``tsv_pc0_valid`` and ``tsv_pc0_opnd_valid`` is up to
-  42 ps earlier at SS, and that of ``tsv_pc1_valid`` and
-  ``tsv_pc1_opnd_valid`` up to 18 ps later, since the output registers'
-  nets now reach the ECO's copy of the root-gate enable instead of 1.1's.
-  Every other port moved by at most 18 ps (hold) and 12 ps (setup) at SS.
-  The port budgets are met as before (sign-off ``ports``).
-* Power and IR drop are as in 1.1 to the stated digits (`Power`_, from the
-  ECO's database and the patched bench's activity).
+* PEAK (0x005) is writable: writing 1 to bit 0 or bit 8 restarts the queue
+  peak of PC0 or PC1 from its occupancy at the write, and the other bits are
+  ignored (interface specification, section Queue and overflow). Software
+  that wrote PEAK before, when the register ignored writes, must not set
+  those bits unless it means to restart a peak.
+* Behaviour at the ports that the host sees (interface specification):
+  queued commands are no longer judged with the banks of a later entry
+  marked closed, a PRE waits for the timers of banks marked closed, an AB WR
+  always leaves with its own data, staged reads and AB WRs no longer wait a
+  cycle for a write to their staging half, and NO_KERNEL and the restart
+  agree. Under the host contract no command now waits for anything but its
+  own timing, credits and late data, and the queue never overflows.
+* The host contract states that the channel controller keeps the timing
+  rules between its own commands, and adds two rules on mode changes: after
+  leaving AB-PIM, the first AB WR waits until the staged micro-ops taken
+  before have left the queue; after leaving AB, the first AB-PIM WR waits
+  until the AB WRs taken before have left.
+* The func SDC that the hand-off writes now holds ``scan_en`` low, as the
+  signed-off constraints and the Liberty views do, and the shift SDC leaves
+  ``scan_en`` free and times it at its 3 ns budget (`Views`_).
+* The outline, pins, pin order and feed points are unchanged (the feed-point
+  file is byte-identical to 1.1's). The netlist has 8,596 registers against
+  8,056, so the scan chains are longer; their ports and the lockup latch of
+  chain 0 are unchanged, and a test program needs the new chain list
+  (``build/flow/4_cts.scan_chains.txt``).
+* The Liberty views carry the new netlist's timing. The ``clk`` insertion is
+  about as in 1.1: SS ``max_clock_tree_path`` 306.7 / 329.9 ps (rise /
+  fall) against 306.7 / 335.9 ps, and ``min_clock_tree_path`` 195.4 /
+  200.3 ps against 192.6 / 200.4 ps.
+* Power at full load is 60.68 mW against 60.41 mW, and the IR drop 2.82%
+  (`Power`_).
 
 Changes in release 1.1
 ----------------------
@@ -77,10 +88,8 @@ the changes are these:
 Views
 -----
 
-``make handoff`` writes every view into ``build/eco1/handoff/`` from the
-final database, ``build/eco1/flow/8_eco1.odb``, and then runs the receipt
-check below (``make handoff-1.1`` writes release 1.1's into
-``build/handoff/``).
+``make handoff`` writes every view into ``build/handoff/`` from the final
+database, ``build/flow/7_eco.odb``, and then runs the receipt check below.
 The abstract LEF, the feed-point list and the three Liberty views are also
 committed in ``views/`` as generated files, and every whole sign-off run
 compares them with the views that it rebuilt.
@@ -157,7 +166,7 @@ edge on it than on the flat wire's effective load, so at the long-wire input
 the model reads a later slew, about 2 ps pessimistic on setup and up to 3 ps
 optimistic on hold. The 15 ps tolerance, set for the sharp-edge values, is
 kept. Clock-to-output differs only by the interpolation of the load tables,
-1.0 to 1.2 ps. The table gives release 1.2's views.
+1.2 to 1.5 ps. The table gives release 1.3's views.
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +177,17 @@ kept. Clock-to-output differs only by the interpolation of the load tables,
      - hold, worst difference
      - clock-to-output, worst difference
    * - SS
-     - 1.8 ps (10.5 ps in 1.1 before the tables)
-     - 2.9 ps (8.3 ps)
-     - 1.2 ps
+     - 1.4 ps (10.5 ps in 1.1 before the tables)
+     - 2.8 ps (8.3 ps)
+     - 1.5 ps
    * - TT
-     - 2.0 ps (6.0 ps)
-     - 2.5 ps (4.8 ps)
-     - 1.1 ps
+     - 1.5 ps (6.0 ps)
+     - 2.2 ps (4.8 ps)
+     - 1.3 ps
    * - FF
-     - 1.8 ps (3.2 ps)
-     - 2.0 ps (2.5 ps)
-     - 1.0 ps
+     - 1.2 ps (3.2 ps)
+     - 1.8 ps (2.5 ps)
+     - 1.2 ps
 
 In each corner the worst setup and hold differences are at ``pm_credit[1]``;
 before the tables the model was optimistic on setup and pessimistic on hold
@@ -266,7 +275,7 @@ stronger driver or a larger load needs a new timing run.
      - port registers
    * - ``cc_pcP_*`` inputs
      - 500 ps input delay on ``clk``
-     - 1,295 ``clk`` port registers within 20.9 ps of their mean at SS
+     - 1,292 ``clk`` port registers within 22.0 ps of their mean at SS
    * - ``pm_credit`` inputs
      - 560 ps input delay on ``clk``
      -
@@ -276,7 +285,7 @@ stronger driver or a larger load needs a new timing run.
    * - ``mc_req``, ``mc_we``, ``mc_addr``, ``mc_wdata`` inputs, ``mc_ack``
        and ``mc_rdata`` outputs
      - 2.25 ns each way on ``mc_clk``
-     - 72 ``mc_clk`` port registers within 4.9 ps of their mean at SS
+     - 72 ``mc_clk`` port registers within 6.5 ps of their mean at SS
 
 The Liberty views carry the insertion delay inside every setup, hold and
 clock-to-output value, and also as ``min_clock_tree_path`` and
@@ -291,14 +300,14 @@ of the final database:
      - ``clk`` min, max (rise / fall)
      - ``mc_clk`` min, max (rise / fall)
    * - SS
-     - 192.6 / 200.4 ps, 306.7 / 335.9 ps
-     - 46.7 / 50.6 ps, 57.8 / 62.1 ps
+     - 195.4 / 200.3 ps, 306.7 / 329.9 ps
+     - 44.7 / 48.5 ps, 60.3 / 64.9 ps
    * - TT
-     - 149.0 / 155.3 ps, 239.9 / 251.2 ps
-     - 36.4 / 38.3 ps, 46.0 / 48.6 ps
+     - 149.3 / 154.9 ps, 244.5 / 261.2 ps
+     - 34.5 / 36.2 ps, 48.4 / 51.4 ps
    * - FF
-     - 122.8 / 127.0 ps, 203.4 / 211.6 ps
-     - 31.1 / 32.1 ps, 40.1 / 42.0 ps
+     - 124.5 / 129.4 ps, 212.1 / 226.9 ps
+     - 29.3 / 30.0 ps, 42.5 / 44.7 ps
 
 Resets
 ------
@@ -328,16 +337,16 @@ block has no route or shape above M7.
      - value
      - from
    * - power at full load (``workload``, TT), SRAMs at 2.5 mW each
-     - 60.41 mW
+     - 60.68 mW
      - sign-off power
    * - standard-cell power at full load (``workload``, TT)
-     - 11.644 mW
-     - idle-ratio check, patched bench
+     - 12.525 mW
+     - idle-ratio check
    * - standard-cell power at single-bank peak traffic (``sb_peak``, TT)
-     - 0.670 mW (5.75% of full load)
-     - idle-ratio check, patched bench
+     - 0.688 mW (5.49% of full load)
+     - idle-ratio check
    * - static IR drop, worst of VDD and VSS (TT)
-     - 2.81% against 3%
+     - 2.82% against 3%
      - sign-off IR
    * - grid share of the tracks
      - M6 32.1%, M7 30.2%
@@ -355,15 +364,20 @@ The block keeps DRAM timing on the TSV stream in every case. It loses or
 discards commands only when the host breaks the contract in the interface
 specification, section Host contract. In short, the host must:
 
+* keep the timing rules between its own commands, as on the standard path,
 * send the first column command at least tRCD + 3 x tFAW after an AB
   activate (62 cycles at the reset values),
-* keep the activate credit count at least 16 when an AB activate arrives,
+* keep the activate credit count at least 16 beyond the credits that earlier
+  AB activates still have to take when an AB activate arrives,
 * send write data at least one cycle after its WR, with at most 16 WRs
   waiting for data,
 * send a PRE at least tRAS + 3 x tFAW after an AB activate, and the next AB
   activate at least 4 x tFAW after the previous one,
 * after a swap, send the first AB-PIM WR only once every older micro-op that
-  reads a staged operand has left the queue,
+  reads a staged operand has left the queue, and do the same for the first
+  AB WR after leaving AB-PIM,
+* after leaving AB mode, send the first AB-PIM WR only once every older AB WR
+  has left the queue,
 * write entries 240 to 255 again in AB-PIM mode after AB-mode writes before
   a micro-op reads them,
 * load a kernel from word 0 and end with KERNEL_DONE, again after every core

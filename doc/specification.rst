@@ -628,49 +628,44 @@ after the tree, almost all of them on port paths and SRAM inputs.
 As built
 ~~~~~~~~
 
-The release build follows the plan with the leaf sizing and the Vt balance
-above. Its tree stage gave 366 leaves a BUFx6f and 2 a BUFx8, reported the
-branches at 277 to 297 ps by mean at SS with 50 balance buffers (placement
-estimate), and hold repair added 732 cells after the tree. On the routed
-wires the registers came out at 276.0 to 337.4 ps at SS (61.4 ps of
-spread); the ECO's Vt balance swapped 407 tree buffers to LVT and brought
-them to 291.7 to 336.9 ps, after which global route and the ECO had added
-15 and 136 hold cells, 883 in all against 2,202 in 1.0. The table gives the
-project's clock-tree check on the final database, with each corner's
+Release 1.3's build follows the plan with the leaf sizing and the Vt balance
+above. Its tree stage gave 393 leaves a BUFx6f and one a BUFx8 with 53
+balance buffers, and hold repair added 734 cells after the tree, 140 after
+global route and 21 in the ECO stage, 895 in all (883 in 1.1). The Vt
+balance swapped 408 tree buffers to LVT and brought the registers from 278.5
+to 337.2 ps to 297.3 to 337.0 ps at SS on the routed wires. The table gives
+the project's clock-tree check on the final database, with each corner's
 extracted parasitics and the late derate, one corner a session
-(``runs/release_1_1.rst``).
+(``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 14 26 18
+   :widths: 12 26 14 24 24
 
    * - corner
-     - ``clk``, 7,984 registers (mean)
+     - ``clk``, 8,520 registers (latest)
      - spread
-     - ``clk``, 18 SRAMs (lead on the registers' mean)
-     - ``mc_clk``, 77 registers (spread)
+     - 18 SRAMs' lead on the registers
+     - ``mc_clk``, 77 registers (latest, spread)
    * - SS
-     - 291.8 to 337.1 ps (321.4)
-     - 45.3 ps
-     - 223.4 to 256.6 ps (83.1 ps)
-     - 60.9 to 69.8 ps (8.9)
+     - 337.1 ps
+     - 39.7 ps
+     - 86.7 ps
+     - 72.4 ps, 13.9 ps
    * - TT
-     - 220.0 to 261.8 ps (242.7)
-     - 41.9 ps
-     - 171.1 to 197.2 ps (59.9 ps)
-     - 46.2 to 54.4 ps (8.1)
+     - 266.7 ps
+     - 44.1 ps
+     - 64.1 ps
+     - 57.0 ps, 12.9 ps
    * - FF
-     - 175.1 to 220.7 ps (198.5)
-     - 45.6 ps
-     - 140.9 to 165.6 ps (46.1 ps)
-     - 38.3 to 46.3 ps (8.0)
+     - 229.9 ps
+     - 48.7 ps
+     - 51.0 ps
+     - 48.8 ps, 12.6 ps
 
-The SRAMs lead by more than planned (83.1 ps at SS against about 60 to
-90 ps planned on the tree stage, 65.2 ps on the first 1.1 build), since the
-Vt balance makes registers later and leaves the SRAMs' buffers SLVT; the
-write paths have the setup for it. The routed clock takes 438.1 um of M6
-and 34.0 um of M7, 0.077% and 0.006% of those layers' track length
-(``scripts/clock_layers.py``), against 399.4 um and 81.3 um in 1.0.
+The SRAMs lead by more than planned (86.7 ps at SS against about 60 to
+90 ps planned on the tree stage), since the Vt balance makes registers later
+and leaves the SRAMs' buffers SLVT; the write paths have the setup for it.
 
 Memories
 --------
@@ -1005,7 +1000,6 @@ its figure.
 Results
 -------
 
-The results of record are in the README's targets table, from the release
-run (``runs/release_1_1.rst``), which rebuilt every stage from a clean
-checkout and gave SIGNOFF PASS. Figures that go through the SRAMs are
+The results of record are in the README's targets table, from the sign-off
+run named there (``runs/release_1_3.rst``). Figures that go through the SRAMs are
 estimates, for the reason given in `Memories`_.

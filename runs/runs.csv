@@ -17,3 +17,6 @@ release_1_0,29cf129 (RTL f9e1f47),clean rebuild to GDS and hand-off views; sign-
 release_1_1_first,cc4495b (RTL f9e1f47),clean rebuild to GDS and hand-off views; sign-off and --release,+104.6 SS extracted,0,+25.1 SS / +9.9 FF extracted,0,0,18963,40668
 release_1_1,1bb91d0 (RTL f9e1f47; layout as d0a3e87),clean rebuild to GDS and hand-off views in one make signoff; sign-off and --release,+86.1 SS extracted,0,+16.4 SS / +7.9 FF extracted,0,0,18920,40557
 release_1_2,c163a0e (RTL f9e1f47 with eco/eco1; make signoff started at 675abe7),ECO on release 1.1's database through views; make signoff (no --release),+87.2 SS extracted,0,+14.5 SS / +7.9 FF extracted,0,0,18926,40640
+trial_1_2_rtl,201df7c (1.2 RTL in rtl/),GDS and hand-off views (flow report),+94.0 SS,0,+10.1 FF,0,0,not recorded,not recorded
+repaired_first,32a4036 + working tree (6 threads),ECO stage; sign-off logic layout timing (IR stopped),+61.2 SS extracted,0,+3.5 extracted,0,0,19372 (die 37623 um2),not recorded (synth 42774)
+repaired_frozen_outline,stage inputs of cf57f0c,GDS and hand-off views; whole sign-off with record,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
