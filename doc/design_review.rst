@@ -105,7 +105,7 @@ status column says whether the design already handled it or was changed.
        earlier command, and for one cycle when the registered "half written
        next cycle" bit names its half.
      - bench run ``staging_swap``, Murphi issue model
-     - passes (bench at 40130a1); issue model passes (per-half rule, see the model notes)
+     - passes (bench at 40130a1); issue model passes (per-half rule, see the model notes). Replaced in release 1.3: reads win and a beat waits in a write buffer, since the one-cycle holds added up until the queue overflowed under the host contract (``write_buffer`` case)
    * - R9
      - With both pseudo-channels in SB and the host writing, the valid-gated
        write-data registers clock about 1,000 flops a beat, and the ECC and
@@ -423,7 +423,7 @@ the PRE timers or the kernel-valid value.
        or through SB), the first AB-PIM WR comes only once every AB WR taken
        before the write has left the queue.
      - contract streams of the bench at depths 16, 8 and 4
-     - fixed in the contract
+     - fixed in the contract; the ``write_buffer`` streams keep the rule and see no hold at depths 16, 8 and 4, and the model predicts the hold where other runs break it
    * - D2
      - Same stream: an AB-PIM WR to bank 7, column 17 (entry 241 of half 0)
        pairs before W2, whose ring slot is that entry, has issued. W2 leaves
@@ -432,7 +432,7 @@ the PRE timers or the kernel-valid value.
      - Covered by the rule of D1. Outside the contract the interface now
        lists a replaced ring slot among the outcomes.
      - as D1
-     - fixed in the contract
+     - fixed in the contract; ``ring_drop`` checks every AB WR's operand against its own data
    * - D3
      - A core reset acting at the edge at which the buffer drains and a beat
        of the same half pairs: the beat goes into the buffer, which the
@@ -443,7 +443,7 @@ the PRE timers or the kernel-valid value.
        is loaded as in operation, so the last beat is written one edge
        later.
      - ``make xcheck``; bench core-reset run
-     - fixed in the RTL
+     - fixed in the RTL (32a4036); ``make xcheck`` and ``core_reset`` pass, no bench case places a beat in the buffer at the reset edge
    * - D4
      - The new rule after leaving AB-PIM named only a change to AB, so a path
        through SB avoided it: staged reads held behind late data, then SB
@@ -462,7 +462,7 @@ the PRE timers or the kernel-valid value.
        between its own commands, counted at the edges at which the block
        samples them.
      - contract streams of the bench
-     - fixed in the contract
+     - fixed in the contract; the bench host keeps the timing rules in every contract run
    * - D6
      - An AB WR with data 14 cycles late, then a leaving write: ``own`` falls
        19 cycles after the write, against "at most 8 cycles under the host
