@@ -165,7 +165,14 @@ clock-gate test enable inverted at PC1's root gate (``make clock-gates``
 rejects the same fault), and 90, the pairing drop bit read with bit 0 of the
 pairing head stuck at 0. The ``ab_write`` run gained WRs at one a cycle
 against tCCD 3, so that the WRs that enter the queue sit at pairing places of
-both parities next to dropped ones (cf57f0c). The mutant of the head tag
+both parities next to dropped ones (cf57f0c). The mutated RTL then fails
+``ab_write``:
+
+::
+
+    BENCH FAIL PC0 WR 364 at edge 10915: operand 5ddb63ca..., expected 22c4c3d2...
+
+and the mutant check of a CI run at 0ba90cc lists survivor 11 alone. The mutant of the head tag
 (27 in the previous draw) now changes the ports: an AB WR pushed into an
 empty queue with its data two cycles late waits for a stale tag. The bench
 kills it in five runs, so ``make head-tag-proof``, whose rules the repaired

@@ -101,10 +101,12 @@ Open:
   constants, so it fails (outside CI). The issue model leaves out the
   overlap of AB-PIM entries with the ring, where the two new contract rules
   would show.
-- Sign-off's mutant check leaves survivor 11 (a clock gate's test enable
-  inverted, which `make clock-gates` rejects) and survivor 90 (the pairing
-  drop bit read at the even place of each pair), for which `ab_write` gained
-  a case at cf57f0c, not yet run under sign-off's mutant check.
+- Sign-off's mutant check leaves survivor 11, a clock gate's test enable
+  inverted, which `make clock-gates` rejects. Survivor 90 of the first run
+  (the pairing drop bit read at the even place of each pair) is killed by the
+  case that `ab_write` gained at cf57f0c: the mutated RTL fails `ab_write`
+  (WR 364 of PC0 leaves with another beat), and the mutant check of CI's run
+  at 0ba90cc lists survivor 11 alone.
 - The setup margin fell to +59.5 ps, on the issue decision into the staging
   SRAM's address, which now selects between the read and the write.
 - The starting utilization is 54.8% against the 53% target, since the outline
