@@ -133,8 +133,9 @@ lock,design,bench,coverage,mutants,faults`, the flow through global
 placement (`make ci-place`), the floorplan and scan check, `signoff run
 --early` on the placed database, the four-state simulation of reset, the
 clock-gate edge check, the PEAK-clear proof and the contract streams at queue
-depths 8 and 4 (`make sim-depths`). It has not been timed at this commit; at 1.2 the
-same steps without the depth runs took 44.8 min at 4 threads.
+depths 8 and 4 (`make sim-depths`). `.ci/run` from a clean clone of 0ba90cc, with an empty
+`build/` and `HOME`, passed in 51 min at its 8 threads, beside the release
+build; the ten planted faults take 17 of them.
 
 `make signoff` rebuilds everything from the sources, writes the hand-off
 views and runs the sign-off command and `make checks`. Other targets:
