@@ -81,14 +81,36 @@ empty ``build/``.
        written (``runs/signoff.csv``)
 
 The views in ``views/`` (ecb2896) and the record come from the last build.
-A clean clone of cf57f0c then ran ``make signoff SIGNOFF_ARGS=--release``,
-whose outcome is in the README.
+
+A clean clone of cf57f0c with an empty ``build/`` then ran
+``make signoff SIGNOFF_ARGS=--release`` once, at 8 threads, beside a CI run.
+It rebuilt every stage; its synthesized netlist, placement and final DEF
+equal the development build's byte for byte. The hand-off and its receipt
+check passed, and sign-off gave:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  faults       10 of 10 items passed, 913 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pims: 31 passed; not applicable: frozen, antenna, levels
+
+``make checks`` then passed in the same invocation (idle ratio 5.49%, SLVT
+3.65%, utilization 54.82%, ``clk`` 337.1 ps and 39.7 ps at SS, no shape above
+M7, 16 chains flushed, four-state reset, clock-gate edges, PEAK clear proof),
+and ``make signoff`` ended with exit 0 after 96 min. The control mutants are
+20 of 20 in this run, since cf57f0c carries the case for survivor 90.
+``make views-check-selftest`` passes on the development build's views, which
+equal the release build's; ``make checks-selftest`` was not run.
+
+``.ci/run`` on a clean clone of 0ba90cc (documents only after cf57f0c), with
+an empty ``build/`` and ``HOME``, passed in 51 min beside the release build.
 
 Figures
 -------
 
-From the sign-off run on the frozen-outline build (release bars not
-applied, record written):
+From the sign-off run on the frozen-outline build, which the release build
+repeated to the last digit (control mutants excepted, below):
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +143,8 @@ applied, record written):
      - 60.68 mW, 2.82%
      - 60.41 mW, 2.81%
    * - coverage, mutants
-     - 99.6% lines, 99.6% branches; 29 of 30, 19 of 20
+     - 99.6% lines, 99.6% branches; 29 of 30, 20 of 20 (19 of 20 before
+       the case for survivor 90)
      - 100%; 28 of 30, 20 of 20
    * - planted faults
      - 10 of 10 caught

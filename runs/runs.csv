@@ -20,3 +20,4 @@ release_1_2,c163a0e (RTL f9e1f47 with eco/eco1; make signoff started at 675abe7)
 trial_1_2_rtl,201df7c (1.2 RTL in rtl/),GDS and hand-off views (flow report),+94.0 SS,0,+10.1 FF,0,0,not recorded,not recorded
 repaired_first,32a4036 + working tree (6 threads),ECO stage; sign-off logic layout timing (IR stopped),+61.2 SS extracted,0,+3.5 extracted,0,0,19372 (die 37623 um2),not recorded (synth 42774)
 repaired_frozen_outline,stage inputs of cf57f0c,GDS and hand-off views; whole sign-off with record,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
+release_1_3,cf57f0c (RTL 32a4036),clean rebuild to GDS and hand-off views in one make signoff with --release,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110

@@ -1,12 +1,15 @@
 # Changsha-PIMS
 
-Release 1.3 is built from RTL at commit cf57f0c. Its sign-off on a build of
-those stage inputs gives SIGNOFF PASS (30 checks, record written); the clean
-release build of cf57f0c with the release bars is described under Status
-(`runs/release_1_3.rst`). Release 1.3 carries 1.2's PEAK clear in the RTL and
-repairs five faults of the RTL and two of the constraints and hand-off.
-Release 1.2, an ECO on 1.1's database, was not signed off; the signed-off
-releases before it are 1.1 at commit 1bb91d0 and 1.0 at commit 29cf129.
+Release 1.3 is built from RTL at commit cf57f0c and signed off: a clean
+clone of cf57f0c with an empty `build/` ran `make signoff
+SIGNOFF_ARGS=--release` once, which rebuilt every stage, the views and the
+GDS and gave SIGNOFF PASS with the release bars (31 checks, record and
+rebuilt views included); `make checks` then ran in the same invocation
+(Status, `runs/release_1_3.rst`). Release 1.3 carries 1.2's PEAK clear in
+the RTL and repairs five faults of the RTL and two of the constraints and
+hand-off. Release 1.2, an ECO on 1.1's database, was not signed off; the
+signed-off releases before it are 1.1 at commit 1bb91d0 and 1.0 at commit
+29cf129. Later commits change only documents.
 
 Changsha-PIMS is the processing-in-memory command sequencer for one HBM channel
 of a base die. It serves the channel's two pseudo-channels of 16 banks. In
@@ -50,8 +53,9 @@ gains the rules that the design review of the repairs showed to be needed
 (D1 to D7 in `doc/design_review.rst`). The outline is frozen at release
 1.0's, so the larger netlist starts at 54.8% utilization in it.
 
-Figures below come from the sign-off run on the build of cf57f0c's stage
-inputs (`runs/release_1_3.rst`).
+Figures below come from the release build of cf57f0c, whose final database
+equals byte for byte that of the development build that wrote the committed
+record and views (`runs/release_1_3.rst`).
 
 | target | limit | 1.3 | 1.2 | run |
 |---|---|---|---|---|
@@ -72,17 +76,20 @@ inputs (`runs/release_1_3.rst`).
 | starting utilization | 53% | 54.8% (band 53 +- 2) | 53.0% | `make check-floorplan` |
 | hand-off views | ports, outline, feed points, timing and SDC agree | pass; within 3 ps of flat timing | pass | `make views-check` |
 | DRC, LVS, routing, equivalence | clean | pass | pass | signoff |
-| coverage, mutants, planted faults | 90%; 26 of 30, 14 of 20; each caught | 99.6%; 29 of 30, 19 of 20; 10 of 10 | 100%; 28, 20; 5 of 5 | signoff |
+| coverage, mutants, planted faults | 90%; 26 of 30, 14 of 20; each caught | 99.6%; 29 of 30, 20 of 20; 10 of 10 | 100%; 28, 20; 5 of 5 | signoff |
 | power at full load (TT), cell area | report | 60.68 mW, 6,748.1 um2 | 60.41 mW, 6,145.2 um2 | signoff power, placement |
 
 ## Status
 
-Signed off on a build of cf57f0c's stage inputs: `signoff run` gave SIGNOFF
-PASS on every check (30, with the record written), and `make checks` passes
-on that build (the head-tag proof, which failed there, is retired). The
-clean release build of cf57f0c with the release bars
-(`make signoff SIGNOFF_ARGS=--release`) had not finished when this was
-written, so its outcome is not recorded here.
+Signed off. The release build ran in a clean clone of cf57f0c with an empty
+`build/`, at 8 threads: `make signoff SIGNOFF_ARGS=--release` rebuilt every
+stage, wrote the views (the receipt check passed, and they equal the
+committed ones), and gave SIGNOFF PASS with the release bars, 31 checks with
+the record (18 figures within 2%) and the rebuilt views. Its final DEF
+equals the development build's byte for byte. `make checks` then passed in the
+same invocation, which ended with exit 0 after 96 min. `make
+views-check-selftest` passes on the development build's identical views;
+`make checks-selftest` was not run for this release.
 
 Closed in this release:
 - The five RTL repairs and the two of the constraints and hand-off, each with
