@@ -118,6 +118,9 @@ Open:
   SRAM's address, which now selects between the read and the write.
 - The starting utilization is 54.8% against the 53% target, since the outline
   is kept and the write buffers add 626 um2 of cells.
+- No bench case puts a beat in the staging write buffer at the edge at
+  which a core reset acts; that the buffer then drains rests on the RTL and
+  the four-state reset check.
 - The bench places register writes at one `clk` edge by measuring their
   landing, which holds only at the default clock periods.
 - The Liberty views are within 3 ps of flat timing at the sampled ports.
