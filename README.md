@@ -168,4 +168,5 @@ Murphi models, outside CI). Build output goes to `build/`.
 | `doc/` | specification, interface, review table, integration notes, project checks, models |
 | `runs/` | run table, records and pictures |
 | `tests/` | the project's own checks: four-state reset, clock-gate edges, PEAK-clear proof, planted faults |
+| `eco/eco1/` | ECO 1 (release 1.2): patches, scripts, make stage and sign-off configuration as they were at release 1.2's commit c163a0e, where they run; outside the build and CI |
 | `scripts/` | the project's check scripts |
