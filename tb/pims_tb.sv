@@ -166,6 +166,7 @@ module pims_tb #(
   logic [13:0]  last_row [2];
   logic [4:0]   last_col [2];
   logic [287:0] last_opnd [2];
+  int alias_index [2] = '{-1, -1};   // AB WR whose operand the ring_alias case checks
 
   always @(posedge clk) begin
     cyc++;
@@ -219,6 +220,11 @@ module pims_tb #(
             fail($sformatf("PC%0d valid unknown at edge %0d", p, cyc));
           end
           own = model.own_expected(p, cyc);
+          // ahead of the model, which would report the same WR without the cause
+          if (tsv_valid[p] === 1'b1 && alias_index[p] >= 0 && model.ch[p].stream.size() > 0 &&
+              model.ch[p].stream[0].index == alias_index[p]) begin
+            alias_check(p, tsv_opnd[p][255:0]);
+          end
           if (own >= 0 && tsv_own[p] !== own[0]) begin
             fail($sformatf("PC%0d own %b at edge %0d, expected %0d", p, tsv_own[p], cyc, own));
           end
@@ -988,6 +994,9 @@ module pims_tb #(
 
     // commands queued ahead of an entry
     run_closed_marking();
+
+    // changes between AB and AB-PIM with commands queued
+    run_mode_change();
   endtask
 
   task automatic credit_flow(int p);
@@ -3497,6 +3506,226 @@ module pims_tb #(
     check_clean();
   endtask
 
+  // 20. MODE CHANGES WITH COLUMN COMMANDS QUEUED
+  localparam int CHANGE_WRITES = (QUEUE_DEPTH < 16) ? 4 : 10;
+  localparam int CHANGE_READS = QUEUE_DEPTH / 2 + 1;
+  localparam int CHANGE_STREAM = 60;
+
+  longint change_start [2];
+  bit watching [2];
+  longint held_at [2][$];
+  string held_heads [2];
+  longint dropped_at [2];
+  logic [255:0] alias_own [2];
+  logic [255:0] alias_other [2];
+
+  function automatic bit change_fits(string name, int late);
+    if (LATE_MAX >= late) return 1;
+    note($sformatf("%s not run at depth %0d: it needs write data %0d cycles late, and the host contract allows %0d",
+                   name, QUEUE_DEPTH, late, LATE_MAX));
+    return 0;
+  endfunction
+
+  // Issue edges of buffer holds and the sample edge of the first drop. The
+  // model counts a hold at the TSV edge (issue + 4) and decides a drop six
+  // edges after sampling.
+  task automatic watch_change(int p);
+    int holds;
+    longint head;
+    holds = model.ch[p].buffer_holds;
+    held_at[p].delete();
+    held_heads[p] = "";
+    head = -1;
+    dropped_at[p] = -1;
+    while (watching[p]) begin
+      @(negedge clk);
+      if (model.ch[p].buffer_holds != holds) begin
+        held_at[p].push_back(cyc - 4);
+        if (model.ch[p].stream[0].sample != head) begin
+          head = model.ch[p].stream[0].sample;
+          held_heads[p] = {held_heads[p], held_heads[p] == "" ? "" : " ", $sformatf("n+%0d", head - change_start[p])};
+        end
+      end
+      holds = model.ch[p].buffer_holds;
+      if (dropped_at[p] < 0 && model.error[p][ERR_OVERFLOW]) dropped_at[p] = cyc - 6;
+    end
+  endtask
+
+  // AB with every bank open, half 0 filling and the ring pointer at slot 0,
+  // then AB-PIM with restart if asked. The case starts at edge n.
+  task automatic change_setup(int p, bit pim);
+    enter(p, MODE_AB, 0, model.ch[p].fill != 0);
+    open_row(p, 470 + p);
+    repeat ((RING_SLOTS - model.ch[p].ring) % RING_SLOTS) wr(p, 7, 31, 1);
+    drain(p);
+    if (model.ch[p].ring != 0 || model.ch[p].fill != 0) begin
+      fail($sformatf("bench: PC%0d ring pointer %0d, fill half %0d before the case", p, model.ch[p].ring, model.ch[p].fill));
+    end
+    if (pim) begin
+      mrw(p, MODE_ABPIM, 1);
+      idle(4);
+    end
+    change_start[p] = cyc + 2;
+    watching[p] = 1;
+    fork
+      watch_change(p);
+    join_none
+  endtask
+
+  task automatic change_end(int p);
+    drain(p);
+    watching[p] = 0;
+    close_and_leave(p);
+  endtask
+
+  // AB WR W0 with late data, a RD and AB WRs W1 to Wk behind it, a change to
+  // AB-PIM and a stream of AB-PIM WRs into fill half 0. Wk takes slot k,
+  // which is in half 0.
+  task automatic ab_to_abpim_flow(int p);
+    longint n;
+    int read_at;
+    change_setup(p, 0);
+    n = change_start[p];
+    read_at = int'(later(LATE_MAX - model.timing[T_RTW], model.timing[T_WTR]));
+    until_edge(n);
+    wr(p, 0, 3, LATE_MAX);
+    until_edge(n + read_at);
+    rd(p, 1, 4);
+
+    // W1 is sampled no earlier than W0's beat, so every later beat is one cycle late
+    until_edge(n + read_at + model.timing[T_RTW]);
+    for (int i = 1; i <= CHANGE_WRITES; i++) wr(p, 2, i, 1);
+    mrw(p, MODE_ABPIM, 1);
+    for (int i = 0; i < CHANGE_STREAM; i++) wr(p, i % 7, (5 * i) % 32, 2);
+    change_end(p);
+  endtask
+
+  // AB-PIM WR W0 with late data, staged reads of drain half 1 held behind
+  // it, a change to AB and AB WRs at one a cycle
+  task automatic abpim_to_ab_flow(int p);
+    longint n;
+    change_setup(p, 1);
+    n = change_start[p];
+    until_edge(n);
+    wr(p, 0, 9, LATE_MAX);
+    for (int i = 0; i < CHANGE_READS; i++) rd(p, 1 + i % 6, 3 * i);
+    mrw(p, MODE_AB);
+    for (int i = 0; i < CHANGE_STREAM; i++) wr(p, 7, i, 1);
+    change_end(p);
+  endtask
+
+  // At tCCD 2, AB WR W2 takes slot 2 (entry 241 of half 0) and AB-PIM WR X
+  // writes entry 241 of fill half 0 while W2 waits. W2 must leave with its
+  // own beat.
+  task automatic ring_alias_flow(int p);
+    longint n;
+    change_setup(p, 0);
+    n = change_start[p];
+    alias_own[p] = random_data();
+    alias_other[p] = random_data();
+    until_edge(n);
+    wr(p, 0, 0, 4);
+    until_edge(n + 2);
+    wr(p, 0, 1, 3);
+    until_edge(n + 4);
+    alias_index[p] = model.ch[p].taken;
+    wr(p, 0, 2, 2, alias_own[p]);
+    mrw(p, MODE_ABPIM, 1);
+    wr(p, 7, 17, 1, alias_other[p]);
+    change_end(p);
+    if (alias_index[p] >= 0) fail($sformatf("PC%0d AB WR W2 not seen on the TSV outputs", p));
+  endtask
+
+  function automatic void alias_check(int p, logic [255:0] seen);
+    alias_index[p] = -1;
+    if (seen !== alias_own[p]) begin
+      fail($sformatf("PC%0d AB WR W2 (slot 2, entry 241 of half 0) issued at n+%0d with %s, not with its own beat (sampled at n+6)",
+                     p, cyc - 4 - change_start[p], seen === alias_other[p] ? "the beat of AB-PIM WR X (sampled at n+7)" : "other data"));
+    end
+  endfunction
+
+  // Both pseudo-channels at once, then what each saw, relative to its edge n
+  task automatic change_verdict(string name);
+    string found [2];
+    reg_check(REG_ERROR);
+    for (int p = 0; p < 2; p++) begin
+      found[p] = "";
+      if (held_at[p].size() > 0) begin
+        found[p] = $sformatf("head held by the write buffer at %0d issue edges from n+%0d to n+%0d (heads sampled at %s)",
+                             held_at[p].size(), held_at[p][0] - change_start[p], held_at[p][$] - change_start[p], held_heads[p]);
+      end
+      if (dropped_at[p] >= 0) begin
+        found[p] = {found[p], found[p] == "" ? "" : ", ",
+                    $sformatf("OVERFLOW from the command sampled at n+%0d", dropped_at[p] - change_start[p])};
+      end
+      if ((model.error[p] & ~8'(1 << ERR_OVERFLOW)) != 0) begin
+        found[p] = {found[p], found[p] == "" ? "" : ", ", $sformatf("error bits %h", model.error[p])};
+      end
+      note($sformatf("PC%0d %s at depth %0d, n = edge %0d: %s", p, name, QUEUE_DEPTH, change_start[p],
+                     found[p] == "" ? "no hold, no drop, no error" : found[p]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (found[p] != "") fail($sformatf("PC%0d %s: %s", p, name, found[p]));
+    end
+  endtask
+
+  task automatic run_ab_to_abpim();
+    if (!change_fits("ab_to_abpim", 6)) return;
+    reset_timings();
+    credit_every = '{1, 1};
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_NONE);
+    idle(40);
+    fork
+      ab_to_abpim_flow(0);
+      ab_to_abpim_flow(1);
+    join
+    change_verdict("AB to AB-PIM");
+    check_clean();
+  endtask
+
+  task automatic run_abpim_to_ab();
+    if (!change_fits("abpim_to_ab", 6)) return;
+    reset_timings();
+    reg_write(REG_TIMING_BASE + T_WTR, 1);
+    reg_write(REG_TIMING_BASE + T_RTW, 1);
+    credit_every = '{1, 1};
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    idle(40);
+
+    // the AB WRs follow the staged reads at once
+    keep_reads = 0;
+    fork
+      abpim_to_ab_flow(0);
+      abpim_to_ab_flow(1);
+    join
+    keep_reads = 1;
+    change_verdict("AB-PIM to AB");
+    reset_timings();
+    check_clean();
+  endtask
+
+  task automatic run_ring_alias();
+    if (!change_fits("ring_alias", 4)) return;
+    reset_timings();
+    reg_write(REG_TIMING_BASE + T_CCD, 2);
+    credit_every = '{1, 1};
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_NONE);
+    idle(40);
+    fork
+      ring_alias_flow(0);
+      ring_alias_flow(1);
+    join
+    change_verdict("AB-PIM beat into a queued ring slot");
+    reset_timings();
+    check_clean();
+  endtask
+
+  task automatic run_mode_change();
+    run_ab_to_abpim();
+    run_abpim_to_ab();
+    run_ring_alias();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -3525,6 +3754,10 @@ module pims_tb #(
       "ring_drop": run_ring_drop();
       "write_buffer": run_write_buffer();
       "kernel_done_edge": run_kernel_done_edge();
+      "mode_change": run_mode_change();
+      "ab_to_abpim": run_ab_to_abpim();
+      "abpim_to_ab": run_abpim_to_ab();
+      "ring_alias": run_ring_alias();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
