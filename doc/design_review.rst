@@ -423,7 +423,7 @@ the PRE timers or the kernel-valid value.
        or through SB), the first AB-PIM WR comes only once every AB WR taken
        before the write has left the queue.
      - contract streams of the bench at depths 16, 8 and 4
-     - fixed in the contract; the ``write_buffer`` streams keep the rule and see no hold at depths 16, 8 and 4, and the model predicts the hold where other runs break it
+     - fixed in the contract; the ``write_buffer`` streams keep the rule and see no hold at depths 16, 8 and 4, and the model predicts the hold where other runs break it. A fix in the design is open: the ``ab_to_abpim`` and ``abpim_to_ab`` cases leave the rule out and fail
    * - D2
      - Same stream: an AB-PIM WR to bank 7, column 17 (entry 241 of half 0)
        pairs before W2, whose ring slot is that entry, has issued. W2 leaves
@@ -432,7 +432,7 @@ the PRE timers or the kernel-valid value.
      - Covered by the rule of D1. Outside the contract the interface now
        lists a replaced ring slot among the outcomes.
      - as D1
-     - fixed in the contract; ``ring_drop`` checks every AB WR's operand against its own data
+     - fixed in the contract; ``ring_drop`` checks every AB WR's operand against its own data. A fix in the design is open: the ``ring_alias`` case leaves the rule out and fails
    * - D3
      - A core reset acting at the edge at which the buffer drains and a beat
        of the same half pairs: the beat goes into the buffer, which the

@@ -9,7 +9,15 @@ rebuilt views included); `make checks` then ran in the same invocation
 the RTL and repairs five faults of the RTL and two of the constraints and
 hand-off. Release 1.2, an ECO on 1.1's database, was not signed off; the
 signed-off releases before it are 1.1 at commit 1bb91d0 and 1.0 at commit
-29cf129. Later commits change only documents.
+29cf129.
+
+Later commits keep 1.3's RTL, constraints, flow and views. They add bench
+cases for two faults of that RTL, found after the release, at a change
+between AB and AB-PIM with commands still queued. The cases fail, so
+sign-off of the present tree is SIGNOFF OPEN with the bench run and the
+checks that need it listed in `tb/pending` (Open, and
+`runs/mode_change_staging.rst`). They also put ECO 1's files back under
+`eco/eco1/`.
 
 Changsha-PIMS is the processing-in-memory command sequencer for one HBM channel
 of a base die. It serves the channel's two pseudo-channels of 16 banks. In
@@ -71,7 +79,7 @@ record and views (`runs/release_1_3.rst`).
 | standard-cell power, SB peak over full load | 15% | 5.49% | 5.75% | `make checks` (idle ratio) |
 | scan | 16 chains flushed | 16 | 16 | `make checks` (scan shift) |
 | micro-ops per cycle, latency | 1.0, at most 8 cycles | 1.000, 7 | 1.000, 7 | bench `workload` |
-| queue under the host contract | never overflows | no OVERFLOW at depth 16, 8 and 4 | overflowed | bench `write_buffer`, `make sim-depths` |
+| queue under the host contract | never overflows | no OVERFLOW at depth 16, 8 and 4, with the two drain rules at a change between AB and AB-PIM; without them it overflows (open) | overflowed | bench `write_buffer`, `make sim-depths`; `mode_change` cases |
 | die area | 36,450 um2 | 36,447.7 um2 | 36,447.7 um2 | signoff goals |
 | starting utilization | 53% | 54.8% (band 53 +- 2) | 53.0% | `make check-floorplan` |
 | hand-off views | ports, outline, feed points, timing and SDC agree | pass; within 3 ps of flat timing | pass | `make views-check` |
@@ -104,6 +112,20 @@ Closed in this release:
 - The protocol models follow the repairs (`make model` passes).
 
 Open:
+- Two serious faults of the RTL at a change between AB and AB-PIM with
+  commands queued, shown by the bench's `mode_change` cases, which fail
+  (`make sim TEST=mode_change`, `make sim-open` at depth 8). From AB to
+  AB-PIM, and from AB-PIM to AB, the head waits again and again at the
+  one-beat write buffer and the queue overflows. An AB-PIM beat into entries
+  240 to 255 of the fill half can replace the data of a queued AB WR's ring
+  slot, with no error bit. The interface specification keeps out both with
+  two drain rules of the host contract. Mending them in the design needs a
+  write buffer of three to eight beats per pseudo-channel (reasoned, not
+  model-checked), roughly 1,200 to 4,400 um2 of cells (estimate), which the
+  frozen outline at the die-area goal can't hold at the utilization target.
+  The RTL is therefore unchanged, and the bench's `mode_switch` run, the
+  gate-level rerun, mutants and planted faults stand in `tb/pending`.
+  `runs/mode_change_staging.rst` gives the runs, the bound and the choices.
 - `make model-faults` finds no counterexample for 5 of its 13 rule
   constants, so it fails (outside CI). The issue model leaves out the
   overlap of AB-PIM entries with the ring, where the two new contract rules
@@ -150,6 +172,7 @@ build; the ten planted faults take 17 of them.
 `make signoff` rebuilds everything from the sources, writes the hand-off
 views and runs the sign-off command and `make checks`. Other targets:
 `make sim` (the bench, `TEST=name` for one run), `make sim-depths`,
+`make sim-open` (the open `mode_change` cases at depth 8),
 `make handoff` and `make views`, `make checks` with `make checks-selftest`,
 `make views-check-selftest`, and `make model` with `make model-faults` (the
 Murphi models, outside CI). Build output goes to `build/`.
