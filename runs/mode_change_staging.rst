@@ -60,6 +60,32 @@ cycles, so each prints a note and is not run.
 The cases are listed as open in ``tb/pending`` (bench, and the gate-level,
 mutant and fault checks that need every bench run to pass).
 
+Sign-off with the cases
+-----------------------
+
+A clean clone with an empty ``build/`` ran ``make signoff`` at 8 threads. It
+started at 2ad0bf0 and read ``tb/pending`` as at 10e51b8, which only renames
+the bench row's item and adds the coverage row. It rebuilt every stage from
+release 1.3's RTL, constraints and flow, and the rebuilt views equal the
+committed ones. Timing, power, IR drop and area equal release 1.3's (setup
++59.5 ps at SS, hold +9.8 ps at FF, 60.68 mW, 2.82%, die 36,447.7 um2).
+Sign-off gave:
+
+::
+
+    OPEN  coverage     1 of 2 items passed, 1555 s
+    OPEN  bench        15 of 16 items passed, 2107 s
+    OPEN  mutants      0 of 1 items passed, 2334 s
+    OPEN  gatesim      22 of 24 items passed, 2425 s
+    OPEN  faults       9 of 10 items passed, 3335 s
+            fail closed_marking_at_decode: no item of bench went from pass to fail
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN pims (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: frozen, antenna, levels
+
+Coverage, mutants and the planted faults don't judge the design here. They
+need every bench run to pass first, and the fault ``closed_marking_at_decode``
+is caught only by ``mode_switch``, which already fails without it.
+
 Why one beat of buffer is not enough
 ------------------------------------
 

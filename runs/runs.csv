@@ -21,3 +21,4 @@ trial_1_2_rtl,201df7c (1.2 RTL in rtl/),GDS and hand-off views (flow report),+94
 repaired_first,32a4036 + working tree (6 threads),ECO stage; sign-off logic layout timing (IR stopped),+61.2 SS extracted,0,+3.5 extracted,0,0,19372 (die 37623 um2),not recorded (synth 42774)
 repaired_frozen_outline,stage inputs of cf57f0c,GDS and hand-off views; whole sign-off with record,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
 release_1_3,cf57f0c (RTL 32a4036),clean rebuild to GDS and hand-off views in one make signoff with --release,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
+mode_change_bench,10e51b8 (RTL 32a4036; make signoff started at 2ad0bf0),clean rebuild to GDS and hand-off views in one make signoff; sign-off SIGNOFF OPEN (bench mode_change cases fail),+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,not recorded (die 36448 um2),45110

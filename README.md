@@ -89,7 +89,20 @@ record and views (`runs/release_1_3.rst`).
 
 ## Status
 
-Signed off. The release build ran in a clean clone of cf57f0c with an empty
+Release 1.3 is signed off at cf57f0c. The present tree is not: its bench
+holds the failing `mode_change` cases. A clean clone with an empty `build/`
+ran `make signoff` at 8 threads (started at 2ad0bf0, with `tb/pending` as
+at 10e51b8). It rebuilt every stage from 1.3's RTL, constraints and flow,
+its views equal the committed ones, and every figure in the table above
+came out as 1.3's. Sign-off gave SIGNOFF OPEN: 26 checks passed, and bench,
+coverage, mutants, gate-level simulation and planted faults are open under
+`tb/pending`, since each needs the failing `mode_switch` run
+(`runs/mode_change_staging.rst`, run `mode_change_bench` in
+`runs/runs.csv`).
+`make checks` then started in the same invocation and had not ended when
+these figures were written, so its figures above are release 1.3's.
+
+Release 1.3's own build ran in a clean clone of cf57f0c with an empty
 `build/`, at 8 threads: `make signoff SIGNOFF_ARGS=--release` rebuilt every
 stage, wrote the views (the receipt check passed, and they equal the
 committed ones), and gave SIGNOFF PASS with the release bars, 31 checks with
@@ -165,9 +178,11 @@ lock,design,bench,coverage,mutants,faults`, the flow through global
 placement (`make ci-place`), the floorplan and scan check, `signoff run
 --early` on the placed database, the four-state simulation of reset, the
 clock-gate edge check, the PEAK-clear proof and the contract streams at queue
-depths 8 and 4 (`make sim-depths`). `.ci/run` from a clean clone of 0ba90cc, with an empty
-`build/` and `HOME`, passed in 51 min at its 8 threads, beside the release
-build; the ten planted faults take 17 of them.
+depths 8 and 4 (`make sim-depths`). `.ci/run` from a clean clone of
+10e51b8, with an empty `build/` and `HOME`, passed (exit 0, SIGNOFF OPEN on
+the function checks) in 154 min at its 8 threads, beside the sign-off
+build above. The ten planted faults took 58 of them, and the function
+checks 60. At 0ba90cc, before the open cases, it took 51 min.
 
 `make signoff` rebuilds everything from the sources, writes the hand-off
 views and runs the sign-off command and `make checks`. Other targets:
