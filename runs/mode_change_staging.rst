@@ -45,8 +45,10 @@ sign-off's bench check sees them. They fail on the present RTL:
      - W2 issues at n+10 with the beat of X
      - the same
 
-Both pseudo-channels give the same edges. The first lines of the depth-16
-runs:
+The depth-16 column comes from ``make sim`` at 2ad0bf0 and from sign-off's
+bench run, the depth-8 column from ``make sim-open`` at 1268295 (each case
+also run alone on that build). Both pseudo-channels give the same edges.
+The first lines of the depth-16 runs:
 
 ::
 
