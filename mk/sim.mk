@@ -14,16 +14,15 @@ SIM_RUNS := workload sb_peak kernel_load mode_switch staging_swap ab_write overf
             core_reset mc_reset regport errors random
 SIM_ARGS_random := +seed=1
 
-# queue depths other than the design's 16, for the write_buffer case alone
+# queue depths other than the design's 16, and the runs on each bench
 SIM_DEPTHS ?= 8 4
-
-# depth of the bench for the mode_change cases, which sim-depths leaves out
-SIM_OPEN_DEPTH ?= 8
+SIM_DEPTH_RUNS = write_buffer
+SIM_DEPTH_RUNS_8 = write_buffer mode_change
 
 SIM_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) --top-module pims_tb -o pims_tb
 
-.PHONY: sim sim-build sim-depths sim-open
+.PHONY: sim sim-build sim-depths
 
 sim-build: $(SIM_BIN)
 
@@ -57,28 +56,14 @@ $(SIM_OUT)/depth%/obj/pims_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 
 sim-depths: $(foreach depth,$(SIM_DEPTHS),$(SIM_OUT)/depth$(depth)/obj/pims_tb)
 	@failed=""; \
-	for depth in $(SIM_DEPTHS); do \
-	  log=$(SIM_OUT)/depth$$depth/write_buffer.log; \
+	for item in $(foreach depth,$(SIM_DEPTHS),$(addsuffix :$(depth),$(or $(SIM_DEPTH_RUNS_$(depth)),$(SIM_DEPTH_RUNS)))); do \
+	  run=$${item%:*}; depth=$${item#*:}; \
+	  log=$(SIM_OUT)/depth$$depth/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_OUT)/depth$$depth/obj/pims_tb +test=write_buffer +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_OUT)/depth$$depth/obj/pims_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    status=pass; else status=FAIL; failed="$$failed $$depth"; fi; \
-	  printf 'write_buffer depth %-3s %-5s %6.2f s  %s\n' $$depth $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed depths:$$failed"; exit 1; fi
-
-# The mode_change cases on a shallower bench. They fail on the present design,
-# so sim-depths leaves them out. TEST picks other runs, such as one case alone.
-sim-open: $(SIM_OUT)/depth$(SIM_OPEN_DEPTH)/obj/pims_tb
-	@failed=""; \
-	for run in $(or $(TEST),mode_change); do \
-	  log=$(SIM_OUT)/depth$(SIM_OPEN_DEPTH)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(SIM_OUT)/depth$(SIM_OPEN_DEPTH)/obj/pims_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    status=pass; else status=FAIL; failed="$$failed $$run"; fi; \
-	  printf '%-18s depth %-3s %-5s %6.2f s  %s\n' $$run $(SIM_OPEN_DEPTH) $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    status=pass; else status=FAIL; failed="$$failed $$run/$$depth"; fi; \
+	  printf '%s depth %-3s %-5s %6.2f s  %s\n' $$run $$depth $$status $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi

@@ -1,7 +1,9 @@
 // Channel input registers, command decode, mode control and write-data pairing of one pseudo-channel.
 module pims_frontend
   import pims_pkg::*;
-(
+#(
+  parameter int RING_SLOTS = 17           // AB-mode write-data slots, one more than the queue's depth
+) (
   input  logic         clk,               // running clock
   input  logic         gclk,              // root gate
   input  logic         input_clk,         // input gate
@@ -50,10 +52,10 @@ module pims_frontend
   output logic         write_landing,     // a beat pairs at this edge
   output logic [3:0]   write_landing_tag, // pairing place of its WR
   output logic         write_staged,      // the beat goes to staging
+  output logic         write_ring,        // the beat goes to the ring slot in write_addr
   output logic         write_half,
   output logic [7:0]   write_addr,
   output logic [255:0] write_data,
-  output logic [RING_SLOTS-1:0] ring_stale, // the ring entry holds AB-mode data
 
   // ERRORS
   output logic         error_mode_entry,
@@ -63,6 +65,7 @@ module pims_frontend
 );
 
   localparam logic [1:0] SOURCE_RING = 2'd3;
+  localparam int SLOT_BITS = $clog2(RING_SLOTS);
 
   // input registers
   logic         cmd_valid_q;
@@ -89,13 +92,13 @@ module pims_frontend
   logic [3:0]   tsv_cmd;
   logic         entry_taken;
   logic         ring_take;
-  logic [4:0]   ring_slot_next;
+  logic [SLOT_BITS-1:0] ring_slot_next;
   logic [15:0]  open_map;
   logic [15:0]  bank_bit;
   logic         fill_half;
 
   // pairing
-  logic [9:0]   pair_list [PAIR_DEPTH];   // {ring, half, entry}
+  logic [9:0]   pair_list [PAIR_DEPTH];   // {ring, half, entry or ring slot}
   logic [PAIR_DEPTH-1:0] pair_dropped;    // the place's AB-mode WR was dropped from the queue
   logic [3:0]   pair_head;
   logic [3:0]   pair_tail;
@@ -109,7 +112,7 @@ module pims_frontend
   logic [9:0]   pair_new;
   logic [9:0]   pair_first;
   logic         pop_half;
-  logic [4:0]   ring_slot;
+  logic [SLOT_BITS-1:0] ring_slot;
 
   // INPUT REGISTERS
   always_ff @(posedge input_clk) begin
@@ -244,8 +247,8 @@ module pims_frontend
     decoded_row <= is_activate ? cmd_row_q : 14'd0;
     decoded_col <= is_column ? cmd_col_q : 5'd0;
     decoded_source <= ring_write ? SOURCE_RING : SRC_NONE;
-    decoded_half <= ring_write ? ring_slot_next[0] : ~fill_half;
-    decoded_addr <= ring_write ? {4'b1111, ring_slot_next[4:1]} : {cmd_bank_q[2:0], cmd_col_q};
+    decoded_half <= ring_write ? 1'b0 : ~fill_half;
+    decoded_addr <= ring_write ? 8'(ring_slot_next) : {cmd_bank_q[2:0], cmd_col_q};
   end
 
   // AWAITED WRITE DATA
@@ -284,7 +287,7 @@ module pims_frontend
   assign pair_pop = wdata_valid_q & (pair_count != 5'd0);
   assign pair_push = is_write & ((pair_count != 5'(PAIR_DEPTH)) | pair_pop);
   assign error_pairing = is_write & ~pair_push;
-  assign pair_new = ring_write ? {1'b1, ring_slot_next[0], 4'b1111, ring_slot_next[4:1]}
+  assign pair_new = ring_write ? {2'b10, 8'(ring_slot_next)}
                                : {1'b0, fill_half, cmd_bank_q[2:0], cmd_col_q};
   assign pair_first = pair_list[pair_head];
   assign pop_half = pair_first[8];
@@ -314,8 +317,13 @@ module pims_frontend
   // RING SLOTS
   // An AB-mode WR takes its slot only when the queue accepts it. A WR in
   // decode already gets the slot that follows the one taken at this edge.
+  // With one slot more than the queue's depth, the WR in decode never shares
+  // a slot with a queued WR, and no beat lands in the slot of a WR that
+  // issues at the same edge, whose operand is read one edge later.
   assign ring_take = decoded_valid & (decoded_source == SOURCE_RING) & ~overflow;
-  assign ring_slot_next = ring_slot + {4'd0, ring_take};
+  assign ring_slot_next = !ring_take ? ring_slot
+                        : (ring_slot == SLOT_BITS'(RING_SLOTS - 1)) ? '0
+                        : ring_slot + SLOT_BITS'(1);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -346,21 +354,17 @@ module pims_frontend
   // wait, so the block only reports it.
   assign error_staging = is_write & (mode == MODE_ABPIM) & staged_pending[fill_half];
 
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      ring_stale <= '0;
-    end else if (write_staged && pair_first[7:4] == 4'b1111) begin
-      ring_stale[{pair_first[3:0], pair_first[8]}] <= pair_first[9];
-    end
-  end
-
-  // STAGING WRITE
-  // The input register offers the beat to staging at the pairing edge, so
-  // that an AB-mode WR whose data follows it by one cycle still leaves
-  // without a wait.
+  // STAGING AND RING WRITE
+  // The input register offers the beat at the pairing edge, so that an
+  // AB-mode WR whose data follows it by one cycle still leaves without a
+  // wait. An AB-mode WR's beat goes to its ring slot, every other beat to
+  // staging. The beat of a dropped AB-mode WR lands in the slot that the next
+  // accepted one will take, ahead of that one's own beat, so the ring write
+  // leaves out the drop and its path from the issue decision.
   assign write_landing = pair_pop;
   assign write_landing_tag = pair_head;
-  assign write_staged = pair_pop & ~pair_drop;
+  assign write_staged = pair_pop & ~pair_drop & ~pair_first[9];
+  assign write_ring = pair_pop & pair_first[9];
   assign write_half = pop_half;
   assign write_addr = pair_first[7:0];
   assign write_data = wdata_q;

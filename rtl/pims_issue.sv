@@ -42,7 +42,7 @@ module pims_issue
   output logic [1:0]   out_group,
   output logic [31:0]  out_payload,
   output logic [4:0]   out_col,
-  output logic [1:0]   out_operand,       // 0 none, 1 staging, 2 scalar
+  output logic [1:0]   out_operand,       // 0 none, 1 staging, 2 scalar, 3 ring
   output logic         out_half,
   output logic [2:0]   out_scalar,
 
@@ -124,8 +124,9 @@ module pims_issue
 
   always_comb begin
     case (head_source)
-      SRC_STAGED, SOURCE_RING: staging_ready = ~head_data_wait & ~half_blocked[head_half];
-      default:                 staging_ready = 1'b1;
+      SRC_STAGED:  staging_ready = ~head_data_wait & ~half_blocked[head_half];
+      SOURCE_RING: staging_ready = ~head_data_wait;
+      default:     staging_ready = 1'b1;
     endcase
   end
 
@@ -159,7 +160,7 @@ module pims_issue
   assign bank_precharge = issue & is_precharge;
   assign bank_read = issue & is_read;
   assign bank_write = issue & is_write;
-  assign staging_read = issue & ((head_source == SRC_STAGED) | (head_source == SOURCE_RING));
+  assign staging_read = issue & (head_source == SRC_STAGED);
 
   // GROUP AND BUS TIMERS
   always_ff @(posedge clk) begin
@@ -227,7 +228,7 @@ module pims_issue
     out_scalar <= head_scalar;
     case (head_source)
       SRC_STAGED:  out_operand <= 2'd1;
-      SOURCE_RING: out_operand <= 2'd1;
+      SOURCE_RING: out_operand <= 2'd3;
       SRC_SCALAR:  out_operand <= 2'd2;
       default:     out_operand <= 2'd0;
     endcase

@@ -51,6 +51,7 @@ module pims_pc
 );
 
   localparam int ENTRY_BITS = 56;         // {close, cmd, payload, col, source, scalar, half, addr}
+  localparam int RING_SLOTS = UOP_QUEUE_DEPTH + 1;
 
   logic         root_clk;
   logic         kernel_clk;
@@ -78,12 +79,12 @@ module pims_pc
   logic         write_landing;
   logic [3:0]   write_landing_tag;
   logic         write_staged;
+  logic         write_ring;
   logic         write_half;
   logic [7:0]   write_addr;
   logic [255:0] write_data;
   logic [1:0]   half_blocked;
   logic         staging_busy;
-  logic [31:0]  ring_stale;
 
   // sequencer and queue
   logic         kernel_valid_next;
@@ -147,10 +148,7 @@ module pims_pc
   logic         kernel_enable;
   logic         input_enable;
   logic         wdata_enable;
-  logic [4:0]   head_slot;
   logic [ERRORS-1:0] error_event;
-  logic         staging_write_error;
-  logic         stale_read;
   logic         push_staged;
   logic         pop_staged;
   logic [1:0][4:0] staged_count;          // queued micro-ops that read a staged operand, per half
@@ -199,7 +197,9 @@ module pims_pc
   );
 
   // FRONT END
-  pims_frontend u_frontend (
+  pims_frontend #(
+    .RING_SLOTS(RING_SLOTS)
+  ) u_frontend (
     .clk              (clk),
     .gclk             (root_clk),
     .input_clk        (input_clk),
@@ -237,14 +237,14 @@ module pims_pc
     .write_landing    (write_landing),
     .write_landing_tag(write_landing_tag),
     .write_staged     (write_staged),
+    .write_ring       (write_ring),
     .write_half       (write_half),
     .write_addr       (write_addr),
     .write_data       (write_data),
-    .ring_stale       (ring_stale),
     .error_mode_entry (error_event[ERR_MODE_ENTRY]),
     .error_no_kernel  (error_event[ERR_NO_KERNEL]),
     .error_pairing    (error_event[ERR_PAIRING]),
-    .error_staging    (staging_write_error)
+    .error_staging    (error_event[ERR_STAGING])
   );
 
   // SEQUENCER
@@ -302,8 +302,6 @@ module pims_pc
   assign error_event[ERR_OVERFLOW] = overflow;
 
   // ISSUE
-  assign head_slot = {head_entry[3:0], head_entry[8]};
-
   pims_issue u_issue (
     .clk            (root_clk),
     .free_clk       (clk),
@@ -363,12 +361,6 @@ module pims_pc
     assign staged_pending[h] = staged_count[h] != 5'd0;
   end
 
-  assign stale_read = staging_read
-                    & (head_entry[13:12] == SRC_STAGED)
-                    & (head_entry[7:4] == 4'b1111)
-                    & ring_stale[head_slot];
-  assign error_event[ERR_STAGING] = staging_write_error | stale_read;
-
   // ERROR REGISTER
   // The pulses cross the die to the configuration block, so they leave from a
   // flop on the running clock. The extra cycle is invisible at the register port.
@@ -402,13 +394,18 @@ module pims_pc
   end
 
   // STAGING AND OPERAND
-  pims_staging u_staging (
+  pims_staging #(
+    .RING_SLOTS(RING_SLOTS)
+  ) u_staging (
     .clk           (root_clk),
+    .free_clk      (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .write         (write_staged),
     .write_half    (write_half),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .write_ring    (write_ring),
     .read          (staging_read),
     .read_half     (head_entry[8]),
     .read_addr     (head_entry[7:0]),

@@ -51,7 +51,6 @@ package pims_pkg;
   localparam int WDATA_BITS   = 256;
   localparam int OPND_BITS    = 288;
   localparam int PAIR_DEPTH   = 16;   // WRs that may await their write data
-  localparam int RING_SLOTS   = 32;   // AB-mode write-data slots
 
   // REGISTER MAP (32-bit word addresses)
   localparam logic [11:0] REG_ID           = 12'h000;

@@ -1,8 +1,13 @@
-// Operand staging in two halves of four 64-bit SRAMs, a one-beat write buffer, and the operand register.
+// Operand staging in two halves of four 64-bit SRAMs, a one-beat write buffer,
+// the ring of AB-mode write data, and the operand register.
 module pims_staging
   import pims_pkg::*;
-(
+#(
+  parameter int RING_SLOTS = 17
+) (
   input  logic         clk,               // root gate
+  input  logic         free_clk,          // running clock, for the ring's gates
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // WRITE PORT
@@ -10,6 +15,7 @@ module pims_staging
   input  logic         write_half,
   input  logic [7:0]   write_addr,
   input  logic [255:0] write_data,
+  input  logic         write_ring,        // the beat goes to ring slot write_addr instead
 
   // READ PORT
   input  logic         read,
@@ -17,7 +23,7 @@ module pims_staging
   input  logic [7:0]   read_addr,
 
   // OPERAND SELECT, from the issue register
-  input  logic [1:0]   operand_select,    // 1 staging, 2 scalar
+  input  logic [1:0]   operand_select,    // 1 staging, 2 scalar, 3 ring
   input  logic         operand_half,
   input  logic [2:0]   operand_scalar,
   input  logic [SCALARS-1:0][15:0] scalar,
@@ -37,6 +43,9 @@ module pims_staging
   logic [255:0]      buffer_data;
   logic              buffer_load;
   logic              forward;
+  localparam int SLOT_BITS = $clog2(RING_SLOTS);
+  logic [255:0]      ring_data [RING_SLOTS];
+  logic [SLOT_BITS-1:0] ring_read_slot;
 
   // Each half has a single port. A read at issue always takes it, because
   // the issued command can't wait. A beat that meets a read of its half waits
@@ -99,6 +108,34 @@ module pims_staging
 
   assign busy = buffer_valid;
 
+  // RING
+  // AB-mode WRs keep their data in flops, apart from the staging halves, so
+  // that their slots never meet AB-PIM beats or staged reads. A slot is
+  // written when its beat pairs and read one edge after its WR issues. Each
+  // slot has its own gate, which saves a hold multiplexer on every bit.
+  for (genvar r = 0; r < RING_SLOTS; r++) begin : u_ring
+    logic slot_clk;
+
+    pims_clock_gate u_gate (
+      .clk        (free_clk),
+      .enable     (write_ring & (write_addr[SLOT_BITS-1:0] == SLOT_BITS'(r))),
+      .test_enable(scan_en),
+      .gclk       (slot_clk)
+    );
+
+    logic [255:0] slot_data;
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= write_data;
+    end
+
+    assign ring_data[r] = slot_data;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_read_slot <= read_addr[SLOT_BITS-1:0];
+  end
+
   // OPERAND REGISTER
   // Loaded every cycle and used only with the issued command's operand valid,
   // so read data of a cycle without a read never leaves the block. A read of
@@ -110,6 +147,8 @@ module pims_staging
   always_ff @(posedge clk) begin
     if (operand_select == 2'd2) begin
       operand <= {16{scalar[operand_scalar]}};
+    end else if (operand_select == 2'd3) begin
+      operand <= ring_data[ring_read_slot];
     end else if (forward) begin
       operand <= buffer_data;
     end else begin

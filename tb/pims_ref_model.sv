@@ -103,6 +103,7 @@ package pims_ref_model_pkg;
     int half;
     int entry;
     bit ring;                       // AB-mode WR, data to a ring slot
+    int slot;
     bit placed;                     // ring slot known, or AB-PIM
     bit dropped;                    // AB WR dropped with OVERFLOW, data discarded
     bit staged;
@@ -164,6 +165,7 @@ package pims_ref_model_pkg;
 
   class pims_channel;
     int p;
+    int ring_slots;
 
     // DECODE-ORDER STATE
     int mode;
@@ -189,7 +191,7 @@ package pims_ref_model_pkg;
     logic [63:0] kernel[256];
     bit kernel_known[256];
     pims_write history[int][$];
-    longint epoch;                  // edge of the last core reset, which clears the ring bits
+    pims_write ring_history[int][$];
 
     // EXPECTED STREAM
     pims_command pending[$];
@@ -267,12 +269,12 @@ package pims_ref_model_pkg;
     longint probe_edge;
     longint probe_allowed;
     int edge_drops;
-    int stale_reads;
     int overtaken;
     int later_reads;
 
-    function new(int index);
+    function new(int index, int slots);
       p = index;
+      ring_slots = slots;
       for (int w = 0; w < 256; w++) begin
         kernel_known[w] = 0;
       end
@@ -358,7 +360,6 @@ package pims_ref_model_pkg;
       credit_probe = 0;
       probe_edge = -1;
       edge_drops = 0;
-      stale_reads = 0;
       overtaken = 0;
       later_reads = 0;
     endfunction
@@ -402,8 +403,8 @@ package pims_ref_model_pkg;
 
     function new(int queue_depth);
       depth = queue_depth;
-      ch[0] = new(0);
-      ch[1] = new(1);
+      ch[0] = new(0, queue_depth + 1);
+      ch[1] = new(1, queue_depth + 1);
       hold_low = '0;
       reset();
     endfunction
@@ -428,7 +429,6 @@ package pims_ref_model_pkg;
         error[p] = '0;
         error_free[p] = '0;
         ch[p].reset();
-        ch[p].epoch = now;
         ch[p].peak_floor = now;
       end
       hold_low = '0;
@@ -674,14 +674,21 @@ package pims_ref_model_pkg;
       end
     endfunction
 
-    // A kept beat goes into the entry's history in pairing order, and into
-    // the write buffer's view of its pairing edge.
+    // A kept beat goes into the history of its entry or ring slot in pairing
+    // order. A staged beat also goes into the write buffer's view of its
+    // pairing edge.
     function void place(int p, pims_write w);
       pims_channel c;
       int key;
       int at;
       c = ch[p];
       if (w.dropped) return;
+      if (w.ring) begin
+        at = c.ring_history[w.slot].size();
+        while (at > 0 && c.ring_history[w.slot][at - 1].arrival > w.arrival) at--;
+        c.ring_history[w.slot].insert(at, w);
+        return;
+      end
       key = w.half * 256 + w.entry;
       at = c.history[key].size();
       while (at > 0 && c.history[key][at - 1].arrival > w.arrival) at--;
@@ -760,8 +767,6 @@ package pims_ref_model_pkg;
             w.placed = 1;
           end else begin
             // the ring slot is taken when the WR enters the queue
-            w.half = 0;
-            w.entry = 0;
             w.ring = 1;
             w.placed = 0;
             command.opnd = OPND_WRITE;
@@ -828,10 +833,9 @@ package pims_ref_model_pkg;
 
         // an AB WR takes its ring slot as it enters the queue
         if (command.write != null && command.write.ring) begin
-          command.write.half = c.ring % 2;
-          command.write.entry = 240 + c.ring / 2;
+          command.write.slot = c.ring;
           command.write.placed = 1;
-          c.ring = (c.ring + 1) % RING_SLOTS;
+          c.ring = (c.ring + 1) % c.ring_slots;
           if (command.write.arrived) place(p, command.write);
         end
 
@@ -927,10 +931,10 @@ package pims_ref_model_pkg;
       return bound;
     endfunction
 
-    // Staging half that the item reads as it issues, or -1.
+    // Staging half that the item reads as it issues, or -1. An AB WR reads
+    // its ring slot, which takes no port of a half.
     function int read_half(pims_item item);
       if (item.opnd == OPND_STAGED) return item.half;
-      if (item.opnd == OPND_WRITE) return item.write.half;
       return -1;
     endfunction
 
@@ -1128,6 +1132,22 @@ package pims_ref_model_pkg;
       return last;
     endfunction
 
+    // The last kept beat of a ring slot that an AB WR seen at edge n returns.
+    // The slot is read one edge after the WR issues, so a beat paired at the
+    // issue edge itself is returned too.
+    function pims_write slot_data(int p, int slot, longint n);
+      pims_channel c;
+      pims_write last;
+      c = ch[p];
+      last = null;
+      if (c.ring_history.exists(slot)) begin
+        foreach (c.ring_history[slot][i]) begin
+          if (c.ring_history[slot][i].arrival <= n - BEAT_TO_TSV + 1) last = c.ring_history[slot][i];
+        end
+      end
+      return last;
+    endfunction
+
     // OPERAND OF A STAGED READ
     function void check_staged(int p, pims_item item, longint n, logic [287:0] opnd);
       pims_channel c;
@@ -1155,12 +1175,6 @@ package pims_ref_model_pkg;
       if (last != null && opnd[255:0] !== last.data) begin
         fail($sformatf("PC%0d staged operand of command %0d at edge %0d, half %0d entry %0d: expected %h of WR %0d (beat at edge %0d), seen %h",
                        p, item.index, n, item.half, item.entry, last.data, last.index, last.arrival, opnd[255:0]));
-      end
-
-      // AB-mode data in a ring entry since the last core reset
-      if (last != null && last.ring && last.arrival >= c.epoch) begin
-        set_error(p, ERR_STAGING);
-        c.stale_reads++;
       end
     endfunction
 
@@ -1235,16 +1249,20 @@ package pims_ref_model_pkg;
         end
         half = read_half(item);
         if (item.opnd == OPND_WRITE) begin
+          last = slot_data(p, item.write.slot, n);
           if (item.write.staged && (!item.write.arrived || n < item.write.arrival + BEAT_TO_TSV)) begin
             fail($sformatf("PC%0d WR %0d left at edge %0d before its data was paired", p, item.index, n));
+          end else if (item.write.staged && last != item.write) begin
+            fail($sformatf("bench: PC%0d ring slot %0d of WR %0d holds the beat of WR %0d at edge %0d",
+                           p, item.write.slot, item.index, (last == null) ? -1 : last.index, n));
           end else if (item.write.staged && opnd[255:0] !== item.write.data) begin
-            fail($sformatf("PC%0d WR %0d at edge %0d: operand %h, expected %h", p, item.index, n, opnd[255:0], item.write.data));
+            fail($sformatf("PC%0d WR %0d at edge %0d: operand %h, expected %h from ring slot %0d",
+                           p, item.index, n, opnd[255:0], item.write.data, item.write.slot));
           end else if (!item.write.staged) begin
             // refused by PAIRING: whatever its ring slot holds
-            last = entry_data(p, item.write.half, item.write.entry, n);
             if (last != null && opnd[255:0] !== last.data) begin
-              fail($sformatf("PC%0d WR %0d at edge %0d refused by PAIRING: operand %h, expected %h of WR %0d in its ring slot",
-                             p, item.index, n, opnd[255:0], last.data, last.index));
+              fail($sformatf("PC%0d WR %0d at edge %0d refused by PAIRING: operand %h, expected %h of WR %0d in ring slot %0d",
+                             p, item.index, n, opnd[255:0], last.data, last.index, item.write.slot));
             end
           end
         end
@@ -1451,32 +1469,6 @@ package pims_ref_model_pkg;
       end
       foreach (c.stream[i]) begin
         if (c.stream[i].opnd == OPND_STAGED && c.stream[i].half == c.fill) return 1;
-      end
-      return 0;
-    endfunction
-
-    // Whether an AB WR may still be queued.
-    function bit ring_write_waiting(int p);
-      pims_channel c;
-      c = ch[p];
-      foreach (c.pending[i]) begin
-        if (c.pending[i].op != OP_MRW && c.pending[i].opnd == OPND_WRITE) return 1;
-      end
-      foreach (c.stream[i]) begin
-        if (c.stream[i].opnd == OPND_WRITE) return 1;
-      end
-      return 0;
-    endfunction
-
-    // Whether a staged read of either half may still be queued.
-    function bit staged_read_waiting(int p);
-      pims_channel c;
-      c = ch[p];
-      foreach (c.pending[i]) begin
-        if (c.pending[i].op != OP_MRW && c.pending[i].opnd == OPND_STAGED) return 1;
-      end
-      foreach (c.stream[i]) begin
-        if (c.stream[i].opnd == OPND_STAGED) return 1;
       end
       return 0;
     endfunction

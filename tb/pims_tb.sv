@@ -131,6 +131,7 @@ module pims_tb #(
   end
 
   localparam int LATE_MAX = QUEUE_DEPTH - 2;   // latest write data the host contract allows
+  localparam int RING_SLOTS = QUEUE_DEPTH + 1; // AB-mode write-data slots of the design
 
   pims_ref_model model;
 
@@ -334,7 +335,6 @@ module pims_tb #(
   // The host spaces its column commands by the rules in force, so none waits for them.
   bit pace_host = 1;
   bit keep_reads = 1;
-  bit keep_ring = 0;
   longint sent_col [2] = '{-1000, -1000};
   longint sent_rd [2] = '{-1000, -1000};
   longint sent_wr [2] = '{-1000, -1000};
@@ -345,16 +345,6 @@ module pims_tb #(
     // after a swap the first AB-PIM WR waits until older staged reads have left
     if (pace_host && keep_reads && op == OP_WR && model.ch[p].mode == MODE_ABPIM) begin
       while (model.fill_read_waiting(p)) @(negedge clk);
-    end
-    // after a change from AB-PIM, the first AB WR waits for them too
-    if (pace_host && keep_reads && op == OP_WR && model.ch[p].mode == MODE_AB) begin
-      while (model.staged_read_waiting(p)) @(negedge clk);
-    end
-    // Beyond the contract, the first AB-PIM WR after a change from AB waits
-    // until the AB WRs have left. Their slot reads would otherwise meet its
-    // beats in the fill half and can hold the head.
-    if (pace_host && keep_ring && op == OP_WR && model.ch[p].mode == MODE_ABPIM) begin
-      while (model.ring_write_waiting(p)) @(negedge clk);
     end
     if (pace_host && (op == OP_RD || op == OP_WR)) begin
       while (cyc < sent_col[p] + model.timing[T_CCD] ||
@@ -1349,7 +1339,7 @@ module pims_tb #(
     join
     check_clean();
 
-    // ring entries read as staged operands
+    // AB-PIM data in entries 240 to 255 across AB mode
     run_ring_stale();
 
     // dropped AB WRs take no ring slot
@@ -1417,7 +1407,7 @@ module pims_tb #(
     rd(p, 0, 3);
     idle(60);
 
-    // the ring of 32 slots wraps
+    // the ring wraps
     for (int burst = 0; burst < 8; burst++) begin
       for (int i = 0; i < 5; i++) wr(p, i, burst * 4 + i, $urandom_range(1, LATE_MAX));
       rd(p, 1, burst);
@@ -1433,7 +1423,7 @@ module pims_tb #(
     end
     note($sformatf("PC%0d AB WRs with data %0d cycles late: PEAK %0d", p, LATE_MAX, peak[8 * p +: 5]));
 
-    // the ring slots are entries 240 to 255 of both halves
+    // entries 240 to 255 of both halves as staged operands after the AB WRs
     mrw(p, MODE_ABPIM, 1);
     for (int half = 0; half < 2; half++) begin
       for (int col = 16; col < 32; col++) rd(p, 7 + 8 * (col % 2), col);
@@ -2213,9 +2203,7 @@ module pims_tb #(
     read_index = model.ch[p].taken;
     rd(p, 1, 3 + p);
     mrw(p, MODE_AB, 0, 1);
-    keep_reads = 0;
     wr(p, 5, 5, 1);
-    keep_reads = 1;
     idle(30);
     if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
     expect_error(p, ERR_STAGING, 0, "AB WR after the swap");
@@ -2461,36 +2449,45 @@ module pims_tb #(
     check_clean();
   endtask
 
-  // AB-PIM data in ring entries, AB-mode data over it, and staged reads of
-  // the entries with and without an AB-PIM write in between
+  // AB-PIM data in entries 240 to 255 and 100 to 103 of both halves, AB WRs
+  // that wrap the ring four times, and entries 240 to 247 and 104 to 107 of
+  // the last filled half written again in AB-PIM mode
   task automatic ring_fill_flow(int p, output int half);
     mrw(p, MODE_ABPIM, 1);
     idle(2);
     open_row(p, 120 + p);
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) mrw(p, MODE_KEEP, 0, 1);
+      for (int e = 240; e < 256; e++) wr(p, 7 + 8 * (e % 2), e - 224, 2);
+      for (int e = 100; e < 104; e++) wr(p, e / 32, e % 32, 2);
+    end
     half = model.ch[p].fill;
-    for (int e = 240; e < 256; e++) wr(p, 7, e - 224, 2);
-    for (int e = 100; e < 104; e++) wr(p, e / 32, e % 32, 2);
     mrw(p, MODE_AB);
-    for (int i = 0; i < 32; i++) wr(p, i % 16, i, 1 + i % 5);
+    for (int i = 0; i < 4 * RING_SLOTS + 3; i++) wr(p, i % 16, i % 32, 1 + i % 5);
     idle(20);
     mrw(p, MODE_ABPIM, 1);
     for (int e = 240; e < 248; e++) wr(p, 7 + 8 * (e % 2), e - 224, 2);
-
-    // outside the ring, but with the low bits of 248 to 251
     for (int e = 104; e < 108; e++) wr(p, e / 32, e % 32, 2);
     idle(20);
     mrw(p, MODE_AB);
     drain(p);
   endtask
 
+  // Staged reads of entries from to to - 1 of the drain half, each of which
+  // must hold data that the model knows, so that every operand is compared.
   task automatic ring_read_flow(int p, int from, int to, bit swap);
     if (swap) mrw(p, MODE_KEEP, 0, 1);
-    for (int e = from; e < to; e++) rd(p, e / 32, e % 32);
+    for (int e = from; e < to; e++) begin
+      if (!model.ch[p].history.exists((1 - model.ch[p].fill) * 256 + e)) begin
+        fail($sformatf("bench: PC%0d entry %0d of half %0d read before any write", p, e, 1 - model.ch[p].fill));
+      end
+      rd(p, e / 32, e % 32);
+    end
     idle(20);
   endtask
 
-  // The WR takes the first step, which has no operand, so that it reads no
-  // ring entry of the other half.
+  // The WR takes the first step, which has no operand, and the read the
+  // second, which reads the WR's entry after the swap.
   task automatic ring_rewrite_flow(int p);
     mrw(p, MODE_AB);
     idle(2);
@@ -2516,44 +2513,39 @@ module pims_tb #(
       ring_fill_flow(1, half[1]);
     join
 
-    // the staged kernel, written in AB mode; entry swaps to the filled half
+    // the staged kernel, written in AB mode; entry swaps to the last filled half
     for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
     fork
       begin
         mrw(0, MODE_ABPIM, 1, 1);
-        ring_read_flow(0, 240, 248, 0);
+        ring_read_flow(0, 240, 256, 0);
         ring_read_flow(0, 100, 108, 0);
       end
       begin
         mrw(1, MODE_ABPIM, 1, 1);
-        ring_read_flow(1, 240, 248, 0);
+        ring_read_flow(1, 240, 256, 0);
         ring_read_flow(1, 100, 108, 0);
       end
     join
     for (int p = 0; p < 2; p++) begin
-      if (1 - model.ch[p].fill != half[p]) fail($sformatf("bench: PC%0d reads do not drain the filled half", p));
-      expect_error(p, ERR_STAGING, 0, "reads of entries written again in AB-PIM mode");
+      if (1 - model.ch[p].fill != half[p]) fail($sformatf("bench: PC%0d reads do not drain the last filled half", p));
     end
+
+    // the first filled half
+    fork
+      begin
+        ring_read_flow(0, 240, 256, 1);
+        ring_read_flow(0, 100, 104, 0);
+      end
+      begin
+        ring_read_flow(1, 240, 256, 1);
+        ring_read_flow(1, 100, 104, 0);
+      end
+    join
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "reads of entries 240 to 255 after AB WRs");
     reg_check(REG_ERROR);
 
-    // entries last written in AB mode, in the filled half and then the other
-    fork
-      ring_read_flow(0, 248, 252, 0);
-      ring_read_flow(1, 248, 252, 0);
-    join
-    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries");
-    reg_check(REG_ERROR);
-    reg_write(REG_ERROR, 32'h8080);
-    reg_check(REG_ERROR);
-    fork
-      ring_read_flow(0, 240, 244, 1);
-      ring_read_flow(1, 240, 244, 1);
-    join
-    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries of the other half");
-    reg_check(REG_ERROR);
-    reg_write(REG_ERROR, 32'h8080);
-
-    // a read held until late AB-PIM data rewrites its entry finds it clean
+    // a read held until late AB-PIM data rewrites its entry
     fork
       ring_rewrite_flow(0);
       ring_rewrite_flow(1);
@@ -2565,7 +2557,7 @@ module pims_tb #(
       close_and_leave(1);
     join
 
-    // a core reset clears the ring bits, not the entries
+    // the entries keep their data over a core reset
     core_reset();
     for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
     fork
@@ -2573,18 +2565,18 @@ module pims_tb #(
         mrw(0, MODE_ABPIM, 1);
         idle(2);
         open_row(0, 124);
-        ring_read_flow(0, 252, 256, 0);
+        ring_read_flow(0, 240, 256, 0);
         close_and_leave(0);
       end
       begin
         mrw(1, MODE_ABPIM, 1);
         idle(2);
         open_row(1, 125);
-        ring_read_flow(1, 252, 256, 0);
+        ring_read_flow(1, 240, 256, 0);
         close_and_leave(1);
       end
     join
-    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "ring reads after a core reset");
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "reads of entries 240 to 255 after a core reset");
     check_clean();
   endtask
 
@@ -3270,7 +3262,8 @@ module pims_tb #(
   endtask
 
   // Sixteen AB-PIM WRs without data, then an AB WR that PAIRING refuses. It
-  // takes a slot and leaves at once with what the slot holds.
+  // takes a slot and leaves at once with what the slot holds, which must be
+  // a beat that the model knows.
   task automatic ring_refused_flow(int p);
     int refused;
     int guard;
@@ -3278,6 +3271,9 @@ module pims_tb #(
     for (int i = 0; i < 16; i++) cmd(p, OP_WR, 3, 0, i);
     mrw(p, MODE_AB);
     refused = model.ch[p].taken;
+    if (!model.ch[p].ring_history.exists(model.ch[p].ring)) begin
+      fail($sformatf("bench: PC%0d ring slot %0d of the refused WR never written", p, model.ch[p].ring));
+    end
     cmd(p, OP_WR, 4, 0, 20);
     guard = 0;
     while (!model.ch[p].issued_at.exists(refused)) begin
@@ -3293,14 +3289,11 @@ module pims_tb #(
     idle(30);
   endtask
 
-  // Every ring entry of both halves read as a staged operand.
+  // Entries 240 to 255 of both halves read as staged operands.
   task automatic ring_drop_read(int p);
     mrw(p, MODE_ABPIM, 1);
-    for (int half = 0; half < 2; half++) begin
-      for (int col = 16; col < 32; col++) rd(p, 7, col);
-      mrw(p, MODE_KEEP, 0, 1);
-      idle(10);
-    end
+    ring_read_flow(p, 240, 256, 0);
+    ring_read_flow(p, 240, 256, 1);
     close_and_leave(p);
   endtask
 
@@ -3358,7 +3351,7 @@ module pims_tb #(
       ring_drop_read(0);
       ring_drop_read(1);
     join
-    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "reads of ring entries");
+    for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 0, "reads of entries 240 to 255 after AB WRs");
     reg_check(REG_ERROR);
     reset_timings();
     check_clean();
@@ -3366,8 +3359,8 @@ module pims_tb #(
 
   // 18. STAGING READS AHEAD OF WRITES
   // Column commands at minimum spacing under the host contract, write data
-  // 1 to LATE_MAX cycles late and in order, banks 0 to 6 so that no staged
-  // read meets a ring entry. With mixed set, swaps and mode changes too.
+  // 1 to LATE_MAX cycles late and in order. With mixed set, swaps and mode
+  // changes too.
   task automatic buffer_flow(int p, int mode, int count, int read_share, bit mixed);
     mrw(p, mode, 1);
     idle(2);
@@ -3378,8 +3371,8 @@ module pims_tb #(
         mode = 3 - mode;
         mrw(p, mode, $urandom_range(0, 1));
       end
-      if ($urandom_range(0, 99) < read_share) rd(p, $urandom_range(0, 6), $urandom_range(0, 31));
-      else wr(p, $urandom_range(0, 6), $urandom_range(0, 31), $urandom_range(1, LATE_MAX));
+      if ($urandom_range(0, 99) < read_share) rd(p, $urandom_range(0, 15), $urandom_range(0, 31));
+      else wr(p, $urandom_range(0, 15), $urandom_range(0, 31), $urandom_range(1, LATE_MAX));
     end
     idle(LATE_MAX + 10);
     close_and_leave(p);
@@ -3421,14 +3414,12 @@ module pims_tb #(
     load_kernel(0, words);
     load_kernel(1, words);
     idle(40);
-    keep_ring = 1;
     buffer_phase("AB WRs every second cycle", 2, 2, 1, 300, 10, 0);
     buffer_phase("AB at tWTR 3", 1, 1, 3, 300, 44, 0);
     for (int phase = 0; phase < 3; phase++) begin
       buffer_phase($sformatf("mixed stream %0d", phase), $urandom_range(0, 2), $urandom_range(0, 3), $urandom_range(0, 4),
                    300, $urandom_range(20, 60), 1);
     end
-    keep_ring = 0;
     reset_timings();
     check_clean();
   endtask
@@ -3579,8 +3570,7 @@ module pims_tb #(
   endtask
 
   // AB WR W0 with late data, a RD and AB WRs W1 to Wk behind it, a change to
-  // AB-PIM and a stream of AB-PIM WRs into fill half 0. Wk takes slot k,
-  // which is in half 0.
+  // AB-PIM and a stream of AB-PIM WRs into fill half 0
   task automatic ab_to_abpim_flow(int p);
     longint n;
     int read_at;
@@ -3614,9 +3604,8 @@ module pims_tb #(
     change_end(p);
   endtask
 
-  // At tCCD 2, AB WR W2 takes slot 2 (entry 241 of half 0) and AB-PIM WR X
-  // writes entry 241 of fill half 0 while W2 waits. W2 must leave with its
-  // own beat.
+  // At tCCD 2, AB WR W2 takes ring slot 2, and AB-PIM WR X writes entry 241
+  // of fill half 0 while W2 waits. W2 must leave with its own beat.
   task automatic ring_alias_flow(int p);
     longint n;
     change_setup(p, 0);
@@ -3639,7 +3628,7 @@ module pims_tb #(
   function automatic void alias_check(int p, logic [255:0] seen);
     alias_index[p] = -1;
     if (seen !== alias_own[p]) begin
-      fail($sformatf("PC%0d AB WR W2 (slot 2, entry 241 of half 0) issued at n+%0d with %s, not with its own beat (sampled at n+6)",
+      fail($sformatf("PC%0d AB WR W2 (ring slot 2) issued at n+%0d with %s, not with its own beat (sampled at n+6)",
                      p, cyc - 4 - change_start[p], seen === alias_other[p] ? "the beat of AB-PIM WR X (sampled at n+7)" : "other data"));
     end
   endfunction
@@ -3691,14 +3680,10 @@ module pims_tb #(
     credit_every = '{1, 1};
     for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
     idle(40);
-
-    // the AB WRs follow the staged reads at once
-    keep_reads = 0;
     fork
       abpim_to_ab_flow(0);
       abpim_to_ab_flow(1);
     join
-    keep_reads = 1;
     change_verdict("AB-PIM to AB");
     reset_timings();
     check_clean();
@@ -3786,8 +3771,8 @@ module pims_tb #(
     run_test();
     idle(40);
     for (int p = 0; p < 2; p++) begin
-      note($sformatf("PC%0d staged reads of later WR data %0d, WRs over a waiting read %0d, ring reads with AB-mode data %0d",
-                     p, model.ch[p].later_reads, model.ch[p].overtaken, model.ch[p].stale_reads));
+      note($sformatf("PC%0d staged reads of later WR data %0d, WRs over a waiting read %0d",
+                     p, model.ch[p].later_reads, model.ch[p].overtaken));
       note($sformatf("PC%0d beats kept in the write buffer %0d, heads held by a full buffer %0d",
                      p, model.ch[p].buffered, model.ch[p].buffer_holds));
     end

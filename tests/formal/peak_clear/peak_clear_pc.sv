@@ -93,7 +93,7 @@ module peak_clear_pc
   localparam int BANK_BITS = 5 * 8 + 4;
 
   logic [BANK_BITS-1:0] bank_state [BANKS];
-  logic [3:0]           memory_writes;
+  logic [4:0]           memory_writes;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_state[b] = {u_pc.u_bank[b].u_scoreboard.open,
@@ -107,10 +107,10 @@ module peak_clear_pc
                             u_pc.u_bank[b].u_scoreboard.rtp_count};
   end
 
-  assign memory_writes = {u_pc.u_frontend.pair_push, u_pc.u_queue.to_storage,
+  assign memory_writes = {u_pc.write_ring, u_pc.u_frontend.pair_push, u_pc.u_queue.to_storage,
                           u_pc.u_staging.u_half[1].write_enable, u_pc.u_staging.u_half[0].write_enable};
 
-  logic [76:0]  frontend_state;
+  logic [44:0]  frontend_state;
   logic [34:0]  queue_state;
   logic [55:0]  issue_state;
   logic [13:0]  pipeline_state;
@@ -120,8 +120,7 @@ module peak_clear_pc
   assign frontend_state = {u_pc.u_frontend.wdata_valid_q, u_pc.close_pending, u_pc.decoded_valid, u_pc.decoded_step,
                            u_pc.decoded_data_wait, u_pc.decoded_data_tag, u_pc.u_frontend.decoded_ring,
                            u_pc.u_frontend.decoded_first, u_pc.u_frontend.pair_head, u_pc.u_frontend.pair_tail,
-                           u_pc.u_frontend.pair_count, u_pc.u_frontend.pair_dropped, u_pc.u_frontend.ring_slot,
-                           u_pc.ring_stale};
+                           u_pc.u_frontend.pair_count, u_pc.u_frontend.pair_dropped, u_pc.u_frontend.ring_slot};
   assign queue_state = {u_pc.head_valid, u_pc.u_queue.read_pointer,
                         u_pc.u_queue.write_pointer, u_pc.u_queue.count, u_pc.u_queue.stored, u_pc.u_queue.full,
                         u_pc.u_queue.storage_wait};
@@ -142,7 +141,7 @@ module peak_clear_pc
   logic [60:0]  head_data;
   logic [48:0]  issue_data;
   logic [85:0]  stage_data;
-  logic [1056:0] operand_data;
+  logic [1061:0] operand_data;
 
   assign decoded_data = {u_pc.decoded_cmd, u_pc.decoded_row, u_pc.decoded_col, u_pc.decoded_source,
                          u_pc.decoded_half, u_pc.decoded_addr};
@@ -152,7 +151,8 @@ module peak_clear_pc
   assign stage_data = {u_pc.operand_stage_cmd, u_pc.operand_stage_group, u_pc.operand_stage_payload,
                        u_pc.operand_stage_col, u_pc.encode_stage_cmd, u_pc.encode_stage_group,
                        u_pc.encode_stage_payload, u_pc.encode_stage_col};
-  assign operand_data = {u_pc.u_staging.forward, u_pc.operand, u_pc.encoded, u_pc.u_staging.read_data};
+  assign operand_data = {u_pc.u_staging.forward, u_pc.u_staging.ring_read_slot, u_pc.operand, u_pc.encoded,
+                         u_pc.u_staging.read_data};
 
   // EDGE HISTORY
   // The reset synchronizer holds the core reset for at least two edges, so a
@@ -165,19 +165,19 @@ module peak_clear_pc
   logic root_toggle = 1'b0;
   logic root_toggle_before = 1'b0;
 
-  logic [76:0]  frontend_before;
+  logic [44:0]  frontend_before;
   logic [34:0]  queue_before;
   logic [55:0]  issue_before;
   logic [13:0]  pipeline_before;
   logic [265:0] staging_before;
   logic [361:0] tsv_before;
-  logic [3:0]   memory_writes_before;
+  logic [4:0]   memory_writes_before;
   logic [BANK_BITS-1:0] bank_before [BANKS];
   logic [33:0]  decoded_before;
   logic [60:0]  head_before;
   logic [48:0]  issue_data_before;
   logic [85:0]  stage_before;
-  logic [1056:0] operand_before;
+  logic [1061:0] operand_before;
   logic [4:0]   count_before;
 
   always_ff @(posedge u_pc.root_clk) begin
@@ -219,7 +219,7 @@ module peak_clear_pc
       pipeline_holds: assert (pipeline_state == pipeline_before);
       staging_holds: assert (staging_state == staging_before);
       tsv_outputs_hold: assert (tsv_state == tsv_before);
-      memories_hold: assert (memory_writes_before == 4'd0);
+      memories_hold: assert (memory_writes_before == 5'd0);
       peak_cleared: assert (peak_occupancy == 5'd0 && count_before == 5'd0);
     end
     if (clean && closed_edge) begin
