@@ -1199,6 +1199,9 @@ module pims_tb #(
     // WRs that overtake a queued staged read
     run_overwrite_cases();
 
+    // beats through the write buffer, read back
+    run_buffer_readback();
+
     // contract streams that no staging write may hold
     run_write_buffer();
   endtask
@@ -1344,6 +1347,9 @@ module pims_tb #(
 
     // dropped AB WRs take no ring slot
     run_ring_drop();
+
+    // AB-PIM WRs right after a dropped AB WR
+    run_write_after_drop();
   endtask
 
   task automatic long_flow(int p);
@@ -3711,6 +3717,171 @@ module pims_tb #(
     run_ring_alias();
   endtask
 
+  // 21. AB-PIM WRS RIGHT AFTER A DROPPED AB WR
+  pims_write last_dropped [2];
+
+  // A RD under tCCD 200, then QUEUE_DEPTH AB WRs that enter the queue and
+  // one more that is dropped, all with data one cycle late.
+  task automatic after_drop_burst(int p);
+    rd(p, 0, 0);
+    for (int i = 0; i < QUEUE_DEPTH; i++) wr(p, i % 16, i, 1);
+    wr(p, 5, 5, 1);
+    last_dropped[p] = model.ch[p].waits[$];
+  endtask
+
+  // The next WR taken is an AB-PIM WR into entry 224 + col of the fill half,
+  // which a staged read after a swap must find.
+  task automatic after_drop_write(int p, int col);
+    logic [255:0] data;
+    drain(p);
+    if (!last_dropped[p].dropped) fail($sformatf("bench: PC%0d last AB WR %0d of the burst was not dropped", p, last_dropped[p].index));
+    mrw(p, MODE_ABPIM, 1);
+    data = random_data();
+    wr(p, 7, col, 1, data);
+    mrw(p, MODE_KEEP, 0, 1);
+    rd(p, 7, col);
+    idle(20);
+    if (model.ch[p].history[(1 - model.ch[p].fill) * 256 + 224 + col][$].data !== data) begin
+      fail($sformatf("bench: PC%0d entry %0d does not hold the AB-PIM WR's data", p, 224 + col));
+    end
+    mrw(p, MODE_AB);
+    idle(10);
+  endtask
+
+  // The second round has one more AB WR ahead of it, so that the dropped WRs
+  // take pairing places of both parities, whatever the count before.
+  task automatic run_write_after_drop();
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_NONE);
+    credit_every = '{1, 1};
+    idle(40);
+    fork
+      ring_drop_fill(0);
+      ring_drop_fill(1);
+    join
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    reg_write(REG_TIMING_BASE + T_WTR, 1);
+    reg_write(REG_TIMING_BASE + T_RTW, 1);
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        fork
+          wr(0, 2, 2, 1);
+          wr(1, 2, 2, 1);
+        join
+        idle(10);
+      end
+      reg_write(REG_TIMING_BASE + T_CCD, 200);
+      pace_host = 0;
+      fork
+        after_drop_burst(0);
+        after_drop_burst(1);
+      join
+      pace_host = 1;
+      reg_write(REG_TIMING_BASE + T_CCD, 1);
+      fork
+        after_drop_write(0, 17 + round);
+        after_drop_write(1, 20 + round);
+      join
+      for (int p = 0; p < 2; p++) expect_error(p, ERR_OVERFLOW, 1, "AB WRs behind a RD held by tCCD");
+      reg_check(REG_ERROR);
+      reg_write(REG_ERROR, 32'hffff);
+    end
+    fork
+      close_and_leave(0);
+      close_and_leave(1);
+    join
+    reset_timings();
+    check_clean();
+  endtask
+
+  // 22. BUFFERED BEATS READ BACK
+  // The entries of the two buffered beats, entry 0, the held reads' entry
+  // and the entry of the WR they wait for
+  function automatic int buffer_entry(int p, int i);
+    int entries [5];
+    entries = '{45 + p, 178 + p, 0, 105, 73};
+    return entries[i];
+  endfunction
+
+  // Known data in the five entries of both halves
+  task automatic buffer_setup(int p);
+    int entry;
+    mrw(p, MODE_ABPIM, 1);
+    idle(2);
+    open_row(p, 450 + p);
+    for (int half = 0; half < 2; half++) begin
+      if (half > 0) mrw(p, MODE_KEEP, 0, 1);
+      for (int i = 0; i < 5; i++) begin
+        entry = buffer_entry(p, i);
+        wr(p, entry / 32, entry % 32, 2);
+      end
+    end
+    idle(20);
+  endtask
+
+  // A staged read M held behind the data of an earlier WR, a swap and a WR B
+  // whose beat is paired at the edge at which M issues, as in
+  // overwrite_late_flow. M takes the port of the half, so the beat waits in
+  // the write buffer.
+  task automatic buffer_pass(int p, int entry);
+    int read_index;
+    int buffered;
+    mrw(p, MODE_KEEP, 0, 1);
+    wr(p, 2, 9, LATE_MAX - 2);
+    read_index = model.ch[p].taken;
+    rd(p, 3, 9);
+    mrw(p, MODE_KEEP, 0, 1);
+    buffered = model.ch[p].buffered;
+    keep_reads = 0;
+    wr(p, entry / 32, entry % 32, 1);
+    keep_reads = 1;
+    idle(30);
+    if (!model.ch[p].issued_at.exists(read_index)) fail($sformatf("PC%0d held read %0d not seen", p, read_index));
+    if (model.ch[p].buffered != buffered + 1) begin
+      fail($sformatf("bench: PC%0d beat for entry %0d did not go through the write buffer", p, entry));
+    end
+  endtask
+
+  // After a further swap, the entries of the buffered beats and entry 0
+  task automatic buffer_readback(int p);
+    int entry;
+    mrw(p, MODE_KEEP, 0, 1);
+    for (int i = 0; i < 3; i++) begin
+      entry = buffer_entry(p, i);
+      rd(p, entry / 32, entry % 32);
+    end
+    idle(20);
+  endtask
+
+  task automatic run_buffer_readback();
+    reset_timings();
+    for (int p = 0; p < 2; p++) loop_kernel(p, SRC_STAGED);
+    credit_every = '{2, 2};
+    idle(40);
+    fork
+      buffer_setup(0);
+      buffer_setup(1);
+    join
+    for (int pass = 0; pass < 2; pass++) begin
+      fork
+        buffer_pass(0, buffer_entry(0, pass));
+        buffer_pass(1, buffer_entry(1, pass));
+      join
+      for (int p = 0; p < 2; p++) expect_error(p, ERR_STAGING, 1, "WR paired as a read of its half issues");
+      reg_check(REG_ERROR);
+      reg_write(REG_ERROR, 32'h8080);
+    end
+    fork
+      buffer_readback(0);
+      buffer_readback(1);
+    join
+    fork
+      close_and_leave(0);
+      close_and_leave(1);
+    join
+    check_clean();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -3743,6 +3914,8 @@ module pims_tb #(
       "ab_to_abpim": run_ab_to_abpim();
       "abpim_to_ab": run_abpim_to_ab();
       "ring_alias": run_ring_alias();
+      "write_after_drop": run_write_after_drop();
+      "buffer_readback": run_buffer_readback();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
