@@ -45,6 +45,68 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $rams] SRAM clock pins set aside"
 
+# WIDE GATES
+# A gate of a few hundred registers spread over a whole half (each slot of the
+# AB-mode write ring spans about 80 x 125 um) got a tree of two levels with
+# long wires to its leaves, and its registers spread by 110 ps on the routed
+# wires. Such a gate is split into copies along the longer side of its
+# registers until no copy's registers span more than GATE_SPAN, and each copy
+# gets a tree of its own. The copies share the gate's inputs.
+set gate_span [expr {$::env(GATE_SPAN) * $dbu_per_um}]
+set wide_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend wide_gates $inst
+  }
+}
+set copies 0
+while {[llength $wide_gates]} {
+  set inst [lindex $wide_gates 0]
+  set wide_gates [lrange $wide_gates 1 end]
+  set output [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 32 || [llength $registers] > 1000} continue
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $gate_span} continue
+  set index [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach iterm $registers {
+    lappend ordered [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set name [$inst getName]_copy_$copies
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_gclk]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  lappend wide_gates $inst $copy
+  incr copies
+}
+puts "cts: $copies copies of wide clock gates"
+
 # CLOCK GATES
 # Gates take the SLVT flavour of the same size, like the tree's buffers. Each
 # gate moves to the middle of the registers that it clocks, so that its tree
@@ -319,6 +381,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $moved leaf buffers moved to their registers"
+
+# Moving the leaves left wires of 30 to 40 ps, with 100 to 140 ps of slew, from
+# the buffers above them. A buffer that drives only leaves moves to their middle.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set leaves {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match clkbuf* [$load getName]] || [leaf_loads $load] eq ""} {
+      set leaves {}
+      break
+    }
+    lappend leaves $iterm
+  }
+  if {[llength $leaves] < 2} continue
+  lassign [load_box $leaves] low_x low_y high_x high_y
+  set centre_x [expr {($low_x + $high_x) / 2}]
+  set centre_y [expr {($low_y + $high_y) / 2}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 5 * $dbu_per_um} {
+    $inst setLocation $centre_x $centre_y
+    incr centred
+  }
+}
+puts "cts: $centred buffers above the leaves moved to their middle"
 
 source [file dirname [info script]]/scan_restitch.tcl
 

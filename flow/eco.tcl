@@ -246,15 +246,45 @@ for {set round 0} {1} {incr round} {
   }
   puts "eco: round $round, [expr {[llength $pins] / 2}] pins without access, [destroy_signal_wires [lsort -unique $nets]] wires taken off"
 }
-set markers 0
-if {[file exists $flow_dir/7_eco.drc.rpt]} {
-  set handle [open $flow_dir/7_eco.drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
+proc marker_nets {report} {
+  set markers 0
+  set nets {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
     }
+    close $handle
   }
-  close $handle
+  return [list $markers [dict keys $nets]]
+}
+
+# MARKERS
+# With 17,000 registers the router kept 618 markers from its fourth to its
+# 64th iteration, shorts and end-of-line spacing between kept wires spread over
+# the die. Taking off the wires of every net at a marker and routing again
+# cleared them in six iterations, so that is done up to three times.
+lassign [marker_nets $flow_dir/7_eco.drc.rpt] markers nets
+for {set round 0} {$markers > 0 && $round < 3} {incr round} {
+  set taken 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  puts "eco: $markers DRC markers, wires of $taken nets at them taken off"
+  detailed_route -output_drc $flow_dir/7_eco.drc.rpt -output_maze $flow_dir/7_eco.maze.log \
+    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+  lassign [marker_nets $flow_dir/7_eco.drc.rpt] markers nets
 }
 puts "eco: $markers DRC markers"
 design_is_routed -verbose

@@ -117,12 +117,13 @@ SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
 BRANCH_TOLERANCE ?= 20
 LEAF_SPAN ?= 50
+GATE_SPAN ?= 65
 LEAF_SLEW ?= 50
 CLOCK_VT_STEP ?= 8
 GRT_ADJUSTMENT ?= 0.25
 DRT_END_ITERATION ?= 64
 ROUTE_ENV = CORNERS="$(FLOW_CORNERS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
-  BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) LEAF_SPAN=$(LEAF_SPAN) LEAF_SLEW=$(LEAF_SLEW) CLOCK_VT_STEP=$(CLOCK_VT_STEP) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION)
+  BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) LEAF_SPAN=$(LEAF_SPAN) GATE_SPAN=$(GATE_SPAN) LEAF_SLEW=$(LEAF_SLEW) CLOCK_VT_STEP=$(CLOCK_VT_STEP) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION)
 CLOCK_REPORT = for corner in SS TT FF; do \
   CORNER=$$corner STAGE=$(1) SPEF=$(2) $(OPENROAD) flow/clock_report.tcl > $(FLOW_DIR)/logs/$(1).clock_$$corner.log 2>&1 || exit 1; \
   done; cat $(FLOW_DIR)/$(1).clock_{SS,TT,FF}.txt > $(FLOW_DIR)/$(1).clock.txt
@@ -130,7 +131,7 @@ CLOCK_REPORT = for corner in SS TT FF; do \
 .PHONY: cts grt route final final-report gds handoff picture
 
 $(FLOW_DIR)/stamps/cts.inputs: $(FLOW_DIR)/3_5_place_dp.odb FORCE
-	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN) leaf_slew=$(LEAF_SLEW))
+	$(call FLOW_HASH,flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl constraints/pims_func.sdc $(FLOW_DIR)/3_5_place_dp.odb,corners=$(FLOW_CORNERS) setup=$(SETUP_MARGIN) hold=$(HOLD_MARGIN) branch=$(BRANCH_TOLERANCE) leaf=$(LEAF_SPAN) gate=$(GATE_SPAN) leaf_slew=$(LEAF_SLEW))
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.inputs
 	$(FLOW_LOG) $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 	$(call CLOCK_REPORT,4_cts,)
