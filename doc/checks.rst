@@ -91,8 +91,16 @@ The receipt check of the hand-off views (``make views-check``) runs with
 ``make sim-depths`` builds the bench at queue depths 8 and 4 and runs its
 ``write_buffer`` case there: contract-keeping streams with data at most
 depth - 2 cycles late, which must keep every error bit clear and never hold
-the head for the write buffer. It runs in CI. It has no self-test of its own;
-the previous RTL fails it at both depths.
+the head for the write buffer. On the depth-8 bench it also runs
+``mode_change`` (cases ``ab_to_abpim``, ``abpim_to_ab`` and ``ring_alias``),
+changes between AB and AB-PIM with commands queued, which must never hold
+the head for the write buffer, keep OVERFLOW clear and let every AB WR leave
+with its own data. At depth 4 those cases would need write data later than
+the host contract allows, so they do not run there. The target runs in CI
+and has no self-test of its own. The RTL before the write buffer fails the
+``write_buffer`` case at both depths, and the RTL that kept AB-mode data in
+the staging SRAMs fails ``mode_change`` at depth 8
+(``runs/mode_change_staging.rst``).
 
 Gate-level simulation
 ---------------------
@@ -354,9 +362,9 @@ it after the edge.
    * - ``tsv_outputs_hold``
      - every TSV output holds across an extra edge
    * - ``memories_hold``
-     - no write enable of the pairing list, the queue storage or the staging
-       SRAMs (``u_staging.u_half[h].write_enable``) is set before an extra
-       edge
+     - no write enable of the pairing list, the queue storage, the ring of
+       AB-mode write data (``write_ring``) or the staging SRAMs
+       (``u_staging.u_half[h].write_enable``) is set before an extra edge
    * - ``peak_cleared``
      - the occupancy before an extra edge is 0 and the peak after it is 0
 
@@ -364,7 +372,7 @@ The control registers are these:
 
 - in the front end, ``wdata_valid_q``, ``close_pending``, the decoded valid,
   step, wait and tag, ``decoded_ring`` and ``decoded_first``, the pairing
-  list's head, tail, count and drop bits, ``ring_slot`` and ``ring_stale``
+  list's head, tail, count and drop bits, and ``ring_slot``
 - in the queue, the head valid, pointers, counts, ``full`` and the storage
   wait bits
 - in issue, the timers and their ready flags, the group, the settling count
@@ -390,10 +398,10 @@ are copied at every root edge and read only under their valid reload at it:
 the decoded command fields (read with ``decoded_valid``), the head entry,
 head wait and head tag (with ``head_valid``), the issue register's fields
 (with ``out_valid``), the operand and encode stages' fields, the operand and
-encoded words, the staging SRAMs' read data and the forward select (with the
-stage valids). The covers ``decoded_reloaded``, ``head_entry_reloaded``,
-``issue_data_reloaded``, ``stage_data_reloaded`` and ``operand_reloaded``
-reach this at step 5. The channel reloads the same registers at every open
+encoded words, the staging SRAMs' read data, the forward select and the
+ring's read slot (with the stage valids). The covers ``decoded_reloaded``,
+``head_entry_reloaded``, ``issue_data_reloaded``, ``stage_data_reloaded`` and
+``operand_reloaded`` reach this at step 5. The channel reloads the same registers at every open
 edge while it is idle, for instance while it settles. That they are read only
 under their valid is taken from the RTL and is not proved here. The status
 outputs (mode, kernel valid and running, credit count and error pulses) are

@@ -220,15 +220,15 @@ status column says whether the design already handled it or was changed.
      - bench run ``kernel_load`` (case ``kernel_valid``)
      - fixed: the half-loaded kernel was already refused, the repeated KERNEL_DONE failed before the change and passes after
    * - R20
-     - AB-mode writes use ring entries 240 to 255 of both staging halves,
+     - AB-mode writes used ring entries 240 to 255 of both staging halves,
        which AB-PIM addressing also uses. Operands staged there before an AB
-       phase are silently replaced by row data.
+       phase were silently replaced by row data.
      - serious
-     - The interface specification names the entries. A bit per ring entry
-       records AB-mode data, and a staged read of such an entry before it is
-       written again in AB-PIM mode sets STAGING.
+     - AB-mode write data is kept in a ring of flops in the staging unit,
+       apart from the SRAMs, so AB mode writes no staging entry. The bit per
+       ring entry that first reported such reads with STAGING is removed.
      - bench run ``ab_write`` (case ``ring_stale``)
-     - fixed: failed before the change (no STAGING), passes after
+     - fixed in the design by the ring of flops
 
 Clock tree of release 1.1
 -------------------------
@@ -412,27 +412,35 @@ the PRE timers or the kernel-valid value.
      - covered by
      - status
    * - D1
-     - Depth 8, data at most 6 cycles late. AB WRs W1 to W4 (ring halves 1,
-       0, 1, 0) wait behind a RD for tRTW after their data has paired, and a
-       change to AB-PIM is followed by AB-PIM WRs whose beats all go to half
-       0. From edge 19 each W on half 0 meets a buffered half-0 beat and a
-       new one, so the head waits at every such edge and OVERFLOW is set
-       near edge 24 (edge 32 at depth 16).
+     - Depth 8, data at most 6 cycles late. AB WRs W1 to W4, whose ring
+       slots lay in staging halves 1, 0, 1, 0, wait behind a RD for tRTW
+       after their data has paired, and a change to AB-PIM is followed by
+       AB-PIM WRs whose beats all go to half 0. From edge 19 each W on half
+       0 meets a buffered half-0 beat and a new one, so the head waits at
+       every such edge and OVERFLOW is set near edge 24 (edge 32 at depth
+       16).
      - serious
-     - Host contract: after a configuration write that leaves AB (directly
-       or through SB), the first AB-PIM WR comes only once every AB WR taken
-       before the write has left the queue.
-     - contract streams of the bench at depths 16, 8 and 4
-     - fixed in the contract; the ``write_buffer`` streams keep the rule and see no hold at depths 16, 8 and 4, and the model predicts the hold where other runs break it. A fix in the design is open: the ``ab_to_abpim`` and ``abpim_to_ab`` cases leave the rule out and fail
+     - AB-mode write data is kept in a ring of flops in the staging unit,
+       ``UOP_QUEUE_DEPTH`` + 1 slots a pseudo-channel, apart from the SRAMs.
+       An AB WR uses no port of a half and never waits for the write buffer.
+       The host rule first set for this case (after leaving AB, the first
+       AB-PIM WR waits until every older AB WR has left the queue) is
+       withdrawn.
+     - bench cases ``ab_to_abpim`` and ``abpim_to_ab`` (run
+       ``mode_change``, also at the end of run ``mode_switch``)
+     - fixed in the design by the ring of flops, the host rule withdrawn
    * - D2
      - Same stream: an AB-PIM WR to bank 7, column 17 (entry 241 of half 0)
-       pairs before W2, whose ring slot is that entry, has issued. W2 leaves
-       with the AB-PIM data and no error is set.
+       pairs before W2, whose ring slot was that entry, has issued. W2
+       leaves with the AB-PIM data and no error is set.
      - serious
-     - Covered by the rule of D1. Outside the contract the interface now
-       lists a replaced ring slot among the outcomes.
-     - as D1
-     - fixed in the contract; ``ring_drop`` checks every AB WR's operand against its own data. A fix in the design is open: the ``ring_alias`` case leaves the rule out and fails
+     - The ring of flops of D1. AB-PIM beats go only to staging, and a ring
+       slot is written only by the beat of the WR that took it. The
+       replaced ring slot is withdrawn from the interface's outcomes of a
+       broken contract.
+     - bench case ``ring_alias`` (run ``mode_change``, also at the end of
+       run ``mode_switch``)
+     - fixed in the design by the ring of flops, the listed outcome withdrawn
    * - D3
      - A core reset acting at the edge at which the buffer drains and a beat
        of the same half pairs: the beat goes into the buffer, which the
@@ -449,9 +457,13 @@ the PRE timers or the kernel-valid value.
        through SB avoided it: staged reads held behind late data, then SB
        and AB, and AB WRs whose beats meet the reads in the drain half.
      - minor
-     - The rule covers AB reached directly or through SB.
-     - as D1
-     - fixed in the contract
+     - The ring of flops of D1. AB WRs' beats no longer reach a staging
+       half, so they never meet staged reads. The host rule (after leaving
+       AB-PIM, the first AB WR waits until every older staged read has left
+       the queue) is withdrawn.
+     - bench case ``abpim_to_ab`` (run ``mode_change``, also at the end of
+       run ``mode_switch``)
+     - fixed in the design by the ring of flops, the host rule withdrawn
    * - D5
      - AB mode, WR and RD alternating every cycle with data one cycle late:
        every rule of the contract holds, each RD waits tWTR and each WR tRTW,
@@ -483,10 +495,11 @@ the PRE timers or the kernel-valid value.
      - fixed in the text
 
 The reading also found eight rules that a testbench author would have to
-guess, all now stated in the interface specification: the edge at which a
+guess. Seven are stated in the interface specification: the edge at which a
 word-0 write clears kernel-valid, the mode that judges a kernel write, the
 edge at which a request is performed, the event edge of each error bit,
 the buffer-full wait in the collisions table, the timing rules across a core
-reset, the ring pointer after reset, and the pairing edge as the edge that
-sets a ring entry's AB-data bit.
+reset, and the ring pointer after reset. The eighth, the edge that sets a
+ring entry's AB-data bit, lapsed when the ring moved into flops and the bit
+was removed.
 

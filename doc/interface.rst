@@ -539,30 +539,36 @@ write data still to come and to micro-ops still queued.
 AB-PIM mode, and also in SB mode while WRs taken in those modes still wait for
 their data. It is paired in order with the WRs taken in AB and AB-PIM mode. Beats
 that arrive with no WR waiting are ignored. A beat sampled at edge E is paired
-at edge E + 1 and written into staging at that edge, or later through the
-write buffer below. A beat and a WR sampled at the same edge never pair with
-each other: the beat pairs with an earlier WR. A WR's data must arrive at
+at edge E + 1 and written at that edge, into its WR's ring slot or into
+staging. A staging write can also come later, through the write buffer below.
+A beat and a WR sampled at the same edge never pair with each other: the beat
+pairs with an earlier WR. A WR's data must arrive at
 least one cycle after the WR, and at most 16 WRs may wait for data; a WR
-taken while 16 already wait sets PAIRING and its data is not staged (the WR
+taken while 16 already wait sets PAIRING and its data is not written (the WR
 itself is still issued; in AB mode it leaves with whatever its ring slot
 holds). When a beat and a WR are sampled at the same edge with 16 WRs
 waiting, the beat pairs first, so the WR is taken and PAIRING is not set.
 
 - In AB-PIM mode a WR's data is written to entry ``{bank[2:0], col[4:0]}`` of
   the fill half.
-- In AB mode each WR that enters the queue gets the next of 32 ring slots at
-  that edge, slot 0 first after reset. Slot S is entry
-  ``{4'b1111, S[4:1]}`` of half ``S[0]``. A WR
-  dropped with OVERFLOW gets no slot, and its data is paired in order and
-  discarded. The WR waits at the head of the queue until its own data has
-  been paired, and leaves with it, so a WR whose data is sampled at edge E
-  issues at edge E + 2 at the earliest. Its operand is read back when it
-  issues. AB-mode writes therefore overwrite entries 240 to 255 of both
-  halves.
+- In AB mode a WR's data is kept in a ring of 256-bit slots, apart from the
+  staging halves. The ring has ``UOP_QUEUE_DEPTH`` + 1 slots (17). Each WR
+  that enters the queue takes the next slot at that edge, slot 0 first after
+  reset, and slot 0 follows the last. A WR dropped with OVERFLOW takes no
+  slot, and its data is paired in order and discarded. The beat is written
+  into the slot at its pairing edge. The WR waits at the head of the queue
+  until its own data has been paired, and leaves with it, so a WR whose data
+  is sampled at edge E issues at edge E + 2 at the earliest. Its slot is read
+  into the operand at the edge after it issues. The ring has one slot more
+  than the queue has entries, so no beat is written into a slot before the
+  WR that took it has read it.
+
+AB-mode write data never reaches the staging halves, so every entry keeps its
+AB-PIM data across AB mode.
 
 **Reads and writes of a half.** Each half has a single port, and a read never
-waits for a write. A staged read, or an AB WR's read of its slot, takes the
-port at the edge at which its command issues. A beat whose half is read at
+waits for a write. A staged read takes the port at the edge at which its
+micro-op issues. An AB WR takes no port of a half. A beat whose half is read at
 the edge at which it is paired is held in a write buffer of one beat, and is
 written at the next edge at which its half is not read. A later beat of the
 same half takes the buffer's place as the buffer drains, so order is kept. A
@@ -573,30 +579,20 @@ of the half that the head would read, and another beat of that half is
 paired at that edge. The host contract rules this case out.
 
 **Staged reads.** A micro-op that reads a staged operand waits at the head of
-the queue while any WR taken before it (in AB or AB-PIM mode, to either half)
-still expects its write data. WRs taken after it never hold it. It thus sees
-every write to its entry from the commands taken before it. A beat of a WR
-taken after it can be paired before it issues, and the read then sees that
-data. The host contract rules this out after a swap and after a change from
-AB-PIM to AB, and the block reports a break of it (below).
+the queue while any WR taken before it in AB or AB-PIM mode still expects its
+write data. WRs taken after it never hold it. It thus sees every write to its
+entry from the commands taken before it. A later AB-PIM WR can pair a beat for
+the same entry before the micro-op issues, and the read then sees that data.
+The host contract rules this out after a swap, and the block reports a break
+of it (below).
 
 **Overwritten operands.** The block sets the error bit STAGING when a staged
-operand can have been overwritten before its read, in two cases:
-
-- A WR sampled at edge E in AB-PIM mode writes a half from which a micro-op
-  taken before it still reads a staged operand, that is, one that leaves the
-  queue after edge E. This can only happen after a swap. The write is
-  performed as usual. The check is made per half, not per entry, and also
-  for a WR refused with PAIRING, whose data is not written.
-- A micro-op reads a staged operand from an entry that AB-mode write data was
-  written to after the last AB-PIM write data for that entry. The block keeps
-  a bit for each of the 32 ring entries: AB-mode data paired for the entry
-  sets it, AB-PIM data paired for it clears it (at the pairing edge, also
-  when the beat then waits in the write buffer), and ``rst_n`` clears all.
-  The micro-op issues with the entry's contents, the AB-mode data.
-
-A host that uses entries 240 to 255 of a half after AB-mode writes must
-write them again in AB-PIM mode before a micro-op reads them.
+operand can have been overwritten before its read. This is the case when a WR
+sampled at edge E in AB-PIM mode writes a half from which a micro-op taken
+before it still reads a staged operand, that is, one that leaves the queue
+after edge E. It can only happen after a swap. The write is performed as
+usual. The check is made per half, not per entry, and also for a WR refused
+with PAIRING, whose data is not written.
 
 Operand code
 ------------
@@ -667,15 +663,6 @@ timing, and the queue never overflows:
   it waits for earlier write data or a bus timer adds one. A WR that comes
   earlier would overwrite the operand that the held micro-op still reads,
   and sets STAGING.
-- After a configuration write that leaves AB-PIM mode, the first AB WR, in
-  AB mode reached directly or through SB, comes only once every micro-op
-  taken before the write that reads a staged operand has left the queue, as
-  after a swap. After a configuration write that leaves AB mode, the first
-  AB-PIM WR, in AB-PIM mode reached directly or through SB, comes only once
-  every AB WR taken before the write has left the queue. Otherwise AB-mode
-  data and AB-PIM data meet in entries 240 to 255 before the reads that
-  expect the other, and a run of such beats into one half can fill the write
-  buffer and hold the head.
 - A PRE comes at least tRAS + 3 x tFAW cycles after an AB activate, and an AB
   activate at least 4 x tFAW cycles after the previous one, since the last
   of the four TSV activates leaves 3 x tFAW after the first.
@@ -693,10 +680,9 @@ timing, and the queue never overflows:
 - Reset is held low for at least four cycles of its clock.
 
 A host that breaks the contract can lose commands (OVERFLOW), see commands
-discarded (PROTOCOL), or find a staged operand or an AB WR's ring slot
-written by a later beat before its read (STAGING where the block can tell,
-see `Operand staging`_). The block never breaks the timing rules on the TSV
-stream.
+discarded (PROTOCOL), or find a staged operand written by a later beat
+before its read (STAGING where the block can tell, see `Operand staging`_).
+The block never breaks the timing rules on the TSV stream.
 
 Register port
 -------------
@@ -827,7 +813,7 @@ setting wins.
      - STAGING
      - a staged operand can have been overwritten before its read (see
        `Operand staging`_)
-     - edge 1 of the WR, or the edge at which the read issues
+     - edge 1 of the WR
 
 A kernel word is written in two accesses: the low half is held in a register
 of the port, and the write of the high half writes the 64-bit word of the
@@ -849,9 +835,9 @@ credit pulses are ignored, and all state of the ``clk`` domain returns to its
 reset value: modes SB, queues, pipelines, bank states, pairing and ring
 pointers, credits, timing parameters, credit limit, scalar registers, error
 bits, peak occupancy, kernel-valid bits, loop tables, and staging halves (half
-0 fills). The microkernel and staging memories keep their contents. A beat of
-write data sampled before the first edge at which the reset acts is still
-written into staging. A
+0 fills). The microkernel and staging memories and the ring slots keep their
+contents. A beat of write data sampled before the first edge at which the
+reset acts is still written into staging or its ring slot. A
 register-port request that is pending or arrives during the reset waits with
 ``mc_ack`` low until ``clk`` leaves reset and is then performed. A request
 that was performed just before the reset can therefore be performed again.
@@ -895,10 +881,10 @@ Collisions
        (see `Operand staging`_). Data of a later WR that is paired
        before the read's edge is read, and STAGING is set at that WR (see
        `Operand staging`_).
-   * - AB-mode write against a staged operand in entries 240 to 255
-     - The AB-mode data replaces the operand. A micro-op that reads the entry
-       before it is written again in AB-PIM mode gets the AB-mode data and
-       sets STAGING.
+   * - AB-mode write data against AB-PIM write data
+     - AB-mode data goes only to the ring and AB-PIM data only to staging, so
+       neither replaces the other, also across a mode change with commands
+       queued.
    * - KERNEL_DONE against a core reset
      - A KERNEL_DONE performed after the reset is ignored, and the kernel
        stays invalid until it is loaded again from word 0.

@@ -7,7 +7,7 @@ the standard path and the banks of one pseudo-channel. ``model/issue.m``
 covers the issue pipeline of one pseudo-channel cycle by cycle. Both are
 checked with rumur by ``make model``, which installs the Debian package if it
 is missing, generates the C verifier for 4 threads, compiles it with
-``-O2 -mcx16`` and runs it under a 300 s limit. A model that reports an error,
+``-O2 -mcx16`` and runs it under a 900 s limit. A model that reports an error,
 or does not finish, fails the target.
 
 Each model has a few boolean constants, one for each rule that we had to
@@ -16,7 +16,7 @@ choose. The committed value is the rule under which the model passes.
 to report an error, so every counterexample below can be reproduced.
 
 Both models are scaled down: 2 banks, a 2-entry queue, at most 2 WRs waiting
-for data, 2 ring slots, timing parameters of 1 or 2 cycles and a 1-bit data
+for data, 3 ring slots (one more than the queue holds, as in the RTL), timing parameters of 1 or 2 cycles and a 1-bit data
 value. Fields that carry nothing (empty queue slots, unused staging entries,
 the input registers of an idle cycle) are undefined, so they add no states.
 
@@ -88,7 +88,8 @@ deterministic and follows the specification's pipeline:
   tRTW, tWTR, tRFC and tFAW timers, the credit count, the count of pairing
   places that the head still waits for, and the write buffer.
 - the beat input register, and the pairing step one edge later, which writes
-  the beat into staging at that edge. A beat whose half is read at that edge
+  an AB WR's beat into its ring slot, apart from staging, and any other beat
+  into staging at that edge. A staging beat whose half is read at that edge
   goes into the one-beat write buffer and is written at the next edge at which
   its half is not read. A read of the buffered entry gets the buffered beat.
   The head waits only when the buffer holds a beat of its half and another
@@ -97,6 +98,8 @@ deterministic and follows the specification's pipeline:
 A staged read waits until the last WR taken before it (either half) has been
 paired, and an AB WR until its own beat has been paired. Both count the
 pairing places ahead of them down as beats pair, like the queue's tag compare.
+An AB WR reads its ring slot one edge after it issues, as the operand
+register does, and takes no port of a staging half.
 
 The stages after edge 3 never stall, so the checker watches the issue stream
 instead of the TSV outputs. It sees the same commands with the same spacing,
@@ -111,9 +114,10 @@ three edges earlier. The host keeps the host contract:
   take when an AB ACT arrives;
 - write data 1 or 2 cycles after its WR, with at most 2 WRs waiting for data;
 - after a swap, no AB-PIM WR while a staged read of the new fill half is
-  queued or in decode;
-- in AB mode, no WR while a staged read is queued or in decode, and in AB-PIM
-  mode no WR while an AB WR is queued or in decode.
+  queued or in decode.
+
+At a change between AB and AB-PIM the host waits for nothing that is still
+queued.
 
 The operand source of an AB-PIM column command is chosen by the host, which
 stands for the microkernel.
@@ -142,17 +146,16 @@ Properties:
 Left out: SB mode and ``own`` (the command model has them), and with them the
 closed marking and the PRE's wait for banks marked closed; drops with
 OVERFLOW; restart and the kernel; the ECC and output registers; PAIRING and
-OVERFLOW recovery; resets. AB-PIM entries never alias the ring entries 240 to
-255, so the overwrite of an AB WR's slot by AB-PIM data is not modelled. A
-version with that aliasing (an AB-PIM WR may address the ring entry) ran past
-the 300 s limit. The ring has 2 slots against 2 queue entries, where the RTL
-has 32 against 16.
+OVERFLOW recovery; resets. The ring is kept apart from staging, as in the
+RTL, and has 3 slots against 2 queue entries, where the RTL has 17 against
+16. Staging is one entry per half, which stands for every AB-PIM entry.
 
 Runs
 ----
 
-From ``make model MODEL_OUT=build/model-dev`` on the development machine, 4
-threads:
+From ``make model`` on the development machine at 3 threads, beside a
+placement and route run, so the times are long (``build/model30`` for the
+command model, ``build/model30b`` for the issue model):
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +166,19 @@ threads:
      - time
      - result
    * - command
-     - 2,628,256
-     - 10,464,984
-     - 53 s
+     - 3,942,384
+     - 15,697,476
+     - 73 s
      - no error
    * - issue
-     - 2,602,416
-     - 41,399,496
-     - 177 s
+     - 4,375,944
+     - 76,285,548
+     - 401 s
      - no error
 
 Both are generated with ``--pack-state off``, since packed states ran at
-about a third of the speed. The command model grew from 280,468 states
-because the host may now enter again while commands are queued and may
-overflow the queue with AB WRs. The issue model's host counters used to read
-one less than the cycles since the command, so the host never sent two
-column commands at tCCD and its data was always one cycle later than
-intended. With the counters fixed, and data allowed 1 or 2 cycles late, the
-model took 373 s with 4 ring slots. It now has 2.
+about a third of the speed. The issue model's third ring slot took it past
+the earlier 300 s limit (its first run stopped there), so the limit is 900 s.
 
 Rules the specification must state
 ----------------------------------

@@ -2,15 +2,14 @@
 
 MODEL_OUT ?= build/model
 MODEL_THREADS ?= 4
-MODEL_TIME_LIMIT ?= 300
+MODEL_TIME_LIMIT ?= 900
 MODELS := command issue
 
 # rule choices that must each reproduce a counterexample when set to false
 MODEL_FAULTS := command:DATA_WHILE_PENDING command:CLOSE_ON_ENTRY command:CLOSE_IN_COMMAND_ORDER \
                 command:SLOT_AT_QUEUE_ENTRY command:ENTRY_AFTER_STANDARD command:OTHER_MRW_IN_SB_ONLY \
                 issue:HOST_PRE_AFTER_GROUPS issue:HOST_ACT_AFTER_GROUPS issue:HOST_WR_AFTER_SWAP \
-                issue:HOST_AB_WR_AFTER_STAGED issue:HOST_PIM_WR_AFTER_AB issue:READ_WAITS_FOR_EARLIER \
-                issue:WRITE_BUFFER
+                issue:READ_WAITS_FOR_EARLIER issue:WRITE_BUFFER
 
 .PHONY: model model-faults model-tool
 

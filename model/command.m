@@ -5,7 +5,7 @@ const
   QUEUE_DEPTH: 2;
   PAIR_DEPTH: 2;                -- block WRs that may wait for data
   OWED_DEPTH: 3;                -- beats the host still owes, block and SB WRs
-  RING_SLOTS: 2;
+  RING_SLOTS: QUEUE_DEPTH + 1;
   STD_DEPTH: 2;
   TAGS: 4;
 
@@ -78,7 +78,7 @@ var
   pair_count: 0..PAIR_DEPTH;
   ring_next: slot_t;
   ring_busy: array [slot_t] of boolean;
-  staging: array [slot_t] of bit_t;   -- ring entries only, AB-PIM entries are not read here
+  ring: array [slot_t] of bit_t;      -- AB WR data, apart from staging
   score_open: mask_t;
   close_pending: boolean;       -- an accepted entry waits for the next queued command
   out: wire_t;
@@ -404,7 +404,7 @@ begin
     assert beat.block "SB write data paired with a block WR";
     assert pairs[0].data = beat.data "write data paired with another WR";
     if pairs[0].ring & !pairs[0].dropped then
-      staging[pairs[0].slot] := beat.data;
+      ring[pairs[0].slot] := beat.data;
       for i: 0..QUEUE_DEPTH-1 do
         if i < queue_count then
           if queue[i].op = WR & !queue[i].pim & queue[i].tag = pairs[0].owner then
@@ -413,7 +413,7 @@ begin
         end;
       end;
     elsif pairs[0].ring & !SLOT_AT_QUEUE_ENTRY then
-      staging[pairs[0].slot] := beat.data;
+      ring[pairs[0].slot] := beat.data;
     end;
     for i: 0..PAIR_DEPTH-2 do
       pairs[i] := pairs[i + 1];
@@ -470,10 +470,10 @@ begin
     assert all_open(score_open) "PROTOCOL: column command discarded, scoreboard shows a closed bank";
     for b: bank_t do out.mask[b] := true; end;
     if c.op = WR & !c.pim then
-      out.opnd := staging[c.slot];
+      out.opnd := ring[c.slot];
       out.data := c.data;
       ring_busy[c.slot] := false;
-      undefine staging[c.slot];
+      undefine ring[c.slot];
     end;
     pop();
   case REF:
@@ -546,7 +546,7 @@ begin
   for s: slot_t do
     ring_busy[s] := false;
   end;
-  undefine staging;
+  undefine ring;
   undefine out;
   out_valid := false;
   own := false;

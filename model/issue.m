@@ -4,8 +4,7 @@ const
   BANKS: 2;                     -- one bank per activate group
   QUEUE_DEPTH: 2;
   PAIR_DEPTH: 2;
-  RING_SLOTS: 2;                -- slot S is ring entry 1 + S / 2 of half S % 2
-  ENTRIES: 1 + RING_SLOTS / 2;  -- entry 0 stands for every AB-PIM entry
+  RING_SLOTS: QUEUE_DEPTH + 1;
   TAGS: 2;
 
   -- timing parameters in cycles
@@ -32,8 +31,6 @@ const
   HOST_PRE_AFTER_GROUPS: true;  -- PRE at least tRAS + (groups - 1) x tFAW after an AB ACT
   HOST_ACT_AFTER_GROUPS: true;  -- AB ACT at least groups x tFAW after the previous AB ACT
   HOST_WR_AFTER_SWAP: true;     -- first AB-PIM WR after a swap once the staged reads before it have left
-  HOST_AB_WR_AFTER_STAGED: true; -- first AB WR after AB-PIM once the staged reads have left
-  HOST_PIM_WR_AFTER_AB: true;   -- first AB-PIM WR after AB once the AB WRs have left
   READ_WAITS_FOR_EARLIER: true; -- a staged read waits only for WRs taken before it
   WRITE_BUFFER: true;           -- a beat that meets a read of its half waits in the write buffer
 
@@ -52,7 +49,6 @@ type
   bank_t: 0..BANKS-1;
   half_t: 0..1;
   slot_t: 0..RING_SLOTS-1;
-  entry_t: 0..ENTRIES-1;
   bit_t: 0..1;
   tag_t: 0..TAGS-1;
   op_t: enum {ACT, PRE, RD, WR, REF, MRW};
@@ -74,18 +70,18 @@ type
     pim: boolean;
     staged: boolean;
     half: half_t;               -- staged read: drain half at decode
-    entry: entry_t;
     slot: slot_t;               -- AB WR
     data: bit_t;                -- AB WR
     tag: tag_t;
-    snap: bit_t;                -- staged read: last value written to its entry by earlier WRs
+    snap: bit_t;                -- staged read: last value written to its half by earlier WRs
     ahead: 0..PAIR_DEPTH;       -- pairing places still to pop before it may issue
-    relax: boolean;             -- staged read: a later WR has been paired to its entry
+    relax: boolean;             -- staged read: a later WR has been paired to its half
   end;
 
   pair_t: record
-    half: half_t;
-    entry: entry_t;
+    ring: boolean;              -- AB WR, its beat goes to the ring
+    half: half_t;               -- AB-PIM WR
+    slot: slot_t;               -- AB WR
     data: bit_t;
   end;
 
@@ -116,16 +112,17 @@ var
   group: bank_t;
   stall: 0..STALL_LIMIT;        -- cycles the present head has waited
 
-  -- WRITE DATA AND STAGING
+  -- WRITE DATA, STAGING AND RING
   beat_valid: boolean;
   beat_data: bit_t;
   pairs: array [0..PAIR_DEPTH-1] of pair_t;
   pair_count: 0..PAIR_DEPTH;
   buffer_valid: boolean;
   buffer: pair_t;
-  staging: array [half_t] of array [entry_t] of bit_t;
+  staging: array [half_t] of bit_t;        -- one entry stands for every AB-PIM entry of the half
+  ring: array [slot_t] of bit_t;
   ring_busy: array [slot_t] of boolean;    -- held by a queued WR whose operand is not yet read
-  expect: array [half_t] of bit_t;   -- value of the last AB-PIM WR taken to entry 0 of each half
+  expect: array [half_t] of bit_t;         -- value of the last AB-PIM WR taken to each half
 
   -- ISSUE
   bank_open: array [bank_t] of boolean;
@@ -197,8 +194,10 @@ function pending(h: half_t): boolean;
 begin
   for i: 0..PAIR_DEPTH-1 do
     if i < pair_count then
-      if pairs[i].half = h then
-        return true;
+      if !pairs[i].ring then
+        if pairs[i].half = h then
+          return true;
+        end;
       end;
     end;
   end;
@@ -210,24 +209,26 @@ begin
   return !in_valid & !dec_valid & queue_count = 0;
 end;
 
--- a beat pairs at this edge, for the given half
+-- a beat pairs at this edge, for the given staging half
 function beat_lands(h: half_t): boolean;
 begin
   if beat_valid & pair_count > 0 then
-    return pairs[0].half = h;
+    if !pairs[0].ring then
+      return pairs[0].half = h;
+    end;
   end;
   return false;
 end;
 
 -- a read at this edge sees the buffer and the SRAM as they stand before it
-function staged_value(h: half_t; e: entry_t): bit_t;
+function staged_value(h: half_t): bit_t;
 begin
   if buffer_valid then
-    if buffer.half = h & buffer.entry = e then
+    if buffer.half = h then
       return buffer.data;
     end;
   end;
-  return staging[h][e];
+  return staging[h];
 end;
 
 -- CHECKER
@@ -276,23 +277,23 @@ end;
 -- PAIRING
 
 -- Every waiting command counts the places ahead of it down. A staged read
--- whose earlier places have all popped is overtaken by a later WR to its entry.
+-- whose earlier places have all popped is overtaken by a later WR to its half.
 procedure pop_place(p: pair_t);
 begin
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
       if queue[i].ahead > 0 then
         queue[i].ahead := queue[i].ahead - 1;
-      elsif queue[i].staged & queue[i].half = p.half & queue[i].entry = p.entry then
-        queue[i].relax := true;
+      elsif queue[i].staged & !p.ring then
+        if queue[i].half = p.half then queue[i].relax := true; end;
       end;
     end;
   end;
   if dec_valid then
     if dec.ahead > 0 then
       dec.ahead := dec.ahead - 1;
-    elsif dec.staged & dec.half = p.half & dec.entry = p.entry then
-      dec.relax := true;
+    elsif dec.staged & !p.ring then
+      if dec.half = p.half then dec.relax := true; end;
     end;
   end;
 end;
@@ -300,7 +301,7 @@ end;
 procedure write_half(p: pair_t; reading: boolean; read_half: half_t);
 begin
   assert !(reading & read_half = p.half) "staging half read and written at one edge";
-  staging[p.half][p.entry] := p.data;
+  staging[p.half] := p.data;
 end;
 
 -- ONE CLOCK EDGE
@@ -312,8 +313,10 @@ var head: command_t;
     w: wire_t;
     read_half: half_t;
     reading: boolean;
+    ring_read: boolean;
     p: pair_t;
     pairing: boolean;
+    landing: boolean;
     keep: boolean;
     n: command_t;
     enter: boolean;
@@ -323,6 +326,7 @@ begin
   issue := false;
   done := false;
   reading := false;
+  ring_read := false;
   used := 0;
   if queue_count > 0 & rfc_wait = 0 then
     head := queue[0];
@@ -357,13 +361,6 @@ begin
         elsif pending(head.half) then
           issue := false;
         end;
-      end;
-      if head.op = WR & !head.pim then
-        reading := true;
-        read_half := head.slot % 2;
-        if head.ahead > 0 then issue := false; end;
-      end;
-      if reading then
         if WRITE_BUFFER then
           if buffer_valid & buffer.half = read_half & beat_lands(read_half) then
             issue := false;
@@ -371,6 +368,10 @@ begin
         elsif beat_lands(read_half) then
           issue := false;
         end;
+      end;
+      if head.op = WR & !head.pim then
+        ring_read := true;
+        if head.ahead > 0 then issue := false; end;
       end;
       done := issue;
     case REF:
@@ -385,19 +386,13 @@ begin
     end;
   end;
   reading := reading & issue;
+  ring_read := ring_read & issue;
 
   -- staging read at this edge, and its operand
   if reading then
-    if head.op = WR & !head.pim then
-      assert staged_value(read_half, 1 + head.slot / 2) = head.data "AB WR reads data of another WR";
-      ring_busy[head.slot] := false;
-      undefine staging[read_half][1 + head.slot / 2];
-    end;
-    if head.staged then
-      assert head.ahead = 0 "staged read issued before an earlier WR was paired";
-      if !head.relax & !isundefined(head.snap) then
-        assert staged_value(head.half, head.entry) = head.snap "staged read misses an earlier write";
-      end;
+    assert head.ahead = 0 "staged read issued before an earlier WR was paired";
+    if !head.relax & !isundefined(head.snap) then
+      assert staged_value(head.half) = head.snap "staged read misses an earlier write";
     end;
   end;
 
@@ -478,6 +473,7 @@ begin
 
   -- pairing: the beat in the input register meets the oldest waiting WR
   pairing := beat_valid & pair_count > 0;
+  landing := false;
   assert pairing | !beat_valid "write data beat ignored";
   if pairing then
     p := pairs[0];
@@ -486,6 +482,19 @@ begin
     undefine pairs[PAIR_DEPTH-1];
     pair_count := pair_count - 1;
     pop_place(p);
+    if p.ring then
+      ring[p.slot] := p.data;
+    else
+      landing := true;
+    end;
+  end;
+
+  -- The operand register loads the ring slot one edge after issue, so the
+  -- WR sees a beat written to its slot at the issue edge and no later one.
+  if ring_read then
+    assert ring[head.slot] = head.data "AB WR reads data of another WR";
+    ring_busy[head.slot] := false;
+    undefine ring[head.slot];
   end;
 
   -- staging write: a read keeps its half's port, and the beat that meets it
@@ -495,7 +504,7 @@ begin
     if buffer_valid & !keep then
       write_half(buffer, reading, read_half);
     end;
-    if pairing then
+    if landing then
       if (reading & read_half = p.half) | (buffer_valid & buffer.half = p.half) then
         assert !keep "two beats wait for one staging half";
         buffer := p;
@@ -506,7 +515,7 @@ begin
     end;
     buffer_valid := keep;
     if !keep then undefine buffer; end;
-  elsif pairing then
+  elsif landing then
     write_half(p, reading, read_half);
   end;
 
@@ -553,9 +562,6 @@ begin
       n.pim := (mode = ABPIM);
       n.staged := (mode = ABPIM) & in_reg.staged;
       n.ahead := 0;
-      if in_reg.op = RD | in_reg.op = WR then
-        n.entry := 0;
-      end;
       if n.staged then
         n.half := 1 - fill;
         if isundefined(expect[n.half]) then
@@ -569,13 +575,14 @@ begin
       if in_reg.op = WR then
         assert pair_count < PAIR_DEPTH "PAIRING under the host contract";
         p.data := in_reg.data;
+        p.ring := (mode = AB);
         if mode = ABPIM then
           p.half := fill;
-          p.entry := 0;
+          undefine p.slot;
           expect[fill] := in_reg.data;
         else
-          p.half := ring_next % 2;
-          p.entry := 1 + ring_next / 2;
+          undefine p.half;
+          p.slot := ring_next;
           n.slot := ring_next;
           n.data := in_reg.data;
           n.ahead := pair_count + 1;
@@ -659,31 +666,18 @@ begin
   return fill;
 end;
 
--- Decoded and queued commands that a new WR must let go first. A command in
--- the input register was sent in the host's present mode and fill half, so
--- it never counts.
-function staged_in_flight(any_half: boolean; h: half_t): boolean;
+-- Decoded and queued staged reads of a half, which a new AB-PIM WR into it
+-- must let go first. A command in the input register was sent in the host's
+-- present fill half, so it never counts.
+function staged_in_flight(h: half_t): boolean;
 begin
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
-      if queue[i].staged & (any_half | queue[i].half = h) then return true; end;
+      if queue[i].staged & queue[i].half = h then return true; end;
     end;
   end;
   if dec_valid then
-    if dec.staged & (any_half | dec.half = h) then return true; end;
-  end;
-  return false;
-end;
-
-function ab_write_in_flight(): boolean;
-begin
-  for i: 0..QUEUE_DEPTH-1 do
-    if i < queue_count then
-      if queue[i].op = WR & !queue[i].pim then return true; end;
-    end;
-  end;
-  if dec_valid then
-    if dec.op = WR & !dec.pim then return true; end;
+    if dec.staged & dec.half = h then return true; end;
   end;
   return false;
 end;
@@ -724,10 +718,7 @@ begin
   case RD:
     return host_open & host_act >= COLUMN_DELAY & col >= T_CCD & host_wr >= T_WTR;
   case WR:
-    if host_mode() = ABPIM then
-      if HOST_WR_AFTER_SWAP & staged_in_flight(false, host_fill()) then return false; end;
-      if HOST_PIM_WR_AFTER_AB & ab_write_in_flight() then return false; end;
-    elsif HOST_AB_WR_AFTER_STAGED & staged_in_flight(true, 0) then
+    if HOST_WR_AFTER_SWAP & host_mode() = ABPIM & staged_in_flight(host_fill()) then
       return false;
     end;
     return host_open & host_act >= COLUMN_DELAY & col >= T_CCD & host_rd >= T_RTW
@@ -801,6 +792,7 @@ begin
   buffer_valid := false;
   undefine buffer;
   undefine staging;
+  undefine ring;
   for s: slot_t do
     ring_busy[s] := false;
   end;
