@@ -503,3 +503,94 @@ reset, and the ring pointer after reset. The eighth, the edge that sets a
 ring entry's AB-data bit, lapsed when the ring moved into flops and the bit
 was removed.
 
+
+Ring of AB-mode write data
+--------------------------
+
+The move of AB-mode write data into a ring of flops, and the removal of the
+two host rules on leaving AB and leaving AB-PIM, were read against the
+requirements with only the changed specification and interface
+specification. The cases worked through were slot reuse with a full queue,
+the WR in decode, drops with OVERFLOW, a beat and a WR at the same edge, the
+slot pointer's wrap, SB mode in between, AB to AB-PIM to AB with commands
+queued, the ring gates' test enable, the ring read at edge 4, area against
+the outline, and the clock plan. Slot reuse, drops, the wrap, mode changes
+and the read path held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G1
+     - The ring's 8,704 scan flops and their selects don't fit the frozen
+       outline at 53 +- 2%: about 66% in it, or about 45,000 um2 of die at
+       53% against the 36,450 um2 goal.
+     - serious
+     - None in the design. The outline and die-area goal stay, and the
+       starting utilization of 67.0% is a stated miss of the 53% target. The
+       floorplan check bounds it at 65 to 67%.
+     - ``make check-floorplan``, sign-off goals
+     - accepted miss
+   * - G2
+     - The plan did not say how a WR refused with PAIRING, which has no
+       pairing place, waits at the head. Read literally ("waits until its
+       own data has been paired") it waits forever.
+     - minor
+     - The design does not hold a refused WR for data; it leaves with what
+       its slot holds. The interface specification now says so.
+     - bench cases ``ring_drop`` and ``refused_write``
+     - fixed in the text
+   * - G3
+     - The clock plan had no row for the 34 slot gates on the free clock,
+       which the centroid rule would put on one point, and its balance,
+       insertion and hold estimates were those of release 1.3.
+     - serious
+     - The gate table has the ring slot gates. Wide gates are split into
+       copies by location (``GATE_SPAN``) and balanced like the other
+       branches. Insertion and hold are measured on the build.
+     - ``make checks`` (clock-tree), sign-off slack
+     - fixed in the plan; insertion open (README)
+   * - G4
+     - The plan says every flop but the synchronizers has a synchronous
+       reset, while the interface says the ring slots keep their contents
+       across ``rst_n``.
+     - minor
+     - The ring has no reset, and its gate enables have no reset term, like
+       the staging SRAMs. The specification states the exception.
+     - four-state reset check (``make xcheck``)
+     - fixed in the text
+   * - G5
+     - Since a WR that meets a full queue is dropped even when the head
+       leaves at that edge, the earlier holder of a slot has issued by the
+       decode edge of the WR that takes it next, so ``UOP_QUEUE_DEPTH``
+       slots would do; the 17th costs 512 flops.
+     - minor
+     - Not changed in this release. The extra slot keeps the argument
+       independent of that drop rule; fewer slots would need the bench,
+       model and layout run again.
+     - none
+     - open
+   * - G6
+     - With AB data out of staging, a beat can meet a read of its half only
+       when the host breaks the swap rule, so the write buffer no longer
+       serves contract traffic.
+     - minor
+     - The specification says so. The buffer stays, since it keeps the
+       outcome of that break defined.
+     - bench case ``buffer_readback``
+     - fixed in the text
+
+The reading also named points that a testbench author would have to guess:
+a WR both refused with PAIRING and dropped with OVERFLOW, the operand of a
+refused WR whose slot was never written, whether a refused WR holds later
+staged reads, the edge at which a WR takes its slot, and the exact issue
+edge of an AB WR. The interface specification now states the first three
+with G2 (section Write data); the slot is taken as the WR enters the queue,
+and an AB WR issues at E + 2 at the earliest for data sampled at E, as it
+already said.

@@ -544,9 +544,13 @@ staging. A staging write can also come later, through the write buffer below.
 A beat and a WR sampled at the same edge never pair with each other: the beat
 pairs with an earlier WR. A WR's data must arrive at
 least one cycle after the WR, and at most 16 WRs may wait for data; a WR
-taken while 16 already wait sets PAIRING and its data is not written (the WR
-itself is still issued; in AB mode it leaves with whatever its ring slot
-holds). When a beat and a WR are sampled at the same edge with 16 WRs
+taken while 16 already wait sets PAIRING and its data is not written. The
+refused WR has no pairing place, so it waits for no data and holds no later
+command. It is still issued, and in AB mode it takes a slot like any other
+WR and leaves with whatever that slot holds, which is the data of an earlier
+WR, or any value with its check bits if the slot was never written since
+power-up. A WR both refused and dropped with OVERFLOW takes neither a place
+nor a slot, and no beat is paired for it. When a beat and a WR are sampled at the same edge with 16 WRs
 waiting, the beat pairs first, so the WR is taken and PAIRING is not set.
 
 - In AB-PIM mode a WR's data is written to entry ``{bank[2:0], col[4:0]}`` of

@@ -254,7 +254,10 @@ selects depend only on registers; only the SRAM enables and the read address
 select see the issue decision. A staged read waits only while a WR taken
 before it still expects data. The head waits for the buffer in one case, when
 it is full and another beat comes for the same half at the edge of the read,
-which the host contract rules out.
+which the host contract rules out. With AB-mode data out of staging, an AB-PIM beat meets a
+read of its half only after a swap that the host contract rules out, so the
+buffer keeps the outcome of that break defined and stays empty in contract
+traffic.
 
 In AB mode a WR takes the next ring slot when it enters the queue, so a WR
 dropped with OVERFLOW takes none. Slot 0 follows slot ``RING_SLOTS`` - 1.
@@ -338,8 +341,11 @@ IR are computed at TT.
 
 ``rst_n`` and ``mc_rst_n`` each pass through a ``pims_reset_sync``
 (asynchronous assertion, release after two edges of the domain's clock). All
-other flops have a synchronous reset from the synchronizer output, so every
-one maps to an ASAP7 scan flop. The four synchronizer flops are the only
+control flops have a synchronous reset from the synchronizer output, so every
+one maps to an ASAP7 scan flop. Data registers that are read only under a
+valid, the ring slots among them, have no reset, and the ring gates' enables
+have no reset term, so the slots keep their contents across ``rst_n`` like
+the SRAMs. The four synchronizer flops are the only
 flops outside the chains, and case analysis holds both resets inactive in
 ``shift``.
 
@@ -348,7 +354,7 @@ interface specification, section Resets.
 
 * ``rst_n`` alone. Every TSV valid and ``own`` go low, channel commands,
   write data and credit pulses are ignored, and all ``clk`` state returns to
-  its reset value. The SRAM contents stay, but the loop tables and kernel-valid
+  its reset value. The SRAM and ring slot contents stay, but the loop tables and kernel-valid
   bits are cleared, so a kernel must be loaded again. A register-port request
   waits with ``mc_ack`` low until ``clk`` leaves reset and is then performed.
 * ``mc_rst_n`` alone. ``mc_ack`` and ``mc_rdata`` are zero and the core sees
