@@ -326,7 +326,9 @@ behind the second WR, which waited for its data; AB WRs every cycle with data
 WR two behind it, which pairs into its half at the same edge, and the queue
 overflows. Assertion: "OVERFLOW under the host contract". Test: ``ab_write``,
 AB WRs back to back with mixed data latency and RDs between them, PEAK at most
-UOP_QUEUE_DEPTH and OVERFLOW clear.
+UOP_QUEUE_DEPTH and OVERFLOW clear. This trace needs AB WRs that read a
+staging half. With AB-mode data in the ring, ``make model-faults`` no longer
+reproduces it (below).
 
 **I3, PRE right after the activate groups' tRAS** (``HOST_PRE_AFTER_GROUPS``
 false, a PRE only tRAS after an AB ACT). Trace: AB ACT; PREs every cycle from
@@ -338,8 +340,8 @@ with commands behind it.
 Weaknesses
 ----------
 
-Five rule choices of the issue model are missed by ``make model-faults``, and
-the target fails on them:
+Four rule choices of the issue model are missed by ``make model-faults``
+(``build/model30f``, 3 threads, 900 s limit), and the target fails on them:
 
 - ``HOST_ACT_AFTER_GROUPS`` changes nothing, because with a credit limit of 2
   the credit line of the contract already holds the next AB ACT until the
@@ -347,13 +349,15 @@ the target fails on them:
 - ``READ_WAITS_FOR_EARLIER`` changes nothing under the present contract, as
   told under I1. The rule rests on the specification and the
   ``staging_swap`` run.
-- ``HOST_WR_AFTER_SWAP``, ``HOST_AB_WR_AFTER_STAGED`` and
-  ``HOST_PIM_WR_AFTER_AB`` find no error (the second runs into the time limit
-  first). At this size no read of a half meets two beats of that half on
-  consecutive edges, and since the model keeps AB-PIM entries apart from the
-  ring entries, AB-PIM data can't replace an AB WR's slot, nor AB data a
-  staged operand. These lines rest on the specification, on STAGING and on
-  the ``staging_swap`` and ``ab_write`` runs.
+- ``HOST_WR_AFTER_SWAP`` finds no error. At this size no read of a half meets
+  two beats of that half on consecutive edges. The rule rests on the
+  specification, on STAGING and on the ``staging_swap`` run.
+- ``WRITE_BUFFER`` finds no error. With AB-mode data in the ring, a staging
+  beat meets a read of its half only when the swap rule is broken, so under
+  the contract the buffer is never used. The buffer's outcome rests on the
+  ``staging_overwrite`` and ``buffer_readback`` cases.
+
+The other seven rule choices each give their counterexample.
 
 Other limits:
 
