@@ -8,15 +8,14 @@ the south. The behaviour at the ports is in the interface specification, and
 the plan of the block in the specification.
 
 The figures in these notes come from the sign-off run named in the README
-(``runs/release_1_3.rst``). The views have not yet been accepted by the
+(``runs/release_1_4.rst``). The views have not yet been accepted by the
 base-die integration team.
 
 Changes since release 1.1
 -------------------------
 
-Release 1.3 is built from RTL. It replaces release 1.2, an ECO on 1.1's
-database that was not signed off, and carries 1.2's register rule. For
-integration the changes are these:
+Release 1.4 is built from RTL and replaces releases 1.2 and 1.3. For
+integration the changes against release 1.1 are these:
 
 * PEAK (0x005) is writable: writing 1 to bit 0 or bit 8 restarts the queue
   peak of PC0 or PC1 from its occupancy at the write, and the other bits are
@@ -25,30 +24,35 @@ integration the changes are these:
   those bits unless it means to restart a peak.
 * Behaviour at the ports that the host sees (interface specification):
   queued commands are no longer judged with the banks of a later entry
-  marked closed, a PRE waits for the timers of banks marked closed, an AB WR
-  always leaves with its own data, staged reads and AB WRs no longer wait a
-  cycle for a write to their staging half, and NO_KERNEL and the restart
-  agree. Under the host contract no command now waits for anything but its
-  own timing, credits and late data, and the queue never overflows.
+  marked closed, a PRE waits for the timers of banks marked closed, and
+  NO_KERNEL and the restart agree. AB-mode write data is kept in a ring of
+  flops apart from the staging SRAMs, so an AB WR always leaves with its own
+  data, AB mode no longer writes staging entries 240 to 255, and a staged
+  read of those entries no longer sets STAGING. Staged reads no longer wait
+  a cycle for a write to their staging half, and AB WRs use no staging port.
+  Under the host contract no command now waits for anything but its own
+  timing, credits and late data, and the queue never overflows.
 * The host contract states that the channel controller keeps the timing
-  rules between its own commands, and adds two rules on mode changes: after
-  leaving AB-PIM, the first AB WR waits until the staged micro-ops taken
-  before have left the queue; after leaving AB, the first AB-PIM WR waits
-  until the AB WRs taken before have left.
+  rules between its own commands.
 * The func SDC that the hand-off writes now holds ``scan_en`` low, as the
   signed-off constraints and the Liberty views do, and the shift SDC leaves
   ``scan_en`` free and times it at its 3 ns budget (`Views`_).
 * The outline, pins, pin order and feed points are unchanged (the feed-point
-  file is byte-identical to 1.1's). The netlist has 8,596 registers against
-  8,056, so the scan chains are longer; their ports and the lockup latch of
-  chain 0 are unchanged, and a test program needs the new chain list
-  (``build/flow/4_cts.scan_chains.txt``).
+  file is byte-identical to 1.1's). The netlist has 17,246 registers against
+  1.1's 8,056, 8,704 of them in the ring of AB-mode write data, so the scan
+  chains are longer (1,077 and 1,078 flops). Their ports and
+  the lockup latch of chain 0 are unchanged, and a test program needs the
+  new chain list (``build/flow/4_cts.scan_chains.txt``).
 * The Liberty views carry the new netlist's timing. The ``clk`` insertion is
-  about as in 1.1: SS ``max_clock_tree_path`` 306.7 / 329.9 ps (rise /
-  fall) against 306.7 / 335.9 ps, and ``min_clock_tree_path`` 195.4 /
-  200.3 ps against 192.6 / 200.4 ps.
-* Power at full load is 60.68 mW against 60.41 mW, and the IR drop 2.82%
+  later than in 1.1: SS ``max_clock_tree_path`` 418.3 / 443.9 ps (rise /
+  fall) against 306.7 / 335.9 ps, and ``min_clock_tree_path`` 270.3 /
+  281.3 ps against 192.6 / 200.4 ps. A top that balances its tree to the
+  block must use the new views.
+* Power at full load is 63.02 mW against 60.41 mW, and the IR drop 2.93%
   (`Power`_).
+* The layout of this release is not signed off (README, Status): two
+  enable nets of the ring's clock gates miss the slew limit and setup by
+  6.1 ps at SS. The views are those of that layout.
 
 Changes in release 1.1
 ----------------------
@@ -177,16 +181,16 @@ kept. Clock-to-output differs only by the interpolation of the load tables,
      - hold, worst difference
      - clock-to-output, worst difference
    * - SS
-     - 1.4 ps (10.5 ps in 1.1 before the tables)
-     - 2.8 ps (8.3 ps)
-     - 1.5 ps
+     - 1.9 ps (10.5 ps in 1.1 before the tables)
+     - 3.0 ps (8.3 ps)
+     - 1.4 ps
    * - TT
-     - 1.5 ps (6.0 ps)
-     - 2.2 ps (4.8 ps)
-     - 1.3 ps
+     - 2.1 ps (6.0 ps)
+     - 2.6 ps (4.8 ps)
+     - 1.2 ps
    * - FF
-     - 1.2 ps (3.2 ps)
-     - 1.8 ps (2.5 ps)
+     - 1.9 ps (3.2 ps)
+     - 2.2 ps (2.5 ps)
      - 1.2 ps
 
 In each corner the worst setup and hold differences are at ``pm_credit[1]``;
@@ -337,16 +341,16 @@ block has no route or shape above M7.
      - value
      - from
    * - power at full load (``workload``, TT), SRAMs at 2.5 mW each
-     - 60.68 mW
+     - 63.02 mW
      - sign-off power
    * - standard-cell power at full load (``workload``, TT)
-     - 12.525 mW
+     - 15.612 mW
      - idle-ratio check
    * - standard-cell power at single-bank peak traffic (``sb_peak``, TT)
-     - 0.688 mW (5.49% of full load)
+     - 2.743 mW (17.57% of full load, over the 15% limit)
      - idle-ratio check
    * - static IR drop, worst of VDD and VSS (TT)
-     - 2.82% against 3%
+     - 2.93% against 3%
      - sign-off IR
    * - grid share of the tracks
      - M6 32.1%, M7 30.2%
@@ -374,12 +378,7 @@ specification, section Host contract. In short, the host must:
 * send a PRE at least tRAS + 3 x tFAW after an AB activate, and the next AB
   activate at least 4 x tFAW after the previous one,
 * after a swap, send the first AB-PIM WR only once every older micro-op that
-  reads a staged operand has left the queue, and do the same for the first
-  AB WR after leaving AB-PIM,
-* after leaving AB mode, send the first AB-PIM WR only once every older AB WR
-  has left the queue,
-* write entries 240 to 255 again in AB-PIM mode after AB-mode writes before
-  a micro-op reads them,
+  reads a staged operand has left the queue,
 * load a kernel from word 0 and end with KERNEL_DONE, again after every core
   reset,
 * wait after a configuration write that leaves AB or AB-PIM until

@@ -171,3 +171,12 @@ Choices for the block owner
 None of these is taken here. The RTL, the layout and the hand-off are release
 1.3's, and the interface specification keeps the two rules, since they are
 what the design needs today.
+
+Outcome
+-------
+
+The host rules were withdrawn and both faults were mended in the design by
+keeping AB-mode write data in a ring of flops, apart from the staging SRAMs,
+rather than by a deeper write buffer. The cases above pass on that RTL at
+depths 16 and 8. The cost, the layouts and their sign-off are in
+``runs/release_1_4.rst``.

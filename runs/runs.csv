@@ -22,3 +22,5 @@ repaired_first,32a4036 + working tree (6 threads),ECO stage; sign-off logic layo
 repaired_frozen_outline,stage inputs of cf57f0c,GDS and hand-off views; whole sign-off with record,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
 release_1_3,cf57f0c (RTL 32a4036),clean rebuild to GDS and hand-off views in one make signoff with --release,+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,19388,45110
 mode_change_bench,10e51b8 (RTL 32a4036; make signoff started at 2ad0bf0),clean rebuild to GDS and hand-off views in one make signoff; sign-off SIGNOFF OPEN (bench mode_change cases fail),+59.5 SS extracted,0,+19.3 SS / +9.8 FF extracted,0,0,not recorded (die 36448 um2),45110
+ring_first_layout,49a93df (flow of 49a93df),GDS and hand-off views (flow report; ECO route 618 markers),+9.5 SS flow,0,+5.3 FF flow,0,618 router markers,24012,71376
+release_1_4_dev,6063668 (RTL 49a93df),GDS and hand-off views; whole sign-off with record (SIGNOFF FAIL: slack and electrical),-6.1 SS extracted,-6.6,+8.5 FF extracted,0,0 (422 router markers),24277 (die 36448 um2),73854
