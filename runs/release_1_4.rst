@@ -213,3 +213,25 @@ The two sign-off failures, the clock-tree targets and the idle ratio are
 listed in ``signoff/pending``. ``make checks-selftest``,
 ``make views-check-selftest``, a clean-clone ``make signoff`` and a full
 ``.ci/run`` were not run for this layout.
+
+Trial for the next step
+-----------------------
+
+On the second layout's database, outside the flow and without writing it,
+the four ``HB1xp67`` buffers that the ECO put on the slot 9 and 13 enables
+(``wire9697`` to ``wire9700``) and the flop that drives the slot 13 enable
+(``_104821_``, ``SDFHx1``) were given the SLVT cell of the same layout and
+timed again in OpenSTA with the SS view's parasitics
+(a scratch script, not committed):
+
+::
+
+    TRIAL before
+    worst slack max -26.9
+    wire9699/A 320.0 344.0 -24.0 (VIOLATED)   (11 pins)
+    TRIAL after
+    worst slack max 12.5                       (no slew violator)
+
+This timing reads the setup miss as -26.9 ps where sign-off reads -6.1 ps.
+No wire changes with such a swap, so it fits a scripted step after the
+route. It was not made part of the flow or signed off in this release.

@@ -124,7 +124,10 @@ Open:
   `u_pc1.u_staging.u_ring[13].u_gate.u_icg/ENA`). Both are listed in
   `signoff/pending`. The next step is a scripted change on the routed
   database that gives those drivers a stronger cell (release 1.2's slew miss
-  was closed by an SLVT cell of the same layout); it was not tried here.
+  was closed by an SLVT cell of the same layout). A trial outside the flow
+  that gave five of those cells their SLVT flavour removed every slew miss
+  and left +12.5 ps of setup in the flow's timing, which reads the miss as
+  -26.9 ps; it is not part of the flow and was not signed off.
 - `clk` insertion and spread at SS: 454.2 ps and 87.7 ps against 340 ps and
   60 ps (`make checks`, clock-tree), listed in `signoff/pending`. Two layouts
   were built: the first (408.0 ps and 91.5 ps in the flow's report, 67.1 ps
