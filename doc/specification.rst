@@ -709,6 +709,13 @@ The SRAMs lead by more than planned (86.7 ps at SS against about 60 to
 90 ps planned on the tree stage), since the Vt balance makes registers later
 and leaves the SRAMs' buffers SLVT; the write paths have the setup for it.
 
+Release 1.4's layout, with the ring's gates split into 188 copies and 1,065
+balance buffers, misses this plan: the clock-tree check reads ``clk`` at SS
+from 366.5 to 454.2 ps (87.7 ps of spread, 17,170 registers) with the SRAMs
+99.1 ps ahead, and the PIM root gate's branch is the latest. The ring's
+gates and their balance buffers run on the free clock, so SB idle power is
+17.57% of full load against 15% (``runs/release_1_4.rst``).
+
 Memories
 --------
 
